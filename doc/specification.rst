@@ -1,0 +1,561 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : GMP predistortion actuator specification
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Cretonne-DPD GMP predistortion actuator specification
+=====================================================
+
+1 Design
+========
+
+The actuator applies a generalized-memory-polynomial (GMP) predistortion to
+one transmit chain of a direct-RF transmitter. It accepts a vector of eight
+complex 12-bit samples on every clk_dsp cycle at 1.125 GHz (9 GS/s) and
+returns a vector of eight complex 14-bit samples per cycle. The block is
+hardened on ASAP7 at two levels:
+
+* ``dpd_lane`` holds the arithmetic of one sample position. It is hardened
+  once and placed eight times.
+* ``dpd_actuator`` is the top. It holds the input feeders and history, the
+  advance enable, the coefficient banks and broadcast, the capture buffers
+  with their seven SRAMs, the APB slave with its clock crossing, the reset
+  synchronizers and the output stage.
+
+The parameter ``TAPS`` gives the memory taps per lane (1 or 2). The value is
+fixed at the first synthesis (section 12). Throughput is eight samples per
+clock at either value.
+
+2 Arithmetic
+============
+
+2.1 Formats
+-----------
+
+All formats below are bit-exact for the reference model and the RTL. Every
+intermediate sum is exact. Rounding happens only where this table lists it.
+
+============================  =============================  ==============================================================
+Quantity                      Format                         Rule
+============================  =============================  ==============================================================
+sample I, Q                   signed 12-bit Q1.11            input
+p2 = \|x\|^2                  unsigned 12-bit U1.11          floor((I^2 + Q^2 + 2^10) / 2^11), saturated to 4095
+p4 = \|x\|^4                  unsigned 12-bit U1.11          floor((p2^2 + 2^10) / 2^11), saturated to 4095
+coefficient (re, im)          signed 14-bit Q2.12            APB register
+gain g_l (re, im)             signed 29-bit, 23 fraction     exact
+accumulator (re, im)          signed, 34 fraction bits       exact
+output (re, im)               signed 14-bit Q2.12            floor(acc / 2^22 + 1/2), saturated to [-8192, 8191]
+============================  =============================  ==============================================================
+
+2.2 Function
+------------
+
+Sample n is lane k = n mod 8 of vector v = floor(n / 8). For tap l (0 to
+TAPS-1) the gain is::
+
+    g_l(n) = c0_l * 2^11 + c2_l * p2(n-l) + c4_l * p4(n-l)
+           + cg_l * p2(n-l-1) + cd_l * p2(n-l+1)
+
+where the coefficients are complex and the powers real. The output is::
+
+    acc(n) = sum over l of g_l(n) * x(n-l)        (complex product)
+    y(n)   = sat14(floor((acc(n) + 2^21) / 2^22))
+
+so that y_re = sum(g_re x_re - g_im x_im) and y_im = sum(g_re x_im + g_im
+x_re) before rounding. One tap therefore takes five complex coefficients
+(c0, c2, c4, cg, cd), which are 140 bits, and the broadcast is 140 x TAPS
+bits.
+
+With the reset coefficient set (c0 = 1.0 on tap 0, every other coefficient
+0) the output equals the input, scaled from Q1.11 to Q2.12.
+
+Samples before the first vector accepted after a reset read as zero, so
+every power and sample of history reads zero until real samples replace it.
+
+2.3 Carry-save reduction
+------------------------
+
+Each gain component and each output component is computed as one carry-save
+reduction of all its partial products into a single carry-propagate adder,
+as in the carry-save SAD unit paper, Section III.C (Compressor-Tree
+Reduction). The squarers for p2 and p4 follow the same pattern. A real
+multiply of a coefficient by a power is 14 x 12 bits, and a gain by a sample
+is 29 x 12 bits. A pipeline register may cut a tree between its carry-save
+levels, in which case it holds the sum and carry vectors.
+
+3 Clocks, resets and modes
+==========================
+
+The block has two clocks, two resets and two modes.
+
+==============  ==========================================  ======================================================
+Name            Kind                                        Value
+==============  ==========================================  ======================================================
+clk_dsp         clock port, southwest corner                888.8 ps in func, 10 ns in shift
+pclk            clock port, south edge at its west end      10 ns, asynchronous to clk_dsp
+rst_dsp_n       reset of the clk_dsp domain, active low     asynchronous input, synchronized in its domain
+presetn         reset of the pclk domain, active low        asynchronous input, synchronized in its domain
+func            mode                                        scan_en = 0, scan_mode = 0
+shift           mode                                        scan_en = 1, scan_mode = 1, both clocks 10 ns
+==============  ==========================================  ======================================================
+
+Internal resets are synchronous, because no ASAP7 scan flip-flop has an
+asynchronous reset. Each reset port is sampled by a two-stage synchronizer
+(``sync_2ff``) in its own domain. With scan_mode high the synchronizer is
+bypassed and the reset port drives the internal reset directly, so that
+scan test controls it. The tile has no reset. Its registers hold data only
+and are flushed by zero vectors (section 7.2).
+
+Scan is full scan on every flip-flop of both levels. Clock gates are kit ICG
+cells behind the ``clock_gate`` wrapper, whose test enable is scan_en.
+Synchronizers sit behind ``sync_2ff`` and SRAMs behind ``sram_256x64``.
+
+4 Ports
+=======
+
+4.1 Top
+-------
+
+The top's ports are listed below. Budgets count from the mean clock arrival
+at the registers.
+
+==================  =====  =====  =======  =====================================
+Port                Dir    Width  Clock    Budget
+==================  =====  =====  =======  =====================================
+clk_dsp             in     1      .        .
+rst_dsp_n           in     1      async    .
+in_data             in     192    clk_dsp  356 ps input delay
+in_valid            in     1      clk_dsp  356 ps input delay
+tx_on               in     1      clk_dsp  356 ps input delay
+out_data            out    224    clk_dsp  445 ps output delay
+out_valid           out    1      clk_dsp  445 ps output delay
+pclk                in     1      .        .
+presetn             in     1      async    .
+apb_paddr           in     16     pclk     4.5 ns
+apb_psel            in     1      pclk     4.5 ns
+apb_penable         in     1      pclk     4.5 ns
+apb_pwrite          in     1      pclk     4.5 ns
+apb_pwdata          in     32     pclk     4.5 ns
+apb_prdata          out    32     pclk     4.5 ns
+apb_pready          out    1      pclk     4.5 ns
+apb_pslverr         out    1      pclk     4.5 ns
+scan_en             in     1      static   held in func, set in shift
+scan_mode           in     1      static   held in func, set in shift
+scan_in             in     9      shift    chains 0 to 7 on clk_dsp, chain 8 on pclk
+scan_out            out    9      shift    as scan_in
+==================  =====  =====  =======  =====================================
+
+Lane k of in_data occupies bits [24k+23:24k], with I in the low 12 bits and
+Q in the high 12. Lane k of out_data occupies bits [28k+27:28k], with I in
+the low 14 bits. Scan outputs are tied low in the RTL until the chains are
+stitched.
+
+4.2 Tile
+--------
+
+The tile's ports are grouped by prefix. ``NB_W`` = 12 + 36 x (TAPS-1) and
+``NB_LAG_W`` = NB_W + 12 x (TAPS-1). Every port other than clk_dsp, adv_in
+and the scan ports leaves a register or enters one, so no combinational path
+crosses a partition edge.
+
+================  =====  ===============  ================================================================
+Port              Dir    Width            Content
+================  =====  ===============  ================================================================
+clk_dsp           in     1                clock
+adv_in            in     1                advance enable, straight to every clock gate's enable
+x_in              in     24               own sample from the top's A2, I in [11:0], Q in [23:12]
+coef_in           in     140 x TAPS       active coefficient set from the broadcast register
+y_out             out    28               result from T10, I in [13:0], Q in [27:14]
+nb_p2_t3_out      out    12               p2 at T3 (lead term of lane 7, from lane 0)
+nb_t4_out         out    NB_W             p2 at T4; at TAPS = 2 also p4 [23:12] and the sample [47:24]
+nb_lead_in        in     12               p2(n+1)
+nb_lag_in         in     NB_LAG_W         p2(n-1); at TAPS = 2 also p4(n-1), x(n-1) and p2(n-2)
+scan_en           in     1                scan shift enable, test enable of the clock gates
+scan_in           in     1                scan chain input
+scan_out          out    1                scan chain output
+================  =====  ===============  ================================================================
+
+The coefficient word ``coef_in`` holds, for each tap l, the ten 14-bit
+fields in the order c0_re, c0_im, c2_re, c2_im, c4_re, c4_im, cg_re, cg_im,
+cd_re, cd_im from the least significant bit up, starting at bit 140 x l.
+
+At TAPS = 2 the lag input holds p2(n-1) in [11:0], p4(n-1) in [23:12],
+x(n-1) in [47:24] and p2(n-2) in [59:48].
+
+5 Pipeline and latency
+======================
+
+5.1 Stages
+----------
+
+The datapath moves on one advance enable, ``adv``. A vector is accepted at a
+rising clk_dsp edge at which in_valid and tx_on are both high. The port
+register A0 captures in_data at every edge, and ``adv`` is registered at the
+same edge as in_valid AND tx_on. Every later register of the datapath, the
+coefficient broadcast, the history and the valid and capture marks is
+clocked through a clock gate whose enable is ``adv``. All stages therefore
+advance together and stand still together with their contents intact.
+
+==========  ============  ==============================================================
+Stage       Level         Work
+==========  ============  ==============================================================
+A0          top, west     port register of in_data, ``adv`` register
+A1          top, feeders  vector register, valid bit and capture mark
+A2          top, spine    distribution register, one for each tile column
+T1          tile          input registers: sample and coefficients
+T2, T3      tile          I^2 + Q^2 tree, round and saturate: p2 in T3
+T4          tile          p2 squarer, round and saturate: p4
+T5          tile          neighbor values registered
+T6, T7      tile          gain trees and adders: g_l in T7
+T8, T9      tile          complex multiply and tap sum tree, adder, round, saturate: y in T9
+T10         tile          output register
+C1          top, spine    collection register, one for each tile column
+O1          top, east     output port register
+==========  ============  ==============================================================
+
+The latency L is 14 cycles. A vector taken by A0 at edge e is on out_data,
+with out_valid high, after edge e + 14 when the input has no gaps. Because
+A0 is not gated and A1 loads at the next edge, a vector in general leaves
+after the edge that follows the 13th later acceptance. Latency is therefore
+14 cycles on an unbroken stream and the same for every sample when counted
+in accepted vectors. The last 13 vectors of a burst leave the block only
+when the next burst starts.
+
+A valid bit and a capture mark enter A1 with each vector and move with it on
+every advance, through A2, a shift register that matches T1 to T10, C1 and
+O1. out_valid is high for exactly one cycle after each edge at which O1
+loads a vector whose valid bit is set.
+
+5.2 Neighbor values
+-------------------
+
+Each tile exports its p2 from T3 and its T4 values. Every neighbor value
+crosses exactly one register, the receiving tile's T5, so that all terms of a
+gain belong to the same vector. The sources of every neighbor value are
+listed below for lane k.
+
+==================  ========  ===================================  ===========================================
+Value at T5         TAPS      Source for 1 <= k <= 6               Lanes 0 and 7
+==================  ========  ===================================  ===========================================
+p2(n+1) lead        1, 2      lane k+1, T4                          lane 7: lane 0, T3 (next vector)
+p2(n-1) lag         1, 2      lane k-1, T4                          lane 0: history register of lane 7's T4
+p4(n-1)             2         lane k-1, T4                          lane 0: history register of lane 7's T4
+x(n-1)              2         lane k-1, T4                          lane 0: history register of lane 7's T4
+p2(n-2)             2         lane k-2, T4 (k >= 2)                 lanes 0, 1: history of lane 6 or 7's T4
+==================  ========  ===================================  ===========================================
+
+Lane 7's lead term belongs to the next vector, which is in lane 0's T3 while
+the current vector is in T4. The history registers sit in the top beside
+the feeders and load the listed T4 exports at every advance, so that they
+hold the previous vector's values. They load zeros while the clk_dsp domain
+is in reset.
+
+5.3 Coefficient path
+--------------------
+
+The coefficient bank of the active set feeds the broadcast register B at the
+centre of the spine. B loads at every advance, and each tile's T1
+coefficient register loads from B at every advance. The gain stage reads the
+T1 coefficient register between T5 and T6, and no later stage reads a
+coefficient.
+
+6 Control
+=========
+
+6.1 Coefficient banks and swap
+------------------------------
+
+The banks hold four sets (0 to 3) of 5 x TAPS complex coefficients in
+clk_dsp flip-flops, clock-gated by their write enable. One set is active.
+After reset the active set is 0 and every set holds the reset set.
+
+A swap is requested by writing the target set to SWAP. It is refused with
+PSLVERR, and has no effect, when a swap is already pending or when the
+target is the active set. An accepted request is pending until the next
+advance, at which the active set changes to the target. This advance is
+called the select flip.
+
+The first vector whose outputs use the new set is the vector accepted four
+vectors before the one that enters A1 at the select flip. Vectors are
+numbered from 0, the first vector accepted after the clk_dsp reset. At the
+select flip, SWAP_VECTOR is loaded with the low 16 bits of V - 4, where V is
+the number of the vector entering A1, or with 0 when V is less than 4. The
+vectors before vector 0 are the zero vectors of the reset flush, so vector 0
+is then the first to use the new set.
+
+The offset of 4 follows from the coefficient path: the bank is read into B
+at the select flip's next advance, B reaches the tile's T1 register one
+advance later, and the gain stage uses it with the vector then in T5, which
+entered A1 four advances before the select flip.
+
+A write to a coefficient of the active set, or of the set that a pending
+swap names, is refused with PSLVERR and has no effect.
+
+6.2 Capture
+-----------
+
+Capture fills the seven SRAMs with 256 matching input and output vectors. A
+write to CAPTURE arms it. The capture mark then tags the next 256 vectors
+that enter A1 as accepted vectors. Their input vectors are written from A1 to
+rows 0 to 255 of the three input SRAMs, and their output vectors, when the
+mark reaches O1, to the same rows of the four output SRAMs. Row r therefore
+holds the input and output of the same 8 samples.
+
+============  =====================================================
+SRAM          Row content
+============  =====================================================
+input 0       in_data bits [63:0] of the vector
+input 1       in_data bits [127:64]
+input 2       in_data bits [191:128]
+output j      lanes 2j and 2j+1 of out_data in [55:0], zero above
+============  =====================================================
+
+A capture is busy from the accepted CAPTURE write until the output row 255
+has been written. While it is busy, a CAPTURE write and a read of capture
+memory are refused with PSLVERR and have no effect, so that a single-port
+SRAM never sees a read and a write together and a second arm never
+misaligns the rows. When the capture ends, STATE.CAPTURE_DONE is set.
+
+An SRAM write happens at the clock edge after the one at which A1 (or O1)
+loaded the marked vector, from the address, enable and data flip-flops.
+Each SRAM's clock gate and its address and enable flip-flops are enabled by
+a capture write or a pending APB read, never by ``adv`` alone, so capture
+memory can be read while the stream is frozen.
+
+6.3 Advance enable and reset flush
+----------------------------------
+
+``adv`` is registered once at the top from in_valid AND tx_on and reaches
+every clock-gate enable in the block at the next edge, with no multicycle
+exception. It may be copied once for each tile column, every copy with the
+same D input.
+
+While the clk_dsp domain is in reset, and for 16 cycles after the
+synchronized reset ends (the flush), ``adv`` is held at 1, A1 and the
+history registers load zeros, and the valid bits and capture marks are 0.
+The A1 load that follows the last forced advance also loads zeros, so that
+no vector that was never accepted enters the pipeline. The flush moves zero
+vectors through every stage, which clears the tiles, and history reads zero
+afterwards. The coefficient banks load the reset set while the domain is in
+reset.
+
+7 APB slave and clock crossing
+==============================
+
+7.1 Transfers
+-------------
+
+The slave is APB3 on pclk. An access to STATUS is served in the pclk
+domain. Every other access crosses to the clk_dsp domain through a
+four-phase request and acknowledge handshake, with a two-stage synchronizer
+in each direction, and returns with wait states. The address, write data and
+direction are held in pclk registers while the request is high, and the read
+data and error in clk_dsp registers while the acknowledge is high.
+
+The slave takes a transfer at the first pclk edge at which apb_psel is high
+and it is idle and out of reset. It does not need to have seen the setup
+phase, so an access phase that is held through a reset is decoded when the
+reset ends. apb_pready is high in the cycle that ends the transfer and low in
+reset. apb_pslverr and apb_prdata are valid in that cycle and zero
+otherwise. A transfer served in the pclk domain completes in the cycle after
+the slave takes it, which gives no wait state after a setup phase.
+
+A new request is raised only after the acknowledge of the previous one has
+been seen low.
+
+7.2 Errors
+----------
+
+A transfer ends with PSLVERR, and has no effect, in each of these cases:
+
+* the clk_dsp domain is not ready (STATUS.DSP_READY is 0), for any address
+  but STATUS;
+* the address is not mapped;
+* a write to a read-only register or a read of a write-only register;
+* the conditions of section 6 (write to the active or pending set, swap
+  while one is pending or to the active set, arm or capture read while a
+  capture is busy).
+
+7.3 Register map
+----------------
+
+The map uses byte addresses. apb_paddr[1:0] are ignored. Fields not listed
+read as zero and are ignored on writes.
+
+==============================  ==============  =========  ====  =============================================================
+Address                         Register        Domain     Acc   Fields
+==============================  ==============  =========  ====  =============================================================
+0x0000                          STATUS          pclk       RO    [0] DSP_READY
+0x0004                          STATE           clk_dsp    RO    [1:0] ACTIVE_SET, [2] SWAP_PENDING, [4:3] PENDING_SET,
+                                                                 [5] CAPTURE_BUSY, [6] CAPTURE_DONE
+0x0008                          SWAP            clk_dsp    WO    [1:0] target set
+0x000C                          SWAP_VECTOR     clk_dsp    RO    [15:0] first vector on the new set
+0x0010                          CAPTURE         clk_dsp    WO    any write arms a capture
+0x0100 + 0x40 s + 0x20 l + 4 j  COEF            clk_dsp    RW    [13:0] re, [29:16] im; set s, tap l, coefficient j
+0x8000 + 4 i                    CAPTURE_IN      clk_dsp    RO    [11:0] I, [27:16] Q of input sample i (0 to 2047)
+0xA000 + 4 i                    CAPTURE_OUT     clk_dsp    RO    [13:0] I, [29:16] Q of output sample i (0 to 2047)
+==============================  ==============  =========  ====  =============================================================
+
+Coefficient index j is 0 for c0, 1 for c2, 2 for c4, 3 for cg and 4 for cd.
+Indices j of 5 to 7, and taps l at or above TAPS, are not mapped. Sample
+index i is 8 r + k for row r and lane k. Coefficient reads return the fields
+without sign extension. STATE.CAPTURE_DONE is set when a capture ends and
+cleared by the next accepted arm or by the clk_dsp reset.
+
+7.4 Resets and the handshake
+----------------------------
+
+Each reset acts on its own domain only. rst_dsp_n alone leaves the pclk
+registers intact, and presetn alone leaves the datapath running on its
+coefficients.
+
+Each reset port passes through a two-stage synchronizer, so a domain acts on
+a change of its reset port at the third rising edge of its clock after the
+change, and at the first two edges it still acts as before. The table below
+gives what follows each change.
+
+========================  ===================================================================
+Event                     Behaviour
+========================  ===================================================================
+rst_dsp_n low             From the third clk_dsp edge every clk_dsp register is in reset and
+                          DSP_READY is low. An in-flight or new access to a clk_dsp register
+                          ends with PSLVERR once the pclk side has seen DSP_READY low.
+rst_dsp_n high            The reset ends at the third edge, the flush runs for 16 cycles, and
+                          DSP_READY rises at the next edge at which the request is low. The
+                          pclk side sees it 2 to 3 pclk edges later.
+presetn low               From the third pclk edge the slave is in reset: apb_pready,
+                          apb_pslverr and apb_prdata are low, and the request is low.
+presetn high              From the third pclk edge the slave takes transfers again, including
+                          an access phase held through the reset. A clk_dsp access waits until
+                          the acknowledge of a cut transfer has been seen low.
+========================  ===================================================================
+
+The clk_dsp side accepts a request only while DSP_READY is 1, and DSP_READY
+rises only while the request is low. A request that was raised before a
+clk_dsp reset is therefore never executed after it.
+
+A transfer cut by either reset has taken effect if the clk_dsp half sampled
+its request before that half was reset, and has had no effect otherwise.
+Because the clk_dsp reset returns every clk_dsp register to its reset
+value, the effect of a transfer cut by rst_dsp_n is not visible afterwards.
+A transfer cut by presetn has taken effect when the slave had taken it,
+that is when apb_psel was high at a pclk edge before the third edge after
+presetn fell. The request then stays high for at least one pclk cycle, and
+the clk_dsp side samples it within 3 clk_dsp cycles. Software reads
+STATUS after a reset and repeats what it needs.
+
+7.5 Reset lengths and windows
+-----------------------------
+
+The minimum lengths are set by the synchronizers. The flush and the
+handshake are timed inside the block and need no longer reset.
+
+==========  ==============================  ==========================================================
+Reset       Minimum low time                Access window
+==========  ==============================  ==========================================================
+rst_dsp_n   4 clk_dsp cycles                From the falling edge until DSP_READY is seen: accesses to
+                                            clk_dsp registers end with PSLVERR or complete as before
+                                            the reset. DSP_READY is seen at most 8 pclk cycles after
+                                            the rising edge.
+presetn     3 pclk cycles                   From the third pclk edge after the falling edge until the
+                                            second edge after the rising edge the slave takes no
+                                            transfer, and apb_pready is low.
+==========  ==============================  ==========================================================
+
+Both resets may be asserted together in any order. The block is ready when
+STATUS.DSP_READY reads 1.
+
+8 Memories
+==========
+
+The seven capture buffers are the kit's ``fakeram_256x64`` (16.72 x 42 um,
+every pin on its left edge on M4, typical Liberty only), behind the wrapper
+``sram_256x64``. Three hold input vectors (192 of 192 bits used) and four
+hold output vectors (224 of 256 bits used). Each SRAM's address, data and
+enables come from flip-flops and its read data goes to a flip-flop. Figures
+that rest on the typical-only model are estimates.
+
+9 Floorplan
+===========
+
+The outline is a rectangle of about 2.4:1. The tiles sit in two rows of
+four, and the top owns the spine between the rows and a column along each of
+the west and east edges. Lanes 0 to 3 run from west to east in the north
+row, and lanes 7 to 4 from west to east in the south row, so every neighbor
+pair shares a channel, lanes 3 and 4 meet across the east end, and lanes 7
+and 0 meet across the west end beside the feeders. The tile has its spine
+pins on its north edge, its lane+1 pins on its east edge and its lane-1 pins
+on its west edge. South-row tiles are placed FN and north-row tiles FS.
+
+The three input SRAMs stand in the west column with their pins facing east,
+beside the feeders. The four output SRAMs stand in the east column with their
+pins facing west, beside the output stage. The feeders, A stages and adv
+registers sit at the spine's west end, the coefficient banks and broadcast
+register at its centre, the collection and output registers at its east end,
+and the APB slave and pclk logic at its southwest corner. Channels between
+tiles, and between a tile and an SRAM column, are 10 um and never more than
+12 um.
+
+Sample inputs are on the west edge and outputs on the east edge, on M4 and
+M6, centred on the spine. APB and pclk are on the south edge at its west end,
+clk_dsp at the southwest corner, and scan ports on the south edge east of
+APB. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only.
+
+The spine height is set by its widest cut (samples, results, coefficient
+broadcast and APB traffic) at no more than 80% of the M4 and M6 tracks left
+after straps and the global-route adjustment. The die stays at least 4 x 42
+um plus the output pin window tall, or the output SRAMs stand as two stacks
+of two. The sizes from the first synthesis are given in section 12.
+
+10 Clock structure and power grid
+=================================
+
+clk_dsp is distributed by a designed trunk from the corner pin up the west
+channel to the spine, then along the spine as a balanced H-tree with one tap
+for each tile column. Each tap feeds the clock pin at the middle of the spine
+edge of the north and south tile, and leaf taps feed the top's own registers.
+Trunk wires use M6 along the spine and M7 across it, at double width and
+spacing. The tile's tree starts at its clock pin, with the clock gates at
+the leaves, each driving at most about 32 flip-flops.
+
+Insertion delay is budgeted at 520 ps without derates (330 ps from the pin to
+the farthest tile pin, 190 ps inside a tile), 546 ps derated against the
+limit of 595 ps. Skew is budgeted at 30 ps inside a tile, 25 ps between tile
+pins and 34 ps of derate on unshared branches, 89 ps against the limit of
+100 ps.
+
+Each tile has M1 rails, M2 followers and M5 and M6 straps, and its supply
+pins are its M6 straps. The top adds M5 and M6 straps over its own rows and
+over each SRAM, and an M8 and M9 mesh over the whole block, joined to the
+tiles through M7. The static drop limit of 3% per rail is shared as 1.0%
+inside a tile and 2.0% from the bumps to the tile pins and top cells. Each
+capture SRAM counts as 3 mW. At the top the tiles are macros, so each tile
+counts with the power measured in its own run on the sustained workload,
+drawn at its M6 supply pins. A top-level drop analysis that has no power
+figure for a tile is not a valid result.
+
+11 Budgets
+==========
+
+Every path that leaves a partition gets half the period on each side, less
+the uncertainty: (888.8 - 27) / 2 = 430.9 ps for the setup of a tile port.
+CDC paths between pclk and clk_dsp are bounded by set_max_delay of one
+clk_dsp period, 888.8 ps.
+
+The coefficient broadcast leaves one register set at the spine's centre and
+reaches eight tile input registers in one cycle. ``adv`` leaves its register
+at the top and reaches every clock gate in the block in one cycle.
+
+==============  =============  ==============  ===================  ===================  ========
+Level           Cells planned  Cells setting   Synthesized at most  Utilization start    IR drop
+==============  =============  ==============  ===================  ===================  ========
+dpd_lane        28,000         56,000          84,000               58%                  1.0%
+dpd_actuator    12,000         24,000          36,000               52%                  2.0%
+==============  =============  ==============  ===================  ===================  ========
+
+12 Sizes from the first synthesis
+=================================
+
+The first synthesis sets TAPS, and the floorplan sizes follow from it. This
+section is completed from that run.

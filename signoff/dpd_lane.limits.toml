@@ -1,0 +1,26 @@
+# dpd_lane: GMP predistortion lane tile, one of eight, hardened once
+
+kind = "block"
+kit = "asap7"
+cells = 56000
+
+# clk_dsp at 1.125 GHz in func; scan shift at 100 MHz
+[[timing.clock]]
+name = "clk_dsp"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_dsp"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# 3% static drop per rail, 1.0% of it inside the tile
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
