@@ -43,7 +43,7 @@ p2 = \|x\|^2                  unsigned 12-bit U1.11          floor((I^2 + Q^2 + 
 p4 = \|x\|^4                  unsigned 12-bit U1.11          floor((p2^2 + 2^10) / 2^11), saturated to 4095
 coefficient (re, im)          signed 14-bit Q2.12            APB register
 gain g_l (re, im)             signed 29-bit, 23 fraction     exact
-accumulator (re, im)          signed, 34 fraction bits       exact
+accumulator (re, im)          signed 40 + TAPS bits, 34 frac exact
 output (re, im)               signed 14-bit Q2.12            floor(acc / 2^22 + 1/2), saturated to [-8192, 8191]
 ============================  =============================  ==============================================================
 
@@ -168,6 +168,7 @@ coef_in           in     140 x TAPS       active coefficient set from the broadc
 y_out             out    28               result from T10, I in [13:0], Q in [27:14]
 nb_p2_t3_out      out    12               p2 at T3 (lead term of lane 7, from lane 0)
 nb_t4_out         out    NB_W             p2 at T4; at TAPS = 2 also p4 [23:12] and the sample [47:24]
+nb_lead_out       out    12               p2 at T4, the lead term of lane k-1
 nb_lead_in        in     12               p2(n+1)
 nb_lag_in         in     NB_LAG_W         p2(n-1); at TAPS = 2 also p4(n-1), x(n-1) and p2(n-2)
 scan_en           in     1                scan shift enable, test enable of the clock gates
@@ -180,7 +181,16 @@ fields in the order c0_re, c0_im, c2_re, c2_im, c4_re, c4_im, cg_re, cg_im,
 cd_re, cd_im from the least significant bit up, starting at bit 140 x l.
 
 At TAPS = 2 the lag input holds p2(n-1) in [11:0], p4(n-1) in [23:12],
-x(n-1) in [47:24] and p2(n-2) in [59:48].
+x(n-1) in [47:24] and p2(n-2) in [59:48]. A sample in the exports and the
+lag input has the layout of x_in (I in the low 12 bits).
+
+nb_t4_out and nb_lead_out carry the same T4 p2 register to the east and
+west edges, so that each neighbour link runs straight across its channel.
+
+The tile is instantiated at the top without a parameter override, as a
+hardened block is. TAPS is therefore set in both ``dpd_lane`` and
+``dpd_actuator``, and the two defaults must be equal. A difference shows as
+a width mismatch on coef_in. TAPS is 2 (section 12).
 
 5 Pipeline and latency
 ======================
@@ -237,7 +247,7 @@ listed below for lane k.
 ==================  ========  ===================================  ===========================================
 Value at T5         TAPS      Source for 1 <= k <= 6               Lanes 0 and 7
 ==================  ========  ===================================  ===========================================
-p2(n+1) lead        1, 2      lane k+1, T4                          lane 7: lane 0, T3 (next vector)
+p2(n+1) lead        1, 2      lane k+1, T4 (nb_lead_out)            lane 7: lane 0, T3 (next vector)
 p2(n-1) lag         1, 2      lane k-1, T4                          lane 0: history register of lane 7's T4
 p4(n-1)             2         lane k-1, T4                          lane 0: history register of lane 7's T4
 x(n-1)              2         lane k-1, T4                          lane 0: history register of lane 7's T4
@@ -255,9 +265,11 @@ is in reset.
 
 The coefficient bank of the active set feeds the broadcast register B at the
 centre of the spine. B loads at every advance, and each tile's T1
-coefficient register loads from B at every advance. The gain stage reads the
-T1 coefficient register between T5 and T6, and no later stage reads a
-coefficient.
+coefficient register loads from B at every advance. The gain stage takes all
+its coefficients from the T1 register between T5 and T6. The products of c2,
+c4, cg and cd are reduced into T6, and c0 x 2^11 is registered in T6 beside
+them and added between T6 and T7. No other stage reads the T1 coefficient
+register.
 
 6 Control
 =========
@@ -291,6 +303,13 @@ entered A1 four advances before the select flip.
 A write to a coefficient of the active set, or of the set that a pending
 swap names, is refused with PSLVERR and has no effect.
 
+A request is executed by the clk_dsp side at one clock edge. A swap executed
+at an edge that is also an advance becomes pending there, and its select
+flip is the first advance after that edge. SWAP_VECTOR reads 0 after reset
+and keeps its value until the next select flip. When two swaps follow each
+other within four vectors, the later set takes every vector from its own
+SWAP_VECTOR on.
+
 6.2 Capture
 -----------
 
@@ -314,7 +333,11 @@ A capture is busy from the accepted CAPTURE write until the output row 255
 has been written. While it is busy, a CAPTURE write and a read of capture
 memory are refused with PSLVERR and have no effect, so that a single-port
 SRAM never sees a read and a write together and a second arm never
-misaligns the rows. When the capture ends, STATE.CAPTURE_DONE is set.
+misaligns the rows. When the capture ends, STATE.CAPTURE_DONE is set. A
+capture ends only when its last marked vector has reached O1, 13 accepted
+vectors after it entered A1, and only the clk_dsp reset cancels it. The
+SRAMs have no reset: rows not written by a capture, and every row before the
+first capture, read undefined data.
 
 An SRAM write happens at the clock edge after the one at which A1 (or O1)
 loaded the marked vector, from the address, enable and data flip-flops.
@@ -399,7 +422,8 @@ Address                         Register        Domain     Acc   Fields
 Coefficient index j is 0 for c0, 1 for c2, 2 for c4, 3 for cg and 4 for cd.
 Indices j of 5 to 7, and taps l at or above TAPS, are not mapped. Sample
 index i is 8 r + k for row r and lane k. Coefficient reads return the fields
-without sign extension. STATE.CAPTURE_DONE is set when a capture ends and
+without sign extension. STATE.PENDING_SET reads 0 while no swap is pending.
+A transfer that ends with PSLVERR returns zero read data. STATE.CAPTURE_DONE is set when a capture ends and
 cleared by the next accepted arm or by the clk_dsp reset.
 
 7.4 Resets and the handshake

@@ -1,0 +1,77 @@
+{
+  "top": "dpd_lane",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
+    "rtl/csa_tree.sv",
+    "rtl/lane_booth_encode.sv",
+    "rtl/lane_booth_rows.sv",
+    "rtl/lane_square_rows.sv",
+    "rtl/lane_magnitude.sv",
+    "rtl/lane_power_round.sv",
+    "rtl/lane_quartic.sv",
+    "rtl/lane_gain_tree.sv",
+    "rtl/lane_gain_add.sv",
+    "rtl/lane_output_tree.sv",
+    "rtl/lane_output_round.sv",
+    "rtl/dpd_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": null,
+  "bench": {
+    "top": "dpd_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/top_advance.sv",
+      "rtl/top_feeder.sv",
+      "rtl/top_marks.sv",
+      "rtl/top_coef_bank.sv",
+      "rtl/top_broadcast.sv",
+      "rtl/top_swap.sv",
+      "rtl/top_capture.sv",
+      "rtl/top_output.sv",
+      "rtl/apb_slave.sv",
+      "rtl/dsp_regs.sv",
+      "rtl/dpd_actuator.sv",
+      "tb/dpd_ref_pkg.sv",
+      "tb/dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpd_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dpd_lane/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

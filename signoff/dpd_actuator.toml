@@ -1,0 +1,151 @@
+# ---------------------------------------------------------------------------
+# dpd_actuator.toml : sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+
+include = "signoff/dpd_actuator.limits.toml"
+design  = "design.json"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpd_actuator/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpd_actuator/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+
+# Scan and test ports take the partition rule, half of the period after the
+# uncertainty on each side.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4309]
+output_ns = [0.0, 0.4309]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# Clock and reset ports are driven like the others.
+[[timing.port]]
+name      = "clk_dsp"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "pclk"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "rst_dsp_n"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "presetn"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# In the shift mode the functional ports keep their functional budgets, and
+# the scan ports take half of the 10 ns shift period after the uncertainty.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "tx_on"
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.445]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 8.0
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# With scan_mode high the reset ports drive the internal resets directly,
+# in step with the shift clock.
+[[timing.port]]
+name      = "rst_dsp_n"
+modes     = ["shift"]
+input_ns  = [0.0, 4.85]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "presetn"
+modes     = ["shift"]
+input_ns  = [0.0, 4.85]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.85]
+output_ns = [0.0, 4.85]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------------------
+# Clock crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dsp_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each sampled by a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.*request*", "u_dsp_regs.*acknowledge*", "u_dsp_regs.*ready*"]
+reason = "request, acknowledge and DSP_READY of the four-phase APB handshake"
+
+# ---------------------------------------------------------------------------
+# Hardened blocks and memories
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "dpd_lane"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/dpd_actuator/synth.v"
+def   = "build/dpd_actuator/place.def"
