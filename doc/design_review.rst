@@ -23,30 +23,30 @@ DR-01   cd = 1.0 alone, step to I = 0.5: a receive register    high      Every n
         giving 0.5 where the model gives 0.625                           0's lag a top history register (specification 5.2)
 DR-02   rst_dsp_n in mid-traffic with adv low: A1, A2 and      high      adv is held at 1 during reset and a 16-cycle flush, A1 and   bench ``reset_dsp``, ``reset_both``; the
         history kept pre-reset data behind their gates                   history load zeros, valid bits are 0 (specification 6.3)     four-state reset check
-DR-03   A capture read during a transmit-off slot returned     high      SRAM gates and their address and enable flops are enabled   bench ``capture`` (reads with tx_on low and
-        the last row written, because the SRAM clock sat                 by a capture write or a pending read, never by adv alone    with in_valid low)
+DR-03   A capture read during a transmit-off slot returned     high      SRAM gates and their address and enable flops are enabled    bench ``capture`` (reads with tx_on low and
+        the last row written, because the SRAM clock sat                 by a capture write or a pending read, never by adv alone     with in_valid low)
         behind the adv gate
-DR-04   About 440 east-west wires at TAPS = 1 and 580 at       high      Spine height set by the widest cut at no more than 80% of   first top-level global route, congestion map
+DR-04   About 440 east-west wires at TAPS = 1 and 580 at       high      Spine height set by the widest cut at no more than 80% of    first top-level global route, congestion map
         TAPS = 2 overflowed a 20 um spine                                the adjusted M4 and M6 tracks (specification 9)              under ``runs/``
-DR-05   Skew of 114 ps and insertion of 588 ps once the 5%    high      Budgets of 520 ps insertion without derates (546 ps          flat timing script, every corner
-        derates on unshared branches are counted                        derated) and 89 ps skew (specification 10)
-DR-06   15 registers from A0 to O1 give a latency of 14, not   medium    L = 14 from A0 to O1. A valid bit and a capture mark move   bench ``workload`` (latency of every
+DR-05   Skew of 114 ps and insertion of 588 ps once the 5%     high      Budgets of 520 ps insertion without derates (546 ps          flat timing script, every corner
+        derates on unshared branches are counted                         derated) and 89 ps skew (specification 10)
+DR-06   15 registers from A0 to O1 give a latency of 14, not   medium    L = 14 from A0 to O1. A valid bit and a capture mark move    bench ``workload`` (latency of every
         16, so out_valid and capture rows were misaligned                with each vector (specification 5.1)                         sample), ``capture`` (row pairing)
-DR-07   presetn cut a write after the clk_dsp half had done    medium    The outcome is defined by whether the clk_dsp half sampled  bench ``reset_dsp``, ``reset_apb`` (a reset
-        it, so the write landed while the master saw no                  the request (specification 7.4)                              in each cycle of a write, read and swap)
+DR-07   presetn cut a write after the clk_dsp half had done    medium    The outcome is defined by whether the clk_dsp half sampled   bench ``reset_dsp``, ``reset_apb`` (a reset
+        it, so the write landed while the master saw no                  the request (interface, section 6)                           in each cycle of a write, read and swap)
         completion
-DR-08   Accesses near reset edges could hang or complete       medium    Windows stated in pclk cycles, apb_pready resets low, an    bench ``reset_dsp``, ``reset_apb`` (access in
-        without effect                                                   access phase is decoded without its setup phase (7.5)        the first cycle after each reset)
+DR-08   Accesses near reset edges could hang or complete       medium    Windows stated in pclk cycles, apb_pready resets low, an     bench ``reset_dsp``, ``reset_apb`` (access in
+        without effect                                                   access phase is decoded without its setup phase        the   first cycle after each reset)
 DR-09   With scan_en held in every SDC, no flow stage timed    medium    The flow SDC leaves scan_en and scan_mode free. The func     sign-off in the shift mode at the fast corner;
         or repaired scan chain hold                                      and shift SDCs serve sign-off                                scan shift simulation
-DR-10   A tile of 3,000 um^2 gives a die too short for four    medium    The die stays at least 4 x 42 um plus the pin window tall,  floorplan check in CI
+DR-10   A tile of 3,000 um^2 gives a die too short for four    medium    The die stays at least 4 x 42 um plus the pin window tall,   floorplan check in CI
         stacked output SRAMs                                             or the SRAMs stand as two stacks of two
-DR-11   The cell setting was read as a synthesis limit         medium    The setting stays at twice the planned count, and           sign-off size check at each level
+DR-11   The cell setting was read as a synthesis limit         medium    The setting stays at twice the planned count, and            sign-off size check at each level
                                                                          synthesis may hold 1.5 times the setting
-DR-12   A vector accepted before a long transmit-off slot      low       Latency is 14 cycles on an unbroken stream and constant     bench ``gaps`` (latency in accepted vectors)
+DR-12   A vector accepted before a long transmit-off slot      low       Latency is 14 cycles on an unbroken stream and constant      bench ``gaps`` (latency in accepted vectors)
         leaves thousands of cycles later                                 in accepted vectors. The integration notes state the
                                                                          burst tail
-DR-13   SWAP_VECTOR taken at the select flip was about four    low       SWAP_VECTOR names the first vector on the new set, V - 4    bench ``swap``
+DR-13   SWAP_VECTOR taken at the select flip was about four    low       SWAP_VECTOR names the first vector on the new set, V - 4     bench ``swap``
         vectors high                                                     (specification 6.1)
 ======  =====================================================  ========  ===========================================================  ===========================================
 
@@ -65,6 +65,6 @@ SR-2    At the end of reset, adv was still 1 for one edge, so  high      The A1 
         A1 took the vector on in_data, never accepted                    zeros (specification 6.3)                                    reset, lane 0 history checked)
 SR-3    A second arm during a capture restarted the row        medium    An arm is refused with PSLVERR until the capture's last      bench ``capture``
         counters and misaligned input and output rows                    output row is written (specification 6.2)
-SR-4    A swap before the first vector after reset gave        low       SWAP_VECTOR reads 0 when V - 4 points before vector 0       bench ``swap``
+SR-4    A swap before the first vector after reset gave        low       SWAP_VECTOR reads 0 when V - 4 points before vector 0        bench ``swap``
         SWAP_VECTOR = 0xFFFC                                             (specification 6.1)
 ======  =====================================================  ========  ===========================================================  ===========================================

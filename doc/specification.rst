@@ -43,7 +43,7 @@ p2 = \|x\|^2                  unsigned 12-bit U1.11          floor((I^2 + Q^2 + 
 p4 = \|x\|^4                  unsigned 12-bit U1.11          floor((p2^2 + 2^10) / 2^11), saturated to 4095
 coefficient (re, im)          signed 14-bit Q2.12            APB register
 gain g_l (re, im)             signed 29-bit, 23 fraction     exact
-accumulator (re, im)          signed 40 + TAPS bits, 34 frac exact
+accumulator (re, im)          signed, 40 + TAPS bits         exact, 34 fraction bits
 output (re, im)               signed 14-bit Q2.12            floor(acc / 2^22 + 1/2), saturated to [-8192, 8191]
 ============================  =============================  ==============================================================
 
@@ -104,7 +104,7 @@ asynchronous reset. Each reset port is sampled by a two-stage synchronizer
 (``sync_2ff``) in its own domain. With scan_mode high the synchronizer is
 bypassed and the reset port drives the internal reset directly, so that
 scan test controls it. The tile has no reset. Its registers hold data only
-and are flushed by zero vectors (section 7.2).
+and are flushed by zero vectors (section 6.3).
 
 Scan is full scan on every flip-flop of both levels. Clock gates are kit ICG
 cells behind the ``clock_gate`` wrapper, whose test enable is scan_en.
@@ -113,84 +113,10 @@ Synchronizers sit behind ``sync_2ff`` and SRAMs behind ``sram_256x64``.
 4 Ports
 =======
 
-4.1 Top
--------
-
-The top's ports are listed below. Budgets count from the mean clock arrival
-at the registers.
-
-==================  =====  =====  =======  =====================================
-Port                Dir    Width  Clock    Budget
-==================  =====  =====  =======  =====================================
-clk_dsp             in     1      .        .
-rst_dsp_n           in     1      async    .
-in_data             in     192    clk_dsp  356 ps input delay
-in_valid            in     1      clk_dsp  356 ps input delay
-tx_on               in     1      clk_dsp  356 ps input delay
-out_data            out    224    clk_dsp  445 ps output delay
-out_valid           out    1      clk_dsp  445 ps output delay
-pclk                in     1      .        .
-presetn             in     1      async    .
-apb_paddr           in     16     pclk     4.5 ns
-apb_psel            in     1      pclk     4.5 ns
-apb_penable         in     1      pclk     4.5 ns
-apb_pwrite          in     1      pclk     4.5 ns
-apb_pwdata          in     32     pclk     4.5 ns
-apb_prdata          out    32     pclk     4.5 ns
-apb_pready          out    1      pclk     4.5 ns
-apb_pslverr         out    1      pclk     4.5 ns
-scan_en             in     1      static   held in func, set in shift
-scan_mode           in     1      static   held in func, set in shift
-scan_in             in     9      shift    chains 0 to 7 on clk_dsp, chain 8 on pclk
-scan_out            out    9      shift    as scan_in
-==================  =====  =====  =======  =====================================
-
-Lane k of in_data occupies bits [24k+23:24k], with I in the low 12 bits and
-Q in the high 12. Lane k of out_data occupies bits [28k+27:28k], with I in
-the low 14 bits. Scan outputs are tied low in the RTL until the chains are
-stitched.
-
-4.2 Tile
---------
-
-The tile's ports are grouped by prefix. ``NB_W`` = 12 + 36 x (TAPS-1) and
-``NB_LAG_W`` = NB_W + 12 x (TAPS-1). Every port other than clk_dsp, adv_in
-and the scan ports leaves a register or enters one, so no combinational path
-crosses a partition edge.
-
-================  =====  ===============  ================================================================
-Port              Dir    Width            Content
-================  =====  ===============  ================================================================
-clk_dsp           in     1                clock
-adv_in            in     1                advance enable, straight to every clock gate's enable
-x_in              in     24               own sample from the top's A2, I in [11:0], Q in [23:12]
-coef_in           in     140 x TAPS       active coefficient set from the broadcast register
-y_out             out    28               result from T10, I in [13:0], Q in [27:14]
-nb_p2_t3_out      out    12               p2 at T3 (lead term of lane 7, from lane 0)
-nb_t4_out         out    NB_W             p2 at T4; at TAPS = 2 also p4 [23:12] and the sample [47:24]
-nb_lead_out       out    12               p2 at T4, the lead term of lane k-1
-nb_lead_in        in     12               p2(n+1)
-nb_lag_in         in     NB_LAG_W         p2(n-1); at TAPS = 2 also p4(n-1), x(n-1) and p2(n-2)
-scan_en           in     1                scan shift enable, test enable of the clock gates
-scan_in           in     1                scan chain input
-scan_out          out    1                scan chain output
-================  =====  ===============  ================================================================
-
-The coefficient word ``coef_in`` holds, for each tap l, the ten 14-bit
-fields in the order c0_re, c0_im, c2_re, c2_im, c4_re, c4_im, cg_re, cg_im,
-cd_re, cd_im from the least significant bit up, starting at bit 140 x l.
-
-At TAPS = 2 the lag input holds p2(n-1) in [11:0], p4(n-1) in [23:12],
-x(n-1) in [47:24] and p2(n-2) in [59:48]. A sample in the exports and the
-lag input has the layout of x_in (I in the low 12 bits).
-
-nb_t4_out and nb_lead_out carry the same T4 p2 register to the east and
-west edges, so that each neighbour link runs straight across its channel.
-
-The tile is instantiated at the top without a parameter override, as a
-hardened block is. TAPS is therefore set in both ``dpd_lane`` and
-``dpd_actuator``, and the two defaults must be equal. A difference shows as
-a width mismatch on coef_in. TAPS is 2 (section 12).
+The ports of both levels are listed in the Cretonne-DPD actuator interface
+document, section 1, with their layout and budgets. Lane k of in_data
+occupies bits [24k+23:24k] and lane k of out_data bits [28k+27:28k], with I
+in the low bits.
 
 5 Pipeline and latency
 ======================
@@ -362,132 +288,15 @@ vectors through every stage, which clears the tiles, and history reads zero
 afterwards. The coefficient banks load the reset set while the domain is in
 reset.
 
-7 APB slave and clock crossing
-==============================
+7 Control interface
+===================
 
-7.1 Transfers
--------------
-
-The slave is APB3 on pclk. An access to STATUS is served in the pclk
-domain. Every other access crosses to the clk_dsp domain through a
-four-phase request and acknowledge handshake, with a two-stage synchronizer
-in each direction, and returns with wait states. The address, write data and
-direction are held in pclk registers while the request is high, and the read
-data and error in clk_dsp registers while the acknowledge is high.
-
-The slave takes a transfer at the first pclk edge at which apb_psel is high
-and it is idle and out of reset. It does not need to have seen the setup
-phase, so an access phase that is held through a reset is decoded when the
-reset ends. apb_pready is high in the cycle that ends the transfer and low in
-reset. apb_pslverr and apb_prdata are valid in that cycle and zero
-otherwise. A transfer served in the pclk domain completes in the cycle after
-the slave takes it, which gives no wait state after a setup phase.
-
-A new request is raised only after the acknowledge of the previous one has
-been seen low.
-
-7.2 Errors
-----------
-
-A transfer ends with PSLVERR, and has no effect, in each of these cases:
-
-* the clk_dsp domain is not ready (STATUS.DSP_READY is 0), for any address
-  but STATUS;
-* the address is not mapped;
-* a write to a read-only register or a read of a write-only register;
-* the conditions of section 6 (write to the active or pending set, swap
-  while one is pending or to the active set, arm or capture read while a
-  capture is busy).
-
-7.3 Register map
-----------------
-
-The map uses byte addresses. apb_paddr[1:0] are ignored. Fields not listed
-read as zero and are ignored on writes.
-
-==============================  ==============  =========  ====  =============================================================
-Address                         Register        Domain     Acc   Fields
-==============================  ==============  =========  ====  =============================================================
-0x0000                          STATUS          pclk       RO    [0] DSP_READY
-0x0004                          STATE           clk_dsp    RO    [1:0] ACTIVE_SET, [2] SWAP_PENDING, [4:3] PENDING_SET,
-                                                                 [5] CAPTURE_BUSY, [6] CAPTURE_DONE
-0x0008                          SWAP            clk_dsp    WO    [1:0] target set
-0x000C                          SWAP_VECTOR     clk_dsp    RO    [15:0] first vector on the new set
-0x0010                          CAPTURE         clk_dsp    WO    any write arms a capture
-0x0100 + 0x40 s + 0x20 l + 4 j  COEF            clk_dsp    RW    [13:0] re, [29:16] im; set s, tap l, coefficient j
-0x8000 + 4 i                    CAPTURE_IN      clk_dsp    RO    [11:0] I, [27:16] Q of input sample i (0 to 2047)
-0xA000 + 4 i                    CAPTURE_OUT     clk_dsp    RO    [13:0] I, [29:16] Q of output sample i (0 to 2047)
-==============================  ==============  =========  ====  =============================================================
-
-Coefficient index j is 0 for c0, 1 for c2, 2 for c4, 3 for cg and 4 for cd.
-Indices j of 5 to 7, and taps l at or above TAPS, are not mapped. Sample
-index i is 8 r + k for row r and lane k. Coefficient reads return the fields
-without sign extension. STATE.PENDING_SET reads 0 while no swap is pending.
-A transfer that ends with PSLVERR returns zero read data. STATE.CAPTURE_DONE is set when a capture ends and
-cleared by the next accepted arm or by the clk_dsp reset.
-
-7.4 Resets and the handshake
-----------------------------
-
-Each reset acts on its own domain only. rst_dsp_n alone leaves the pclk
-registers intact, and presetn alone leaves the datapath running on its
-coefficients.
-
-Each reset port passes through a two-stage synchronizer, so a domain acts on
-a change of its reset port at the third rising edge of its clock after the
-change, and at the first two edges it still acts as before. The table below
-gives what follows each change.
-
-========================  ===================================================================
-Event                     Behaviour
-========================  ===================================================================
-rst_dsp_n low             From the third clk_dsp edge every clk_dsp register is in reset and
-                          DSP_READY is low. An in-flight or new access to a clk_dsp register
-                          ends with PSLVERR once the pclk side has seen DSP_READY low.
-rst_dsp_n high            The reset ends at the third edge, the flush runs for 16 cycles, and
-                          DSP_READY rises at the next edge at which the request is low. The
-                          pclk side sees it 2 to 3 pclk edges later.
-presetn low               From the third pclk edge the slave is in reset: apb_pready,
-                          apb_pslverr and apb_prdata are low, and the request is low.
-presetn high              From the third pclk edge the slave takes transfers again, including
-                          an access phase held through the reset. A clk_dsp access waits until
-                          the acknowledge of a cut transfer has been seen low.
-========================  ===================================================================
-
-The clk_dsp side accepts a request only while DSP_READY is 1, and DSP_READY
-rises only while the request is low. A request that was raised before a
-clk_dsp reset is therefore never executed after it.
-
-A transfer cut by either reset has taken effect if the clk_dsp half sampled
-its request before that half was reset, and has had no effect otherwise.
-Because the clk_dsp reset returns every clk_dsp register to its reset
-value, the effect of a transfer cut by rst_dsp_n is not visible afterwards.
-A transfer cut by presetn has taken effect when the slave had taken it,
-that is when apb_psel was high at a pclk edge before the third edge after
-presetn fell. The request then stays high for at least one pclk cycle, and
-the clk_dsp side samples it within 3 clk_dsp cycles. Software reads
-STATUS after a reset and repeats what it needs.
-
-7.5 Reset lengths and windows
------------------------------
-
-The minimum lengths are set by the synchronizers. The flush and the
-handshake are timed inside the block and need no longer reset.
-
-==========  ==============================  ==========================================================
-Reset       Minimum low time                Access window
-==========  ==============================  ==========================================================
-rst_dsp_n   4 clk_dsp cycles                From the falling edge until DSP_READY is seen: accesses to
-                                            clk_dsp registers end with PSLVERR or complete as before
-                                            the reset. DSP_READY is seen at most 8 pclk cycles after
-                                            the rising edge.
-presetn     3 pclk cycles                   From the third pclk edge after the falling edge until the
-                                            second edge after the rising edge the slave takes no
-                                            transfer, and apb_pready is low.
-==========  ==============================  ==========================================================
-
-Both resets may be asserted together in any order. The block is ready when
-STATUS.DSP_READY reads 1.
+The control interface is an APB3 slave on pclk. Every register except
+STATUS lives in the clk_dsp domain and is reached through a four-phase
+request and acknowledge handshake with two-stage synchronizers in each
+direction. The transfers, the register map, the errors, the outcome where
+requests meet, and the behaviour and windows around each reset are given in
+the Cretonne-DPD actuator interface document, sections 2 to 6.
 
 8 Memories
 ==========
