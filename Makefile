@@ -1,0 +1,279 @@
+# ---------------------------------------------------------------------------
+# Makefile : Cretonne-DPD build, synthesis through global route
+# ---------------------------------------------------------------------------
+
+# Each stage writes build/LEVEL/STAGE.*. A stage is redone when the content
+# of its inputs changes (an md5 stamp beside it), not when their dates do,
+# so a run restarts from the first stage whose inputs differ.
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       := build
+# TAPS overrides the RTL's default, for trial builds only.
+TAPS        ?=
+RTL_DIR     ?= rtl
+
+export FLOW_HOME
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin and DFFASRHQN an asynchronous control, which no
+# scan flop has. The weak xp cells are barred as in the platform.
+DONT_USE       := DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+
+# Scan flops come in by the swap after the floorplan, never from synthesis.
+SYNTH_DONT_USE := $(DONT_USE) SDF*_ASAP7_75t_*
+
+export DONT_USE
+
+ASAP7_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS        := $(foreach vt,LVT SLVT, \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# $(call stamp,FILES,SETTINGS) writes the md5 of the files and the settings
+# to the target, and leaves an unchanged stamp untouched.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# $(call run_stage,LEVEL,STAGE) runs the router on flow/LEVEL/STAGE.tcl in
+# the folder of the target.
+define run_stage
+	@mkdir -p $(@D)/logs
+	@echo "[$(1)] $(2)"
+	@rm -f $@
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(@D) $(PNR_RUN) flow/$(1)/$(2).tcl > $(@D)/logs/$(2).log 2>&1 \
+	    || { tail -n 30 $(@D)/logs/$(2).log; exit 1; }; \
+	echo "[$(1)] $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Every RTL file counts for each level, since a level reads the modules it
+# needs from the RTL folder. An edit elsewhere then reruns synthesis only,
+# as an unchanged netlist leaves the later stages alone.
+FLOW_COMMON    := $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl reports.tcl spine.tcl)
+RTL_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
+TAPS_PARAMETER := $(if $(TAPS),TAPS=$(TAPS))
+SIGNOFF_SDC    := /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# dpd_lane
+# ---------------------------------------------------------------------------
+
+LANE       ?= $(BUILD)/dpd_lane
+LANE_SDC   := constraints/dpd_lane/flow.sdc
+LANE_SETUP := $(FLOW_COMMON) flow/dpd_lane/setup.tcl $(LANE_SDC) $(SIGNOFF_SDC)
+
+.PHONY: synth-lane floorplan-lane pdn-lane place-lane groute-lane
+synth-lane:     $(LANE)/synth.v
+floorplan-lane: $(LANE)/floorplan.odb
+pdn-lane:       $(LANE)/pdn.odb
+place-lane:     $(LANE)/place.odb
+groute-lane:    $(LANE)/groute.odb
+
+$(LANE)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(LANE_SDC) $(SIGNOFF_SDC),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SYNTH_VERSION))
+
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	@mkdir -p $(LANE)/logs
+	@echo "[dpd_lane] synthesis $(TAPS_PARAMETER)"
+	@start=$$(date +%s); \
+	SYNTH_TOP=dpd_lane SYNTH_RTL=$(RTL_DIR)/dpd_lane.sv SYNTH_RTL_DIR=$(RTL_DIR) SYNTH_PARAMETERS="$(TAPS_PARAMETER)" \
+	SYNTH_SDC=$(LANE_SDC) SYNTH_LIBS="$(SS_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(LANE)/reports SYNTH_STAGES=$(LANE)/synth_stages \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(LANE)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(LANE)/logs/synth.log; exit 1; }; \
+	echo "[dpd_lane] synthesis done in $$(( $$(date +%s) - start )) s"
+	@$(SYNTH_SUMMARY) $(LANE)/logs/synth.log
+
+$(LANE)/floorplan.stamp: $(LANE)/synth.v FORCE
+	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+
+$(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
+	$(call run_stage,dpd_lane,floorplan)
+
+$(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
+	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/pdn.tcl,$(PNR_VERSION))
+
+$(LANE)/pdn.odb: $(LANE)/pdn.stamp
+	$(call run_stage,dpd_lane,pdn)
+
+$(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
+	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/place.tcl,$(DONT_USE) $(PNR_VERSION))
+
+$(LANE)/place.odb: $(LANE)/place.stamp
+	$(call run_stage,dpd_lane,place)
+
+$(LANE)/groute.stamp: $(LANE)/place.odb FORCE
+	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/groute.tcl,$(PNR_VERSION))
+
+$(LANE)/groute.odb: $(LANE)/groute.stamp
+	$(call run_stage,dpd_lane,groute)
+
+# The placed netlist against the RTL, with the synthesis stages as hints.
+.PHONY: equiv-lane
+equiv-lane: $(LANE)/place.odb
+	@echo "[dpd_lane] equivalence of place.v"
+	@EQUIV_THREADS=$(THREADS) $(EQUIV_RUN) dpd_lane $(LANE)/place.v $(RTL_DIR) $(LANE)/synth_stages \
+	    $(LANE)/equivalence "$(TAPS_PARAMETER)" $(SS_LIBS) > $(LANE)/logs/equivalence.log 2>&1 \
+	    || { tail -n 20 $(LANE)/logs/equivalence.log; exit 1; }
+	@$(EQUIV_SUMMARY) $(LANE)/logs/equivalence.log
+
+# ---------------------------------------------------------------------------
+# dpd_actuator
+# ---------------------------------------------------------------------------
+
+# The tiles stand as hardened blocks, timed by the placed tile's view until
+# the routed tile replaces it.
+
+TOP        ?= $(BUILD)/dpd_actuator
+TOP_SDC    := constraints/dpd_actuator/flow.sdc
+SRAM_LIB   := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+TILE_VIEWS := $(LANE)/dpd_lane.lef $(LANE)/dpd_lane_SS.lib
+
+.PHONY: synth-top floorplan-top pdn-top place-top groute-top
+synth-top:      $(TOP)/synth.v
+floorplan-top:  $(TOP)/floorplan.odb
+pdn-top:        $(TOP)/pdn.odb
+place-top:      $(TOP)/place.odb
+groute-top:     $(TOP)/groute.odb
+
+TOP_SETUP  := $(FLOW_COMMON) flow/dpd_actuator/setup.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(TILE_VIEWS)
+
+export FLOW_TILE := $(LANE)
+
+$(TILE_VIEWS): $(LANE)/place.odb
+
+$(TOP)/synth.stamp: $(TILE_VIEWS) FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) $(SIGNOFF_SDC) $(LANE)/dpd_lane_SS.lib,TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SRAM_LIB) $(SYNTH_VERSION))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/logs
+	@echo "[dpd_actuator] synthesis $(TAPS_PARAMETER)"
+	@start=$$(date +%s); \
+	SYNTH_TOP=dpd_actuator SYNTH_RTL=$(RTL_DIR)/dpd_actuator.sv SYNTH_RTL_DIR=$(RTL_DIR) \
+	SYNTH_PARAMETERS="$(TAPS_PARAMETER)" SYNTH_BLACKBOXES=dpd_lane \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(LANE)/dpd_lane_SS.lib $(SRAM_LIB)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP)/reports \
+	SYNTH_STAGES=$(TOP)/synth_stages SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(TOP)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }; \
+	echo "[dpd_actuator] synthesis done in $$(( $$(date +%s) - start )) s"
+	@$(SYNTH_SUMMARY) $(TOP)/logs/synth.log
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
+	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run_stage,dpd_actuator,floorplan)
+
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/pdn.tcl,$(PNR_VERSION))
+
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call run_stage,dpd_actuator,pdn)
+
+$(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
+	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/place.tcl,$(DONT_USE) $(PNR_VERSION))
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run_stage,dpd_actuator,place)
+
+$(TOP)/groute.stamp: $(TOP)/place.odb FORCE
+	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/groute.tcl,$(PNR_VERSION))
+
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call run_stage,dpd_actuator,groute)
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan rules
+# ---------------------------------------------------------------------------
+
+# The placed level against its floorplan: utilization, keep-outs, pin
+# edges, macro orientation, scan chains and routing layers. CI checks the
+# tile, and the top once it is placed.
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+CELL_LEFS       := $(foreach flavour,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: check-floorplan check-floorplan-top
+check-floorplan: $(LANE)/place.odb
+	$(CHECK_FLOORPLAN) --def $(LANE)/place.def --floorplan $(LANE)/floorplan.def \
+	    --settings flow/dpd_lane/setup.tcl $(CELL_LEFS)
+
+check-floorplan-top: $(TOP)/place.odb
+	$(CHECK_FLOORPLAN) --def $(TOP)/place.def --floorplan $(TOP)/floorplan.def \
+	    --settings flow/dpd_actuator/setup.tcl $(CELL_LEFS) \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/dpd_lane.lef
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# The PNG files under runs/img are made here and committed with the run
+# records. The placed tile shows the registers of stages T1 to T8, each
+# stage in its own colour. The congestion picture marks the gcells that the
+# global route left over capacity.
+
+OPENROAD   ?= openroad
+PICTURES   := runs/img
+KIT_LEFS   := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a, \
+                $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+TOP_LEFS   := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/dpd_lane.lef
+
+# $(call picture,LEFS,DEF,MARKERS,WIDTH,GROUPS) draws the target, with the
+# instances that match each pattern of GROUPS in a colour of its own.
+define picture
+	@mkdir -p $(@D) $(BUILD)/pictures
+	@echo "[picture] $@"
+	@PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_MARKERS=$(3) PICTURE_WIDTH=$(4) PICTURE_GROUPS="$(5)" PICTURE_OUT=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl \
+	    > $(BUILD)/pictures/$(notdir $(basename $@)).log 2>&1 \
+	    || { tail -n 20 $(BUILD)/pictures/$(notdir $(basename $@)).log; exit 1; }
+	@test -s $@
+endef
+
+.PHONY: pictures
+pictures: $(PICTURES)/dpd_lane_place.png $(PICTURES)/dpd_actuator_place.png \
+          $(PICTURES)/dpd_actuator_congestion.png
+
+$(PICTURES)/dpd_lane_place.png: $(LANE)/place.odb
+	$(call picture,$(KIT_LEFS),$(LANE)/place.def,,800,$(foreach stage,1 2 3 4 5 6 7 8,u_t$(stage).*))
+
+$(PICTURES)/dpd_actuator_place.png: $(TOP)/place.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/place.def,,1400)
+
+$(PICTURES)/dpd_actuator_congestion.png: $(TOP)/groute.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/groute.def,$(TOP)/reports/groute_congestion.rpt,1400)
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+.PHONY: clean-lane clean-top
+clean-lane:
+	rm -rf $(LANE)
+
+clean-top:
+	rm -rf $(TOP)
+
+include verify.mk
+include backend.mk

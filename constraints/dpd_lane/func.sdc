@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------------
+# func.sdc : dpd_lane constraints, functional mode
+# ---------------------------------------------------------------------------
+
+# Every tile port leaves or enters a register, except clk_dsp, adv_in and
+# scan. Each path across the tile edge gets half of what the period leaves
+# after the uncertainty, (888.8 - 27) / 2 = 430.9 ps, on each side. The port
+# delay is the outside half, so the inside half remains for the tile's logic.
+# The same rule holds for adv_in, whose inside half ends at the clock gates'
+# enables.
+
+set period      888.8
+set uncertainty 27.0
+set budget      [expr {($period - $uncertainty) / 2.0}]
+
+# ---------------------------------------------------------------------------
+# clk_dsp
+# ---------------------------------------------------------------------------
+
+create_clock -name clk_dsp -period $period [get_ports clk_dsp]
+set_clock_uncertainty -setup $uncertainty [get_clocks clk_dsp]
+set_clock_uncertainty -hold  8.0          [get_clocks clk_dsp]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Functional mode: scan_en is low, so the scan inputs of the flops and the
+# test enables of the clock gates are idle.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Drive and load at the tile edge
+# ---------------------------------------------------------------------------
+
+set data_inputs [all_inputs -no_clocks]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_dsp]
+
+set_input_delay  {*}$outside -max $budget $data_inputs
+set_input_delay  {*}$outside -min 0.0     $data_inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0.0     [all_outputs]
+
+# ---------------------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05

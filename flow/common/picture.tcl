@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------------
+# picture.tcl : PNG picture of a level from its DEF
+# ---------------------------------------------------------------------------
+
+# OpenROAD runs this with its GUI on an offscreen display, which the
+# display controls need. The Makefile passes PICTURE_* in the environment.
+# An error would leave the GUI waiting for input, so any failure exits.
+
+proc draw {} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(PICTURE_DEF)
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+
+    # Cells as outlines at any scale, without the supply grid, pin shapes
+    # or blockage hatching that would hide them.
+    gui::set_display_controls "Misc/Detailed view"       visible true
+    gui::set_display_controls "Nets/Power"               visible false
+    gui::set_display_controls "Nets/Ground"              visible false
+    gui::set_display_controls "Misc/Instances/Pins"      visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible false
+    gui::set_display_controls "Blockages/Placement"      visible false
+
+    # Instances whose names match the patterns of PICTURE_GROUPS, one
+    # highlight colour for each pattern. The other cells are then left out.
+    set group 0
+    foreach pattern $::env(PICTURE_GROUPS) {
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                gui::highlight_inst [$inst getName] $group
+            }
+        }
+        incr group
+    }
+    if {$group} {
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+    }
+
+    # Gcells over capacity, from the router's report, as markers
+    if {$::env(PICTURE_MARKERS) ne ""} {
+        set markers [odb::dbMarkerCategory_fromTR [$block getChip] "global route overflow" \
+            $::env(PICTURE_MARKERS)]
+        puts "picture: [$markers getMarkerCount] gcells over capacity"
+        gui::select_marker_category $markers
+    }
+
+    save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+        -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
+}
+
+if {[catch draw message]} {
+    puts "picture: $message"
+    exit 1
+}
+exit

@@ -1,0 +1,323 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : dpd_actuator outline, tiles, SRAMs and pins
+# ---------------------------------------------------------------------------
+
+set corners {SS}
+source flow/dpd_actuator/setup.tcl
+source flow/common/spine.tcl
+
+read_physical_views
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints $flow_sdc
+check_constraints
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+scan_swap scan_en
+
+# ---------------------------------------------------------------------------
+# Masters and instances
+# ---------------------------------------------------------------------------
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} { expr {double($value) / $::dbu} }
+
+# Every offset is a whole number of sites (0.054 um) across and of rows
+# (0.27 um) up, so that macros sit on the placement grid.
+proc on_sites {value} { expr {0.054 * round($value / 0.054)} }
+proc on_rows  {value} { expr {0.27  * round($value / 0.27)} }
+proc rows_below  {value} { expr {0.27  * floor($value / 0.27 + 1e-6)} }
+proc sites_below {value} { expr {0.054 * floor($value / 0.054 + 1e-6)} }
+proc sites_above {value} { expr {0.054 * ceil($value / 0.054 - 1e-6)} }
+
+set tile        [$db findMaster dpd_lane]
+set sram        [$db findMaster fakeram_256x64]
+set tile_width  [microns [$tile getWidth]]
+set tile_height [microns [$tile getHeight]]
+set sram_width  [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+
+proc instances_of {master} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set inst
+    }
+}
+
+# Instances whose name matches pattern, in the order of the number that
+# the pattern captures.
+proc numbered {pattern insts} {
+    set found {}
+    foreach inst $insts {
+        if {[regexp $pattern [$inst getName] -> number]} {
+            lappend found [list $number $inst]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+set lanes        [numbered {^u_lane([0-9]+)$} [instances_of dpd_lane]]
+set input_srams  [numbered {in_ram([0-9]+)}  [instances_of fakeram_256x64]]
+set output_srams [numbered {out_ram([0-9]+)} [instances_of fakeram_256x64]]
+
+proc tile_bits {pattern} {
+    llength [lsearch -all -glob [lmap term [$::tile getMTerms] { $term getName }] $pattern]
+}
+
+# ---------------------------------------------------------------------------
+# Spine
+# ---------------------------------------------------------------------------
+
+set spine        [spine_height [tile_bits x_in*] [tile_bits y_out*] [tile_bits coef_in*]]
+set spine_height [dict get $spine height]
+report_spine $spine
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Two rows of four tiles with the spine between them and SRAM stacks at
+# both ends:
+#   width  = west stacks + 4 tiles + 5 channels + east stacks
+#   height = 2 tiles + spine
+# An SRAM stands beside a tile row, never in the spine, where the sample
+# pins enter and leave. A tile row lower than two SRAMs therefore holds one
+# SRAM in each stack, and a die lower than four SRAMs and the output pin
+# window puts the output SRAMs in two stacks of two.
+
+set channel      [on_sites 10.0]
+set sram_column  [on_sites 21.0]
+set margin       1.08
+
+set per_stack    [expr {2 * int($tile_height / $sram_height)}]
+set west_stacks  [expr {([llength $input_srams]  + $per_stack - 1) / $per_stack}]
+set east_stacks  [expr {([llength $output_srams] + $per_stack - 1) / $per_stack}]
+set stack_pitch  [expr {$sram_column + $channel}]
+set west_width   [expr {$west_stacks * $stack_pitch - $channel}]
+set east_width   [expr {$east_stacks * $stack_pitch - $channel}]
+
+set core_width   [sites_above [expr {$west_width + $east_width + 4 * $tile_width + 5 * $channel}]]
+set core_height  [on_rows     [expr {2 * $tile_height + $spine_height}]]
+set die_width    [expr {$core_width + 2 * $margin}]
+set die_height   [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+apply_stage_settings
+
+set core_north  [expr {$margin + $core_height}]
+set spine_south [expr {$margin + $tile_height}]
+set spine_north [expr {$spine_south + $spine_height}]
+set tiles_west  [expr {$margin + $west_width + $channel}]
+set tiles_east  [expr {$tiles_west + 4 * $tile_width + 3 * $channel}]
+
+puts [format "floorplan: die %.3f x %.3f um, %.2f:1, tile %.3f x %.3f um, spine %.2f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $spine_height]
+puts [format "floorplan: die height %.1f um against 4 SRAMs and the pin window %.1f um, %d SRAMs a stack, stacks %d west and %d east" \
+    $die_height [expr {4 * $sram_height + $spine_height}] $per_stack $west_stacks $east_stacks]
+
+# ---------------------------------------------------------------------------
+# Tiles
+# ---------------------------------------------------------------------------
+
+# Lanes 0 to 3 run west to east in the north row, flipped north to south
+# (FS, written MX) so that their spine pins face the spine. Lanes 7 to 4 run
+# west to east in the south row, flipped east to west (FN, written MY) so
+# that their lane+1 pins face west. Every neighbour pair then faces across
+# one channel, lanes 3 and 4 across the east end and lanes 7 and 0 across
+# the west end.
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$tiles_west + $column * ($tile_width + $channel)}]
+    place_fixed [lindex $lanes $column]              $x $spine_north MX
+    place_fixed [lindex $lanes [expr {7 - $column}]] $x $margin      MY
+}
+
+# ---------------------------------------------------------------------------
+# SRAM stacks
+# ---------------------------------------------------------------------------
+
+# Input SRAMs stand at the west end, mirrored (FN, written MY) so that their
+# pins face east towards the feeders. Output SRAMs stand at the east end
+# unmirrored, pins facing west towards the output stage. Each stack holds
+# one SRAM flush with the south edge of the core and one flush with its
+# north edge, and the stack next to the tiles fills first. The pins keep
+# the rest of the 21 um column free on their side.
+
+set sram_step  [expr {0.27 * ceil($sram_height / 0.27 - 1e-6)}]
+set sram_south $margin
+set sram_north [rows_below [expr {$core_north - $sram_height}]]
+set per_half   [expr {$per_stack / 2}]
+
+proc sram_slot {slot} {
+    global per_half per_stack sram_south sram_north sram_step
+    set stack [expr {$slot / $per_stack}]
+    set level [expr {$slot % $per_stack}]
+    if {$level < $per_half} {
+        set y [expr {$sram_south + $level * $sram_step}]
+    } else {
+        set y [expr {$sram_north - ($level - $per_half) * $sram_step}]
+    }
+    list $stack $y
+}
+
+set slot 0
+foreach inst $input_srams {
+    lassign [sram_slot $slot] stack y
+    set column_west [expr {$tiles_west - $channel - $sram_column - $stack * $stack_pitch}]
+    place_fixed $inst [on_sites $column_west] $y MY
+    incr slot
+}
+
+set slot 0
+foreach inst $output_srams {
+    lassign [sram_slot $slot] stack y
+    set column_east [expr {$tiles_east + $channel + $sram_column + $stack * $stack_pitch}]
+    place_fixed $inst [sites_below [expr {$column_east - $sram_width}]] $y R0
+    incr slot
+}
+
+check_macros {MX MY R0}
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+# The top's cells go in the spine and at both ends. Each tile row, with
+# the channels between its tiles, is blocked, and each SRAM keeps a halo
+# of 2.16 um (8 rows) free for the wires to its pins. Rows left in a channel
+# are dropped by their least width.
+
+set sram_halo 2.16
+foreach y [list $margin $spine_north] {
+    create_blockage -region [list $tiles_west $y $tiles_east [expr {$y + $tile_height}]]
+}
+foreach inst [concat $input_srams $output_srams] {
+    set halo [expr {round($sram_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Samples in on the west edge and out on the east edge, on M4 and M6 and
+# centred on the spine. APB and pclk on the south edge under the west
+# stacks. clk_dsp enters at the foot of the west channel, where its trunk
+# climbs to the spine, with rst_dsp_n beside it. The scan ports follow
+# east of them, under lane 7.
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+set west_channel [expr {$tiles_west - $channel / 2}]
+
+set_io_pin_constraint -pin_names [port_names {in_data* in_valid tx_on}] \
+    -region left:$spine_south-$spine_north
+set_io_pin_constraint -pin_names [port_names {out_data* out_valid}] \
+    -region right:$spine_south-$spine_north
+set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
+    -region bottom:0-[expr {$tiles_west - $channel}]
+set_io_pin_constraint -pin_names [port_names {scan_*}] \
+    -region bottom:$tiles_west-[expr {$tiles_west + $tile_width}]
+
+place_pin -pin_name clk_dsp   -layer M7 -location [list $west_channel 0] -force_to_die_boundary
+place_pin -pin_name rst_dsp_n -layer M5 -location [list [expr {$west_channel + 2.0}] 0] -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 12.0
+
+# ---------------------------------------------------------------------------
+# Register access
+# ---------------------------------------------------------------------------
+
+# Register access reads the SRAMs at both ends within one cycle, from its
+# command register through the read multiplexers to its response register,
+# so its registers and their clock gates are fixed in the rows nearest the
+# middle of the spine, as far from the west stacks as from the east ones.
+# Left to the placer, they went anywhere between the west end and the
+# middle, and a read of the east SRAMs then crossed the die twice.
+
+set access [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] {
+        if {![string match u_dsp_regs.* [$inst getName]]} continue
+        set inst
+    }]]
+set access_count [llength $access]
+set access_left  [expr {round(($die_width / 2 - 10.0) * $dbu)}]
+set access_right [expr {round(($die_width / 2 + 10.0) * $dbu)}]
+set access_y     [expr {($spine_south + $spine_north) / 2 * $dbu}]
+
+# Rows across the 20 um window, nearest the spine's middle first. The cells
+# go side by side, clear of the taps already there.
+set access_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $access_left || [$box xMax] < $access_right} continue
+    lappend access_rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $access_y)}] $row]
+}
+foreach entry [lsort -real -index 0 $access_rows] {
+    if {![llength $access]} break
+    set row   [lindex $entry 1]
+    set box   [$row getBBox]
+    set site  [[$row getSite] getWidth]
+    set taken [lmap inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set other [$inst getBBox]
+        if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
+        list [$other xMin] [$other xMax]
+    }]
+    set x [expr {[$box xMin] + $site * int(ceil(double($access_left - [$box xMin]) / $site))}]
+    while {[llength $access]} {
+        set inst       [lindex $access 0]
+        set cell_width [[$inst getMaster] getWidth]
+        if {$x + $cell_width > $access_right} break
+        set moved 0
+        foreach span $taken {
+            lassign $span low high
+            if {$x < $high && $low < $x + $cell_width} {
+                set x [expr {[$box xMin] + $site * int(ceil(double($high - [$box xMin]) / $site))}]
+                set moved 1
+            }
+        }
+        if {$moved} continue
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x [expr {$x + $cell_width}]]
+        set x [expr {$x + $cell_width}]
+        set access [lrange $access 1 end]
+    }
+}
+if {[llength $access]} {
+    flow_fail "[llength $access] register access cells found no room, such as [[lindex $access 0] getName]"
+}
+puts "floorplan: $access_count register access cells fixed at the middle of the spine"
+
+# ---------------------------------------------------------------------------
+# Utilization of the top's own region
+# ---------------------------------------------------------------------------
+
+report_region_utilization floorplan dpd_lane 0.52
+
+write_db  $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# place.tcl : dpd_actuator global placement, scan stitch and legal placement
+# ---------------------------------------------------------------------------
+
+set corners {SS}
+source flow/dpd_actuator/setup.tcl
+
+read_db $build_dir/pdn.odb
+apply_stage_settings
+read_constraints $flow_sdc
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+# The top's cells fill about an eighth of its free rows. A low target
+# spreads the coefficient banks and the broadcast registers (some 1,450
+# cells) along the middle of the spine, where every east-west wire passes
+# as well. At 0.60 they packed into about 80 um of it, and the global
+# route overflowed there.
+set density 0.35
+
+global_placement -timing_driven -density $density
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Chain 8 holds the pclk flops, from scan_in[8] to scan_out[8]. The clk_dsp
+# flops are shared among chains 0 to 7 by place: chain k runs from
+# scan_in[k] through its share and then enters tile k, whose own chain ends
+# at scan_out[k].
+
+set block [ord::get_db_block]
+set flops [lmap inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+set pclk_flops [lmap cell [all_registers -clock pclk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ni $flops} continue
+    set inst
+}]
+set dsp_flops [lmap inst $flops {
+    if {$inst in $pclk_flops} continue
+    set inst
+}]
+
+set scan_in  [$block findBTerm {scan_in[8]}]
+set scan_out [$block findBTerm {scan_out[8]}]
+set order [scan_order $pclk_flops [pin_centre $scan_in] [pin_centre $scan_out]]
+scan_drive_port {scan_out[8]} [scan_link $order [$scan_in getNet]]
+puts "scan chain 8: [llength $order] flops"
+
+# The clk_dsp flops are cut into four equal groups from west to east, one
+# for each tile column, and each group into a north and a south half, for
+# the tiles of that column.
+set lanes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dpd_lane"} continue
+    list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $inst
+}]
+set lanes [lsort -integer -index 0 [lsort -integer -index 1 $lanes]]
+set by_x [lsort -integer -index 0 [lmap inst $dsp_flops { list {*}[$inst getLocation] $inst }]]
+set count [llength $by_x]
+for {set column 0} {$column < 4} {incr column} {
+    set group [lrange $by_x [expr {$column * $count / 4}] [expr {($column + 1) * $count / 4 - 1}]]
+    set group [lsort -integer -index 1 $group]
+    set half  [expr {[llength $group] / 2}]
+    set south [lindex $lanes [expr {2 * $column}] 2]
+    set north [lindex $lanes [expr {2 * $column + 1}] 2]
+    foreach lane [list $south $north] part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
+        regexp {u_lane([0-9]+)} [$lane getName] -> chain
+        set tile_input [$lane findITerm scan_in]
+        set port_net   [$tile_input getNet]
+        set order [scan_order [lmap entry $part { lindex $entry 2 }] \
+            [pin_centre [$block findBTerm "scan_in\[$chain\]"]] [pin_centre $tile_input]]
+        $tile_input disconnect
+        $tile_input connect [scan_link $order $port_net]
+        puts "scan chain $chain: [llength $order] flops, then [$lane getName]"
+    }
+}
+
+global_placement -timing_driven -incremental -density $density
+check_constraints
+
+# ---------------------------------------------------------------------------
+# Repair and legal placement
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement
+check_macros {R0 MX MY R180}
+check_supplies
+
+# ---------------------------------------------------------------------------
+# Timing at the slow corner
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing place
+report_region_utilization place dpd_lane 0.52
+
+# ---------------------------------------------------------------------------
+# Database, DEF and netlist
+# ---------------------------------------------------------------------------
+
+write_db      $build_dir/place.odb
+write_def     $build_dir/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/place.v

@@ -1,0 +1,179 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : dpd_lane die, rows, scan flops, pins and taps
+# ---------------------------------------------------------------------------
+
+set corners {SS}
+source flow/dpd_lane/setup.tcl
+source flow/common/spine.tcl
+
+read_physical_views
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints $flow_sdc
+check_constraints
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+# The swap comes before the die is sized, so that the scan flops count in
+# the utilization.
+scan_swap scan_en
+
+# ---------------------------------------------------------------------------
+# Die size
+# ---------------------------------------------------------------------------
+
+# The core holds the cells at 58%. Its aspect makes the top outline 2.4:1,
+# with two rows of four tiles round the spine and stacks of SRAMs at both
+# ends:
+#   top width  = SRAM stacks + 4 tile widths + 5 channels + margins
+#   top height = 2 tile heights + spine + margins
+# An SRAM (42 um) stands beside a tile row, never in the spine where the
+# sample pins pass, so the number of stacks follows from the tile height and
+# the solution is repeated until it holds.
+
+set utilization   0.58
+set top_aspect    2.4
+set sram_column   21.0
+set sram_height   42.0
+set input_srams   3
+set output_srams  4
+set channel       10.0
+set margin        1.08
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {$cell_area / $utilization}]
+
+set spine [spine_height [llength [get_ports x_in*]] [llength [get_ports y_out*]] [llength [get_ports coef_in*]]]
+report_spine $spine
+set spine_height [dict get $spine height]
+
+proc stacks_width {stacks} {
+    global sram_column channel
+    expr {$stacks * $sram_column + ($stacks - 1) * $channel}
+}
+
+proc top_width_excess {core_height stacks} {
+    global core_area margin channel top_aspect spine_height
+    lassign $stacks west east
+    set width  [expr {[stacks_width $west] + [stacks_width $east] \
+                      + 4 * ($core_area / $core_height + 2 * $margin) + 5 * $channel + 2 * $margin}]
+    set height [expr {2 * ($core_height + 2 * $margin) + $spine_height + 2 * $margin}]
+    expr {$width - $top_aspect * $height}
+}
+
+proc solve_core_height {stacks} {
+    set low  10.0
+    set high 1000.0
+    while {$high - $low > 0.01} {
+        set middle [expr {($low + $high) / 2}]
+        if {[top_width_excess $middle $stacks] > 0} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    return $low
+}
+
+set stacks {1 1}
+while 1 {
+    set solved_height [solve_core_height $stacks]
+    set per_stack [expr {2 * int(($solved_height + 2 * $margin) / $sram_height)}]
+    if {$per_stack == 0} {
+        flow_fail "a tile row of [format %.1f $solved_height] um is lower than one SRAM"
+    }
+    set needed [list [expr {($input_srams + $per_stack - 1) / $per_stack}] \
+                     [expr {($output_srams + $per_stack - 1) / $per_stack}]]
+    if {$needed eq $stacks} break
+    set stacks $needed
+}
+
+set row_height  0.27
+set site_width  0.054
+set core_height [expr {2 * $row_height * round($solved_height / (2 * $row_height))}]
+set core_width  [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+apply_stage_settings
+
+set top_width  [expr {[stacks_width [lindex $stacks 0]] + [stacks_width [lindex $stacks 1]] \
+                      + 4 * $die_width + 5 * $channel + 2 * $margin}]
+set top_height [expr {2 * $die_height + $spine_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2 with scan flops, core %.3f x %.3f um, %.1f%%, die %.3f x %.3f um" \
+    $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+    $die_width $die_height]
+puts [format "floorplan: top about %.1f x %.1f um, %.2f:1, SRAM stacks %d west and %d east, %d SRAMs each" \
+    $top_width $top_height [expr {$top_width / $top_height}] {*}$stacks $per_stack]
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Spine pins on the north edge, with the clock at its middle. The lane+1
+# exchange is on the east edge and the lane-1 exchange on the west edge.
+# nb_p2_t3_out also leaves by the west edge, since lane 0's west side faces
+# lane 7 across the west end. Each bit of an east output faces the same bit
+# of its west partner, so that tiles of one row join straight across the
+# channel.
+
+proc port_names {patterns} {
+    lmap port [get_ports -quiet $patterns] { get_full_name $port }
+}
+
+proc bit_count {pattern} {
+    llength [get_ports -quiet $pattern]
+}
+
+set north [port_names {x_in* coef_in* adv_in y_out* scan_en scan_in scan_out}]
+set east  [port_names {nb_t4_out* nb_lead_in*}]
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $east  -region right:*
+
+# Pairs across the channel: the T4 export against the lag input, and the
+# lead input against the lead output where the tile has one.
+set facing {}
+set pairs  [list nb_t4_out nb_lag_in [bit_count nb_t4_out*] \
+                 nb_lead_in nb_lead_out [bit_count nb_lead_out*]]
+foreach {east_port west_port width} $pairs {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend facing "$east_port\[$bit\]" "$west_port\[$bit\]"
+    }
+}
+set_io_pin_constraint -mirrored_pins $facing
+
+# The west pins without a partner come from the spine at the top (lane 0's
+# T3 export, and p2(n-2) at TAPS = 2), so they take the half of the west
+# edge nearer the north edge.
+set west [lmap name [port_names {nb_lag_in* nb_lead_out* nb_p2_t3_out*}] {
+    if {$name in $facing} continue
+    set name
+}]
+if {[llength $west]} {
+    set_io_pin_constraint -pin_names $west -region left:[expr {$die_height / 2}]-$die_height
+}
+
+place_pin -pin_name clk_dsp -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
+    -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+write_db  $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

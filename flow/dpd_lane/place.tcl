@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# place.tcl : dpd_lane global placement, scan stitch and legal placement
+# ---------------------------------------------------------------------------
+
+set corners {SS}
+source flow/dpd_lane/setup.tcl
+
+read_db $build_dir/pdn.odb
+apply_stage_settings
+read_constraints $flow_sdc
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+set density 0.68
+
+global_placement -timing_driven -density $density
+
+# ---------------------------------------------------------------------------
+# Scan chain
+# ---------------------------------------------------------------------------
+
+# The chain is stitched once the flops have places, then placement goes on
+# with the chain wires in view.
+set flops [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+set block     [ord::get_db_block]
+set scan_in   [$block findBTerm scan_in]
+set scan_out  [$block findBTerm scan_out]
+set order     [scan_order $flops [pin_centre $scan_in] [pin_centre $scan_out]]
+scan_drive_port scan_out [scan_link $order [$scan_in getNet]]
+puts "scan chain: [llength $order] flops from scan_in to scan_out"
+global_placement -timing_driven -incremental -density $density
+check_constraints
+
+# ---------------------------------------------------------------------------
+# Repair and legal placement
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement
+check_macros {R0 MX MY R180}
+check_supplies
+
+# ---------------------------------------------------------------------------
+# Timing at the slow corner
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing place
+
+# ---------------------------------------------------------------------------
+# Threshold mix
+# ---------------------------------------------------------------------------
+
+set slvt 0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    incr cells
+    if {[string match *_SL $master]} {
+        incr slvt
+    }
+}
+puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# ---------------------------------------------------------------------------
+# Views for the top
+# ---------------------------------------------------------------------------
+
+# Early views, from the placed tile with ideal clocks, for the top's
+# synthesis and floorplan until the routed tile replaces them.
+write_abstract_lef -bloat_occupied_layers $build_dir/dpd_lane.lef
+write_timing_model -corner SS -library_name dpd_lane_SS $build_dir/dpd_lane_SS.lib
+
+# ---------------------------------------------------------------------------
+# Database, DEF and netlist
+# ---------------------------------------------------------------------------
+
+# Tap cells have no function and no timing view, so the netlist for the
+# equivalence check leaves them out.
+write_db      $build_dir/place.odb
+write_def     $build_dir/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/place.v

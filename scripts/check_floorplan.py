@@ -1,0 +1,558 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_floorplan.py : floorplan and scan rules on a placed DEF
+# ---------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# ---------------------------------------------------------------------------
+# Plan
+# ---------------------------------------------------------------------------
+
+START_UTILIZATION = {"dpd_lane": 0.58, "dpd_actuator": 0.52}
+TOP_LAYER = {"dpd_lane": "M6", "dpd_actuator": "M7"}
+SNAP_ALLOWANCE = 0.005
+
+# Edge of every signal port, by name pattern, first match wins.
+LANE_EDGES = [
+    (r"clk_dsp", "north"),
+    (r"(x_in|coef_in|y_out)\[\d+\]|adv_in|scan_en|scan_in|scan_out", "north"),
+    (r"(nb_t4_out|nb_lead_in)\[\d+\]", "east"),
+    (r"(nb_lag_in|nb_lead_out|nb_p2_t3_out)\[\d+\]", "west"),
+]
+TOP_EDGES = [
+    (r"in_data\[\d+\]|in_valid|tx_on", "west"),
+    (r"out_data\[\d+\]|out_valid", "east"),
+    (r"apb_\w+(\[\d+\])?|pclk|presetn", "south"),
+    (r"clk_dsp|rst_dsp_n", "south"),
+    (r"scan_\w+(\[\d+\])?", "south"),
+]
+
+# Chain links pass through buffers and inverters that repair puts in.
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
+SCAN_FLOP = re.compile(r"^SDF")
+SYNCHRONIZER_FIRST = re.compile(r"sync.*\.stage1\b")
+
+failures = []
+
+
+def report(name, faults, passed):
+    """Prints the first faults, or what passed when there are none."""
+    if faults:
+        shown = "; ".join(faults[:12])
+        more = f", and {len(faults) - 12} more" if len(faults) > 12 else ""
+        print(f"FAIL {name}: {shown}{more}")
+        failures.append(name)
+    else:
+        print(f"PASS {name}: {passed}")
+
+
+# ---------------------------------------------------------------------------
+# LEF
+# ---------------------------------------------------------------------------
+
+def read_lefs(paths):
+    """Size, class and pin directions and shapes of every macro."""
+    masters = {}
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = {"pins": {}, "class": "", "size": (0.0, 0.0)}
+                masters[words[1]] = master
+            elif master is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                master["class"] = words[1]
+            elif words[0] == "SIZE":
+                master["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"direction": "INPUT", "use": "SIGNAL", "rects": []}
+                master["pins"][words[1]] = pin
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["use"] = words[1]
+            elif pin is not None and words[0] == "RECT":
+                pin["rects"].append([float(value) for value in words[1:5]])
+            elif words[0] == "END" and pin is not None and len(words) > 1:
+                pin = None
+            elif words[0] == "OBS":
+                pin = None
+    return masters
+
+
+# ---------------------------------------------------------------------------
+# DEF
+# ---------------------------------------------------------------------------
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
+    design["name"] = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    design["scale"] = scale
+    die = [float(value) / scale for value in re.search(
+        r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+    design["die"] = die
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;",
+                             text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    for statement in section("COMPONENTS").split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"master": words[2], "placed": None, "orient": None, "halo": None}
+        if "+" in words:
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    component["placed"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+                    component["orient"] = words[index + 5]
+                elif word == "HALO":
+                    component["halo"] = [int(value) / scale for value in words[index + 1:index + 5]]
+        design["components"][unescape(words[1])] = component
+
+    for statement in section("PINS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        pin = {"net": None, "use": "SIGNAL", "direction": None, "layers": [], "placed": None}
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = unescape(words[index + 1])
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
+            elif word == "LAYER":
+                pin["layers"].append(words[index + 1])
+            elif word in ("PLACED", "FIXED"):
+                pin["placed"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+        design["pins"][unescape(words[1])] = pin
+
+    for statement in section("NETS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        connections = statement.split(" + ")[0]
+        terms = [(unescape(match.group(1)), match.group(2))
+                 for match in re.finditer(r"\( (\S+) (\S+) \)", connections)]
+        layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+        design["nets"][unescape(words[1])] = {"terms": terms, "layers": layers}
+
+    for match in re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                             section("BLOCKAGES")):
+        design["blockages"].append([int(value) / scale for value in match.groups()])
+    return design
+
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+
+def box_of(component, masters):
+    """Placed bounding box of a component; a quarter turn swaps its sides."""
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["placed"]
+    return [x, y, x + width, y + height]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def core_of(design, masters):
+    """Core area as the rows and macros span it, since rows are cut round macros."""
+    boxes = [[row[0], row[1], row[2], row[1] + 0.27] for row in design["rows"]]
+    boxes += [box_of(component, masters) for component in design["components"].values()
+              if component["placed"] and masters[component["master"]]["class"] == "BLOCK"]
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+def edge_of(point, die, tolerance=0.2):
+    x, y = point
+    if abs(y - die[3]) <= tolerance:
+        return "north"
+    if abs(y - die[1]) <= tolerance:
+        return "south"
+    if abs(x - die[2]) <= tolerance:
+        return "east"
+    if abs(x - die[0]) <= tolerance:
+        return "west"
+    return "inside"
+
+
+def is_cell(component, masters):
+    master = masters[component["master"]]
+    return master["class"] == "CORE" and not component["master"].startswith("TAPCELL")
+
+
+def tile_rows(design, masters):
+    """Bounding box of each row of tiles, south row first."""
+    rows = defaultdict(list)
+    for component in design["components"].values():
+        if component["master"] == "dpd_lane":
+            box = box_of(component, masters)
+            rows[box[1]].append(box)
+    return [[min(box[0] for box in boxes), y, max(box[2] for box in boxes), max(box[3] for box in boxes)]
+            for y, boxes in sorted(rows.items())]
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+def check_utilization(design, floorplan, masters):
+    name = design["name"]
+    start = START_UTILIZATION[name]
+
+    def figures(layout):
+        """Cells and macros over the region, whether the cells are placed yet or not."""
+        def size(component):
+            width, height = masters[component["master"]]["size"]
+            return width * height
+        core = core_of(layout, masters)
+        cells = sum(size(component) for component in layout["components"].values()
+                    if is_cell(component, masters))
+        macros = sum(size(component) for component in layout["components"].values()
+                     if masters[component["master"]]["class"] == "BLOCK" and component["master"] != "dpd_lane")
+        region = area(core) - sum(area(row) for row in tile_rows(layout, masters))
+        return (cells + macros) / region
+
+    if floorplan is None:
+        report("utilization", ["no floorplan DEF given, so the start cannot be judged"], "")
+        return
+    at_floorplan = figures(floorplan)
+    placed = figures(design)
+    what = "top region (cells and SRAMs over the spine and ends)" if name == "dpd_actuator" else "core"
+    figures_text = (f"{what} {100 * at_floorplan:.1f}% at the floorplan against the start of "
+                    f"{100 * start:.0f}%, {100 * placed:.1f}% placed")
+    report("utilization", [figures_text] if at_floorplan > start + SNAP_ALLOWANCE else [], figures_text)
+
+
+def check_keepouts(design, masters):
+    if design["name"] != "dpd_actuator":
+        return
+    faults = []
+    cells = [box_of(component, masters) for component in design["components"].values()
+             if component["placed"] and is_cell(component, masters)]
+    for name, component in design["components"].items():
+        if component["master"] != "fakeram_256x64":
+            continue
+        halo = component["halo"]
+        if not halo or min(halo) <= 0:
+            faults.append(f"{name} has no halo on every side")
+            continue
+        box = box_of(component, masters)
+        kept = [box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]]
+        inside = sum(overlaps(cell, kept) for cell in cells)
+        if inside:
+            faults.append(f"{inside} cells inside the halo of {name}")
+    for row in tile_rows(design, masters):
+        if not any(blockage[0] <= row[0] and blockage[2] >= row[2] and blockage[1] <= row[1]
+                   and blockage[3] >= row[3] for blockage in design["blockages"]):
+            faults.append(f"no placement blockage over the tile row at y {row[1]:.2f}")
+        inside = sum(overlaps(cell, row) for cell in cells)
+        if inside:
+            faults.append(f"{inside} cells in the tile row at y {row[1]:.2f}")
+    srams = sum(component["master"] == "fakeram_256x64" for component in design["components"].values())
+    report("keep-outs", faults, f"{srams} SRAMs with halos, tile rows blocked")
+
+
+def check_pin_sides(design, masters):
+    name = design["name"]
+    die = design["die"]
+    faults = []
+    placed = {}
+    for port, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["placed"] is None:
+            faults.append(f"{port} is not placed")
+            continue
+        placed[port] = pin["placed"]
+        rules = LANE_EDGES if name == "dpd_lane" else TOP_EDGES
+        planned = next((edge for pattern, edge in rules if re.fullmatch(pattern, port)), None)
+        actual = edge_of(pin["placed"], die)
+        if planned is None:
+            faults.append(f"{port} has no planned edge")
+        elif actual != planned:
+            faults.append(f"{port} on the {actual} edge, planned {planned}")
+
+    if name == "dpd_lane":
+        clock = placed.get("clk_dsp")
+        middle = (die[0] + die[2]) / 2
+        if clock and abs(clock[0] - middle) > 1.0:
+            faults.append(f"clk_dsp {clock[0] - middle:+.2f} um from the middle of the north edge")
+        for east, west in (("nb_t4_out", "nb_lag_in"), ("nb_lead_in", "nb_lead_out")):
+            for port, point in placed.items():
+                match = re.fullmatch(rf"{east}\[(\d+)\]", port)
+                if not match:
+                    continue
+                partner = placed.get(f"{west}[{match.group(1)}]")
+                if partner and abs(partner[1] - point[1]) > 0.01:
+                    faults.append(f"{port} does not face {west}[{match.group(1)}]")
+    else:
+        rows = tile_rows(design, masters)
+        spine = (rows[0][3], rows[1][1])
+        west_end = rows[0][0]
+        apb_east = 0.0
+        for port, point in placed.items():
+            layers = design["pins"][port]["layers"]
+            if re.fullmatch(r"(in|out)_data\[\d+\]|in_valid|out_valid|tx_on", port):
+                if not spine[0] <= point[1] <= spine[1]:
+                    faults.append(f"{port} at y {point[1]:.2f}, outside the spine")
+                if set(layers) - {"M4", "M6"}:
+                    faults.append(f"{port} on {layers}, not M4 or M6")
+            if re.fullmatch(r"apb_\w+(\[\d+\])?|pclk|presetn|clk_dsp|rst_dsp_n", port):
+                if point[0] > west_end:
+                    faults.append(f"{port} at x {point[0]:.2f}, east of the west end ({west_end:.2f})")
+                if port.startswith("apb_") or port in ("pclk", "presetn"):
+                    apb_east = max(apb_east, point[0])
+        clock = placed.get("clk_dsp")
+        reset = placed.get("rst_dsp_n")
+        if clock and reset and abs(clock[0] - reset[0]) > 5.0:
+            faults.append("rst_dsp_n is not beside clk_dsp")
+        for port, point in placed.items():
+            if port.startswith("scan_") and point[0] <= apb_east:
+                faults.append(f"{port} at x {point[0]:.2f}, not east of APB")
+    report("pin sides", faults, f"{len(placed)} ports on their edges")
+
+
+def pins_face(component, masters):
+    """Edge that a macro's signal pins face after its orientation."""
+    master = masters[component["master"]]
+    width = master["size"][0]
+    xs = [(rect[0] + rect[2]) / 2 for pin in master["pins"].values() if pin["use"] == "SIGNAL"
+          for rect in pin["rects"]]
+    left = sum(xs) / len(xs) < width / 2
+    mirrored = component["orient"] in ("FN", "S")
+    return "west" if left != mirrored else "east"
+
+
+def check_macros(design, masters):
+    if design["name"] != "dpd_actuator":
+        tiles = [name for name, component in design["components"].items()
+                 if masters[component["master"]]["class"] == "BLOCK"]
+        report("macro orientation", [f"{len(tiles)} macros in the tile"] if tiles else [], "no macros")
+        return
+    die = design["die"]
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
+    faults = []
+    rows = {"north": [], "south": []}
+    for name, component in design["components"].items():
+        if component["master"] == "dpd_lane":
+            box = box_of(component, masters)
+            row = "north" if box[1] > middle_y else "south"
+            rows[row].append((box[0], name))
+            wanted = "FS" if row == "north" else "FN"
+            if component["orient"] != wanted:
+                faults.append(f"{name} in the {row} row stands {component['orient']}, planned {wanted}")
+        elif component["master"] == "fakeram_256x64":
+            box = box_of(component, masters)
+            towards = "east" if (box[0] + box[2]) / 2 < middle_x else "west"
+            if pins_face(component, masters) != towards:
+                faults.append(f"{name} has its pins facing {pins_face(component, masters)}, away from the logic")
+    order = {"north": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"],
+             "south": ["u_lane7", "u_lane6", "u_lane5", "u_lane4"]}
+    for row, placed in rows.items():
+        lanes = [name for _, name in sorted(placed)]
+        if lanes != order[row]:
+            faults.append(f"{row} row holds {lanes} from west to east, planned {order[row]}")
+    report("macro orientation", faults,
+           "lanes 0 to 3 FS in the north row, 7 to 4 FN in the south row, SRAM pins facing the logic")
+
+
+def check_scan(design, masters):
+    components = design["components"]
+    drivers = {}
+    sinks = defaultdict(list)
+    net_of = {}
+    for net, record in design["nets"].items():
+        for component, pin in record["terms"]:
+            net_of[(component, pin)] = net
+            if component == "PIN":
+                if design["pins"][pin]["direction"] == "INPUT":
+                    drivers[net] = (component, pin)
+                else:
+                    sinks[net].append((component, pin))
+                continue
+            direction = masters[components[component]["master"]]["pins"][pin]["direction"]
+            if direction == "OUTPUT":
+                drivers[net] = (component, pin)
+            else:
+                sinks[net].append((component, pin))
+
+    def output_of(component):
+        master = masters[components[component]["master"]]
+        for pin, record in master["pins"].items():
+            if record["direction"] == "OUTPUT" and (component, pin) in net_of:
+                return net_of[(component, pin)]
+        return None
+
+    def next_links(net):
+        """Scan inputs, tile scan inputs and scan output ports that a net reaches through buffers."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in sinks[current]:
+                if component == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                    continue
+                master = components[component]["master"]
+                if pin == "SI" and SCAN_FLOP.match(master):
+                    found.append(("flop", component))
+                elif master == "dpd_lane" and pin == "scan_in":
+                    found.append(("tile", component))
+                elif PASS_THROUGH.match(master) and output_of(component):
+                    pending.append(output_of(component))
+        return found
+
+    flops = {name for name, component in components.items() if FLOP.match(component["master"])}
+    faults = [f"{name} ({components[name]['master']}) is no scan flop"
+              for name in sorted(flops) if not SCAN_FLOP.match(components[name]["master"])]
+
+    def reaches_port(net, port):
+        while net is not None:
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            component, pin = driver
+            if component == "PIN":
+                return pin == port
+            if not PASS_THROUGH.match(components[component]["master"]):
+                return False
+            inputs = [term for term, record in masters[components[component]["master"]]["pins"].items()
+                      if record["direction"] == "INPUT" and record["use"] == "SIGNAL"]
+            net = net_of.get((component, inputs[0])) if inputs else None
+        return False
+
+    for name in sorted(flops):
+        if SCAN_FLOP.match(components[name]["master"]) and not reaches_port(net_of.get((name, "SE")), "scan_en"):
+            faults.append(f"{name} SE is not driven from scan_en")
+
+    on_chain = set()
+    chains = []
+    for port in sorted(pin for pin in design["pins"] if re.fullmatch(r"scan_in(\[\d+\])?", pin)):
+        net = design["pins"][port]["net"]
+        length = 0
+        last = None
+        while True:
+            links = next_links(net)
+            if len(links) != 1:
+                faults.append(f"chain from {port} forks or stops after {length} flops "
+                              f"({len(links)} links from net {net})")
+                break
+            kind, target = links[0]
+            if kind == "port":
+                chains.append((port, target, length))
+                if last and SYNCHRONIZER_FIRST.search(last):
+                    faults.append(f"chain from {port} ends on the synchronizer stage {last}")
+                break
+            if kind == "tile":
+                net = net_of.get((target, "scan_out"))
+                last = target
+                continue
+            if target in on_chain:
+                faults.append(f"{target} is on two chains")
+                break
+            on_chain.add(target)
+            length += 1
+            last = target
+            net = net_of.get((target, "QN")) or net_of.get((target, "Q"))
+    missing = {name for name in flops if SCAN_FLOP.match(components[name]["master"])} - on_chain
+    if missing:
+        faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    summary = ", ".join(f"{start} to {end} {length}" for start, end, length in chains)
+    report("scan chains", faults, f"{len(on_chain)} flops on {len(chains)} chains: {summary}")
+
+
+def check_layers(design, settings):
+    name = design["name"]
+    top = int(TOP_LAYER[name][1:])
+    faults = []
+    text = open(settings).read()
+    for variable in ("signal_layers", "clock_layers"):
+        match = re.search(rf"^set {variable}\s+M(\d+)-M(\d+)", text, re.M)
+        if not match:
+            faults.append(f"{settings} sets no {variable}")
+        elif int(match.group(2)) > top:
+            faults.append(f"{settings} gives {variable} up to M{match.group(2)}")
+    for port, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer in pin["layers"]:
+            if int(layer[1:]) > top:
+                faults.append(f"port {port} on {layer}")
+    for net, record in design["nets"].items():
+        for layer in record["layers"]:
+            if int(layer[1:]) > top:
+                faults.append(f"net {net} routed on {layer}")
+    report("routing layers", faults, f"signals on M{top} at most")
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan rules of one level")
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage")
+    parser.add_argument("--settings", required=True, help="the level's setup.tcl")
+    parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
+    arguments = parser.parse_args()
+
+    masters = read_lefs(arguments.lef)
+    design = read_def(arguments.placed)
+    floorplan = read_def(arguments.floorplan) if arguments.floorplan else None
+    print(f"{design['name']}: {arguments.placed}")
+
+    check_utilization(design, floorplan, masters)
+    check_keepouts(design, masters)
+    check_pin_sides(design, masters)
+    check_macros(design, masters)
+    check_scan(design, masters)
+    check_layers(design, arguments.settings)
+
+    if failures:
+        print(f"{design['name']}: {len(failures)} checks failed: {', '.join(failures)}")
+        return 1
+    print(f"{design['name']}: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

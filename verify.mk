@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# verify.mk : model tests, testbench, sign-off and CI targets
+# ---------------------------------------------------------------------------
+
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= $(THREADS)
+
+LEVEL_CONFIGS := signoff/dpd_lane.toml signoff/dpd_actuator.toml
+
+# ---------------------------------------------------------------------------
+# Reference model
+# ---------------------------------------------------------------------------
+
+.PHONY: model-test cases
+model-test:
+	python3 -m unittest discover -s model
+
+cases:
+	python3 model/generate_cases.py
+
+# ---------------------------------------------------------------------------
+# Testbench in Verilator
+# ---------------------------------------------------------------------------
+
+# The SRAM's simulation model ORs each write into the old word, so the
+# testbench runs on a copy that writes plainly.
+SIM_DIR      := $(BUILD)/sim
+SRAM_MODEL   := $(SIM_DIR)/fakeram_256x64.v
+DESIGN_FILES  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS    = $(shell python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' ',')
+CELL_MODELS  := $(sort $(wildcard sim/cells/*.sv))
+
+$(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	@mkdir -p $(@D)
+	sed -E 's/<= *\(?wd_in\)? *\| *\(?mem\[addr_in\]\)? *;/<= wd_in;/' $< > $@
+
+$(SIM_DIR)/bench/dpd_tb: $(SRAM_MODEL) design.json $(CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -j $(THREADS) --top-module dpd_tb -Mdir $(@D) -o dpd_tb \
+	    $(DESIGN_FILES) $(CELL_MODELS) $(SRAM_MODEL) $(BENCH_FILES) > $(SIM_DIR)/bench.log 2>&1 \
+	    || { tail -n 30 $(SIM_DIR)/bench.log; exit 1; }
+
+# Every run of design.json, each with the clk_dsp period appended as
+# signoff does it.
+.PHONY: bench
+bench: $(SIM_DIR)/bench/dpd_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    if $(SIM_DIR)/bench/dpd_tb $$args +period_ns=0.8888 > $(SIM_DIR)/run.log 2>&1 \
+	        && tail -n 1 $(SIM_DIR)/run.log | grep -qx 'BENCH PASS'; then \
+	        echo "pass  $$args"; \
+	    else \
+	        echo "FAIL  $$args"; tail -n 5 $(SIM_DIR)/run.log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# CI's share of the sign-off command: the locked limits, the design files,
+# the testbench and its mutants, at both levels.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: signoff-function signoff-early
+signoff-function:
+	@for config in $(LEVEL_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
+	        --out $(BUILD)/signoff/$$name.function || exit 1; \
+	done
+
+# Constraints and taps before routing: the placed tile, and the top's
+# synthesized netlist.
+signoff-early: $(LANE)/place.def $(TOP)/synth.v
+	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE)/place.def
+	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+# The README's test command. The flow runs through the tile's placement and
+# the top's synthesis, and the placed tile is checked for equivalence.
+.PHONY: check
+check: model-test signoff-function place-lane equiv-lane signoff-early check-floorplan
+	@echo "check: all passed"
