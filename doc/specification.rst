@@ -390,5 +390,36 @@ dpd_actuator    12,000         24,000          36,000               52%         
 12 Sizes from the first synthesis
 =================================
 
-The first synthesis sets TAPS, and the floorplan sizes follow from it. This
-section is completed from that run.
+The first synthesis set TAPS to 2. The tile then had 15,538 cells, 1,268 of
+them flip-flops, and 2,093 um^2 of cells, against 8,553 cells at TAPS = 1,
+so TAPS = 2 is the nearer to the planned 28,000. The cell counts of the plan
+are estimates, and the design is neither padded nor cut to meet them. The
+sizes that follow from the tile are given below.
+
+==================  ==============================================================
+Item                Size
+==================  ==============================================================
+tile core           57.726 x 65.340 um, 2,186 um^2 of cells with scan flops at 58.0%
+tile die            59.886 x 67.500 um
+spine               28.35 um (105 rows)
+channels            9.99 um
+SRAM columns        21.0 um, two stacks at each end
+die                 395.658 x 165.510 um, 2.39:1
+top region          27,894 um^2
+==================  ==============================================================
+
+The widest cut of the spine is beside the broadcast register at its centre:
+4 x 24 sample, 4 x 28 result and 280 coefficient wires, about 80 of APB
+traffic and 12 of control, 580 in all. M4 gives 20.8 tracks per um and M6
+15.6, of which the M6 strap pairs (2 x (0.288 + 0.096) um in every 5.4 um)
+take 14.2%. After the global-route adjustment of 0.25 there are (20.8 +
+13.4) x 0.75 = 25.7 tracks per um. At 80% the spine needs 580 / (0.8 x
+25.7) = 28.2 um, which is 28.35 um in whole rows.
+
+The die is lower than four SRAMs and the output pin window (196.3 um), so
+the output SRAMs stand as two stacks of two and the three input SRAMs as a
+stack of two and one more. Each SRAM sits flush with the north or south edge
+of the core, so that the spine's band stays free for the sample pins. The
+top region, the core less the two tile rows, holds 1,364 um^2 of cells and
+4,916 um^2 of SRAMs at the floorplan (22.5%), below the 52% start, because
+the spine's height is set by its wires and not by its cells.

@@ -31,6 +31,15 @@ output_ns = [0.0, 0.4309]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
 
+# In the shift mode the same rule gives (10000 - 27) / 2 ps.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.98]
+output_ns = [0.0, 4.98]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -47,4 +56,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [files]
 synth = "build/dpd_lane/synth.v"
-def   = "build/dpd_lane/place.def"
+def   = "build/dpd_lane/final.def"
+gds   = "build/dpd_lane/final.gds"
