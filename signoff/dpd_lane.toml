@@ -58,3 +58,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 synth = "build/dpd_lane/synth.v"
 def   = "build/dpd_lane/final.def"
 gds   = "build/dpd_lane/final.gds"
+
+# ---------------------------------------------------------------------------
+# Memories of the testbench's top
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"

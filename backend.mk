@@ -1,0 +1,90 @@
+# ---------------------------------------------------------------------------
+# backend.mk : dpd_lane clock tree, routing, finish and views
+# ---------------------------------------------------------------------------
+
+# The KLayout module for the GDS merge comes with the system's Python.
+PYTHON_EXE      ?= python3
+export PYTHON_EXE
+
+LANE_FIGURES    := flow/common/figures.tcl
+LANE_VIEWS      := $(LANE)/views
+LANE_CORNERS    := SS TT FF
+LANE_MODES      := func shift
+
+# $(call run_session,LEVEL,BUILD,SCRIPT,NAME,SETTINGS) runs the router on
+# SCRIPT as run_stage does, with SETTINGS in its environment and its log
+# under NAME. It serves scripts that run once for each corner or mode.
+define run_session
+	@mkdir -p $(2)/logs
+	@echo "[$(1)] $(4)"
+	@start=$$(date +%s); \
+	$(5) FLOW_BUILD=$(2) $(PNR_RUN) $(3) > $(2)/logs/$(4).log 2>&1 \
+	    || { tail -n 30 $(2)/logs/$(4).log; exit 1; }; \
+	echo "[$(1)] $(4) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# ---------------------------------------------------------------------------
+# dpd_lane
+# ---------------------------------------------------------------------------
+
+.PHONY: cts-lane route-lane final-lane views-lane
+cts-lane:   $(LANE)/cts.odb
+route-lane: $(LANE)/route.odb
+final-lane: $(LANE)/final.odb $(foreach mode,$(LANE_MODES),$(LANE)/reports/final_$(mode)_ends.txt)
+views-lane: $(LANE_VIEWS)/dpd_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dpd_lane_$(corner).lib)
+
+# The router's results depend on its thread count, so these stages run on
+# eight threads whatever THREADS is set to.
+LANE_PINNED     := $(foreach stage,cts route final,$(LANE)/$(stage).stamp $(LANE)/$(stage).odb) \
+                   $(foreach mode,$(LANE_MODES),$(LANE)/reports/final_$(mode)_ends.txt) \
+                   $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dpd_lane_$(corner).lib)
+$(LANE_PINNED): private THREADS := 8
+
+$(LANE)/cts.stamp: $(LANE)/place.odb FORCE
+	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+
+$(LANE)/cts.odb: $(LANE)/cts.stamp
+	$(call run_stage,dpd_lane,cts)
+
+$(LANE)/route.stamp: $(LANE)/cts.odb FORCE
+	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/route.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+
+$(LANE)/route.odb: $(LANE)/route.stamp
+	$(call run_stage,dpd_lane,route)
+
+# finish.tcl writes final.odb first, then the DEF, netlist, GDS and SPEF.
+$(LANE)/final.stamp: $(LANE)/route.odb FORCE
+	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/finish.tcl flow/common/gds.py tools/routed_checks.tcl,$(PNR_VERSION) THREADS=$(THREADS))
+
+$(LANE)/final.odb: $(LANE)/final.stamp
+	$(call run_stage,dpd_lane,finish)
+
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.gds $(LANE)/final.spef: $(LANE)/final.odb
+
+# Timing of the finished tile in each mode, setup at SS and hold at FF.
+$(LANE)/reports/final_%_ends.txt: $(LANE)/final.odb constraints/dpd_lane/%.sdc flow/common/final_timing.tcl $(LANE_SETUP) $(LANE_FIGURES)
+	$(call run_session,dpd_lane,$(LANE),flow/common/final_timing.tcl,final_$*,FLOW_LEVEL=dpd_lane FLOW_MODE=$*)
+
+# One session for each corner. The SS session also writes the abstract.
+$(LANE_VIEWS)/dpd_lane_%.lib: $(LANE)/final.odb constraints/dpd_lane/func.sdc flow/dpd_lane/views.tcl $(LANE_SETUP)
+	$(call run_session,dpd_lane,$(LANE),flow/dpd_lane/views.tcl,views_$*,FLOW_CORNER=$*)
+
+$(LANE_VIEWS)/dpd_lane.lef: $(LANE_VIEWS)/dpd_lane_SS.lib
+
+# The final netlist against the RTL, as equiv-lane does for the placed one.
+.PHONY: equiv-final-lane
+equiv-final-lane: $(LANE)/final.odb
+	@echo "[dpd_lane] equivalence of final.v"
+	@EQUIV_THREADS=8 $(EQUIV_RUN) dpd_lane $(LANE)/final.v $(RTL_DIR) $(LANE)/synth_stages \
+	    $(LANE)/equivalence_final "$(TAPS_PARAMETER)" $(SS_LIBS) > $(LANE)/logs/equivalence_final.log 2>&1 \
+	    || { tail -n 20 $(LANE)/logs/equivalence_final.log; exit 1; }
+	@$(EQUIV_SUMMARY) $(LANE)/logs/equivalence_final.log
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+pictures: $(PICTURES)/dpd_lane_route.png
+
+$(PICTURES)/dpd_lane_route.png: $(LANE)/route.odb
+	$(call picture,$(KIT_LEFS),$(LANE)/route.def,,320)
