@@ -49,9 +49,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=swap",
+      "+test=capture",
+      "+test=cross",
+      "+test=extremes",
+      "+test=reset_dsp",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=apb",
+      "+test=gaps +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"
