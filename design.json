@@ -85,7 +85,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dpd_lane"
   ],
   "platform": "asap7",
   "flow": {
