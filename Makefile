@@ -143,13 +143,16 @@ equiv-lane: $(LANE)/place.odb
 # dpd_actuator
 # ---------------------------------------------------------------------------
 
-# The tiles stand as hardened blocks, timed by the placed tile's view until
-# the routed tile replaces it.
+# The tiles stand as hardened blocks. Synthesis reads the placed tile's
+# slow view, so that CI reaches the top's netlist without routing the tile.
+# The layout stages read the routed tile's views, SS for setup and FF for
+# hold.
 
 TOP        ?= $(BUILD)/dpd_actuator
 TOP_SDC    := constraints/dpd_actuator/flow.sdc
 SRAM_LIB   := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
-TILE_VIEWS := $(LANE)/dpd_lane.lef $(LANE)/dpd_lane_SS.lib
+TILE_SYNTH := $(LANE)/dpd_lane_SS.lib
+TILE_VIEWS := $(foreach view,dpd_lane.lef dpd_lane_SS.lib dpd_lane_FF.lib,$(LANE)/views/$(view))
 
 .PHONY: synth-top floorplan-top pdn-top place-top groute-top
 synth-top:      $(TOP)/synth.v
@@ -160,12 +163,12 @@ groute-top:     $(TOP)/groute.odb
 
 TOP_SETUP  := $(FLOW_COMMON) flow/dpd_actuator/setup.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(TILE_VIEWS)
 
-export FLOW_TILE := $(LANE)
+export FLOW_TILE := $(LANE)/views
 
-$(TILE_VIEWS): $(LANE)/place.odb
+$(TILE_SYNTH): $(LANE)/place.odb
 
-$(TOP)/synth.stamp: $(TILE_VIEWS) FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) $(SIGNOFF_SDC) $(LANE)/dpd_lane_SS.lib,TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SRAM_LIB) $(SYNTH_VERSION))
+$(TOP)/synth.stamp: $(TILE_SYNTH) FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) $(SIGNOFF_SDC) $(TILE_SYNTH),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SRAM_LIB) $(SYNTH_VERSION))
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/logs
@@ -173,7 +176,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@start=$$(date +%s); \
 	SYNTH_TOP=dpd_actuator SYNTH_RTL=$(RTL_DIR)/dpd_actuator.sv SYNTH_RTL_DIR=$(RTL_DIR) \
 	SYNTH_PARAMETERS="$(TAPS_PARAMETER)" SYNTH_BLACKBOXES=dpd_lane \
-	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(LANE)/dpd_lane_SS.lib $(SRAM_LIB)" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(TILE_SYNTH) $(SRAM_LIB)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP)/reports \
 	SYNTH_STAGES=$(TOP)/synth_stages SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(TOP)/logs/synth.log 2>&1 \
 	    || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }; \
@@ -222,7 +225,7 @@ check-floorplan: $(LANE)/place.odb
 check-floorplan-top: $(TOP)/place.odb
 	$(CHECK_FLOORPLAN) --def $(TOP)/place.def --floorplan $(TOP)/floorplan.def \
 	    --settings flow/dpd_actuator/setup.tcl $(CELL_LEFS) \
-	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/dpd_lane.lef
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/views/dpd_lane.lef
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -237,7 +240,7 @@ OPENROAD   ?= openroad
 PICTURES   := runs/img
 KIT_LEFS   := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a, \
                 $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
-TOP_LEFS   := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/dpd_lane.lef
+TOP_LEFS   := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/views/dpd_lane.lef
 
 # $(call picture,LEFS,DEF,MARKERS,WIDTH,GROUPS) draws the target, with the
 # instances that match each pattern of GROUPS in a colour of its own.

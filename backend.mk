@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# backend.mk : dpd_lane clock tree, routing, finish and views
+# backend.mk : clock tree, routing, finish and views of both levels
 # ---------------------------------------------------------------------------
 
 # The KLayout module for the GDS merge comes with the system's Python.
@@ -88,3 +88,44 @@ pictures: $(PICTURES)/dpd_lane_route.png
 
 $(PICTURES)/dpd_lane_route.png: $(LANE)/route.odb
 	$(call picture,$(KIT_LEFS),$(LANE)/route.def,,320)
+
+# ---------------------------------------------------------------------------
+# dpd_actuator
+# ---------------------------------------------------------------------------
+
+.PHONY: cts-top route-top final-top
+cts-top:   $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+
+TOP_FIGURES     := $(LANE_FIGURES) flow/dpd_actuator/trunk.tcl
+TOP_PINNED      := $(foreach stage,cts route final,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb)
+$(TOP_PINNED): private THREADS := 8
+
+# The clock stage balances the top's registers into the window of the
+# tile's own registers, which it reads from the tile's final timing.
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/reports/final_func_ends.txt FORCE
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(LANE)/reports/final_func_clock.txt flow/dpd_actuator/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_stage,dpd_actuator,cts)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) flow/dpd_actuator/route.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_stage,dpd_actuator,route)
+
+# finish.tcl writes final.odb first, then the DEF, netlist, GDS and SPEF.
+$(TOP)/final.stamp: $(TOP)/route.odb $(LANE)/final.gds FORCE
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(LANE)/final.gds flow/dpd_actuator/finish.tcl flow/common/gds.py tools/routed_checks.tcl,$(PNR_VERSION) THREADS=$(THREADS))
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_stage,dpd_actuator,finish)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb
+
+pictures: $(PICTURES)/dpd_actuator_route.png
+
+$(PICTURES)/dpd_actuator_route.png: $(TOP)/route.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/route.def,,1400)

@@ -131,6 +131,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "dpd_lane"
+lef  = "build/dpd_lane/views/dpd_lane.lef"
+gds  = "build/dpd_lane/final.gds"
+lib  = { slow = "build/dpd_lane/views/dpd_lane_SS.lib", typical = "build/dpd_lane/views/dpd_lane_TT.lib", fast = "build/dpd_lane/views/dpd_lane_FF.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -148,4 +151,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [files]
 synth = "build/dpd_actuator/synth.v"
-def   = "build/dpd_actuator/place.def"
+def   = "build/dpd_actuator/final.def"
+gds   = "build/dpd_actuator/final.gds"

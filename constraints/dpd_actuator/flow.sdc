@@ -87,11 +87,13 @@ set_output_delay {*}$pclk_outside -min 0.0          $pclk_scan_out
 # ---------------------------------------------------------------------------
 
 # rst_dsp_n and presetn are asynchronous to every clock and are synchronized
-# inside. The input delay of 0 only starts their paths. Each is bounded by
-# one period of its own domain, so that the edge reaches the synchronizer
-# within a cycle, and has no hold check.
-set_input_delay {*}$dsp_outside  0.0 [get_ports rst_dsp_n]
-set_input_delay {*}$pclk_outside 0.0 [get_ports presetn]
+# inside. The input delay of 0 only starts their paths, at the clock's edge
+# and not at the mean register arrival, since the bound below leaves clock
+# latency out. Each is bounded by one period of its own domain, so that the
+# edge reaches the synchronizer within a cycle, and has no hold check. With
+# scan_mode free here the bound also covers the scan bypass of the resets.
+set_input_delay -clock clk_dsp 0.0 [get_ports rst_dsp_n]
+set_input_delay -clock pclk    0.0 [get_ports presetn]
 set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
@@ -122,6 +124,12 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks pclk]
 # launching edge.
 set_multicycle_path -setup 11 -from $test_inputs
 set_multicycle_path -hold  10 -from $test_inputs
+
+# Into the pclk flops the test inputs would fall under the clk_dsp to pclk
+# crossing bound of one clk_dsp period, which also takes in the mean clock
+# arrival that their input delay counts from. They are bounded by the shift
+# period instead, for which the tester holds them.
+set_max_delay $pclk_period -ignore_clock_latency -from $test_inputs -to [get_clocks pclk]
 
 # ---------------------------------------------------------------------------
 # On-chip variation

@@ -1,0 +1,400 @@
+# ---------------------------------------------------------------------------
+# cts.tcl : dpd_actuator clock trunk and trees
+# ---------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF, so both corners are loaded. The
+# SRAM's typical view stands in at FF as at SS.
+set corners {SS FF}
+source flow/dpd_actuator/setup.tcl
+source flow/dpd_actuator/trunk.tcl
+source flow/common/figures.tcl
+read_liberty -corner FF $tile_dir/dpd_lane_FF.lib
+read_liberty -corner FF $sram_lib
+
+read_db $build_dir/place.odb
+apply_stage_settings
+read_constraints $flow_sdc
+report_cell_figures place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc pin_point {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Clock wires are estimated as M5, near the layers that they take, in place
+# of the platform's clock value, whose resistance is nearly three times as
+# high.
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The tree builder puts macro clock pins on a tree of their own, which
+# clocks them well ahead of the registers. The SRAM pins are taken off their
+# gates here and joined again once the register trees stand.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# ---------------------------------------------------------------------------
+# Trunk geometry
+# ---------------------------------------------------------------------------
+
+# The trunk climbs the west channel from the clk_dsp pin to the middle of
+# the spine, runs east to the H-tree root at the middle of the tile row and
+# splits twice into one tap for each tile column. A column's tap sits
+# between its two tile clock pins, which face each other across the spine.
+set clock_port [$block findBTerm clk_dsp]
+set clock_net  [$clock_port getNet]
+lassign [pin_point $clock_port] root_x root_y
+
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dpd_lane"} continue
+    set x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    dict lappend columns [format %.3f $x] [$inst findITerm clk_dsp]
+}
+set column_keys [lsort -real [dict keys $columns]]
+if {[llength $column_keys] != 4} {
+    flow_fail "found [llength $column_keys] tile columns, not 4"
+}
+
+set tap_points {}
+foreach key $column_keys {
+    set pins [dict get $columns $key]
+    lassign [pin_point [lindex $pins 0]] x_first y_first
+    lassign [pin_point [lindex $pins 1]] x_second y_second
+    lappend tap_points [list [expr {($x_first + $x_second) / 2}] [expr {($y_first + $y_second) / 2}]]
+}
+set spine_y [expr {([lindex $tap_points 0 1] + [lindex $tap_points 3 1]) / 2}]
+set west_x  [expr {([lindex $tap_points 0 0] + [lindex $tap_points 1 0]) / 2}]
+set east_x  [expr {([lindex $tap_points 2 0] + [lindex $tap_points 3 0]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
+puts [format "trunk: root (%.2f, %.2f), spine at %.2f, H-tree root %.2f, branches %.2f and %.2f" \
+    $root_x $root_y $spine_y $centre_x $west_x $east_x]
+
+# ---------------------------------------------------------------------------
+# Trunk cells
+# ---------------------------------------------------------------------------
+
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer   BUFx8_ASAP7_75t_L
+set leaf_buffer  BUFx8_ASAP7_75t_L
+
+set trunk_cells {}
+set trunk_nets  {}
+
+# Adds a buffer of master at x y, driven by input_net, and returns the net
+# that it drives.
+proc trunk_stage {name master x y input_net} {
+    global block db trunk_cells trunk_nets
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    place_inst -name $name -location [list $x $y] -status PLACED
+    lappend trunk_cells $inst
+    lappend trunk_nets $output
+    return $output
+}
+
+# The root stands at the foot of the west channel, the corner buffer at the
+# spine, and one repeater halves the 140 um run east to the H-tree root.
+set root_net   [trunk_stage clock_trunk_root   $trunk_buffer $root_x [expr {$root_y + 1.0}] $clock_net]
+set corner_net [trunk_stage clock_trunk_corner $trunk_buffer $root_x $spine_y $root_net]
+set middle_net [trunk_stage clock_trunk_middle $trunk_buffer [expr {($root_x + $centre_x) / 2}] $spine_y $corner_net]
+set centre_net [trunk_stage clock_trunk_centre $trunk_buffer $centre_x $spine_y $middle_net]
+set west_net   [trunk_stage clock_trunk_west   $trunk_buffer $west_x $spine_y $centre_net]
+set east_net   [trunk_stage clock_trunk_east   $trunk_buffer $east_x $spine_y $centre_net]
+
+# Each column gets a tap buffer for its two tile pins, and two leaf buffers
+# beside it for the top's registers near that column: one for the clock
+# gates and one for the registers that no gate holds, so that each group
+# can be delayed on its own once its tree stands.
+set tap_nets   {}
+set gate_nets  {}
+set plain_nets {}
+foreach key $column_keys point $tap_points column {0 1 2 3} {
+    lassign $point x y
+    set branch [expr {$column < 2 ? $west_net : $east_net}]
+    lappend tap_nets   [trunk_stage clock_tap$column   $tap_buffer  $x [expr {$y + 0.54}] $branch]
+    lappend gate_nets  [trunk_stage clock_gates$column $leaf_buffer [expr {$x - 1.0}] [expr {$y - 0.54}] $branch]
+    lappend plain_nets [trunk_stage clock_plain$column $leaf_buffer [expr {$x + 1.0}] [expr {$y - 0.54}] $branch]
+    foreach pin [dict get $columns $key] {
+        $pin disconnect
+        $pin connect [lindex $tap_nets end]
+    }
+}
+set leaf_nets [concat $gate_nets $plain_nets]
+
+# ---------------------------------------------------------------------------
+# Top registers to the leaves
+# ---------------------------------------------------------------------------
+
+# Every register and clock gate still on the port net moves to a leaf of
+# the nearest column. Those beyond the end columns take the end leaves.
+set tap_xs [lmap point $tap_points { lindex $point 0 }]
+set moved {0 0 0 0}
+foreach pin [$clock_net getITerms] {
+    set inst [$pin getInst]
+    if {$inst in $trunk_cells} continue
+    lassign [pin_point $pin] x y
+    set nearest 0
+    foreach column {1 2 3} {
+        if {abs($x - [lindex $tap_xs $column]) < abs($x - [lindex $tap_xs $nearest])} {
+            set nearest $column
+        }
+    }
+    set leaves [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_nets : $plain_nets}]
+    $pin disconnect
+    $pin connect [lindex $leaves $nearest]
+    lset moved $nearest [expr {[lindex $moved $nearest] + 1}]
+}
+puts "trunk: clock sinks moved to columns 0 to 3: $moved"
+
+# ICGx1 drives a gated tree of up to 32 registers spread along the spine
+# slowly enough to set the latest arrival of the block, so the gates on
+# clk_dsp take a larger size. The register access gates stay, since the
+# floorplan fixed them among their registers with no room to grow.
+set gate_size ICGx3_ASAP7_75t_L
+foreach net $gate_nets {
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst swapMaster [$db findMaster $gate_size]
+    }
+}
+
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Trunk wires
+# ---------------------------------------------------------------------------
+
+# Double width and spacing on M6 and M7, where the trunk runs, so that its
+# resistance halves and neighbours couple less. The tap and leaf nets stay
+# on the default rule, since the tree builder rules the nets below them.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net [concat $root_net $corner_net $middle_net $centre_net $west_net $east_net $tap_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+set trunk_held [concat \
+    [lmap inst $trunk_cells { get_cells [$inst getName] }] \
+    [lmap net [concat $clock_net $root_net $corner_net $middle_net $centre_net $west_net $east_net $tap_nets] {
+        get_nets [$net getName]
+    }]]
+set_dont_touch $trunk_held
+
+# ---------------------------------------------------------------------------
+# Register trees
+# ---------------------------------------------------------------------------
+
+# Trees are built below the leaves, below every clock gate but the SRAMs',
+# and on pclk, in one call, since each call replaces the trees before it.
+proc gated_nets {clock_nets} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm CLK] getNet]
+        set output [[$inst findITerm GCLK] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || $input ni $clock_nets} continue
+        if {[llength [$output getITerms]] < 2} continue
+        lappend found $output
+    }
+    return $found
+}
+set pclk_net   [[$block findBTerm pclk] getNet]
+set tree_roots [concat $leaf_nets [gated_nets $leaf_nets] $pclk_net [gated_nets [list $pclk_net]]]
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_skew     20.0
+
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_skew \
+    -clk_nets [lmap net $tree_roots { $net getName }]
+report_cts -out_file $build_dir/reports/cts_tree.txt
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins again
+# ---------------------------------------------------------------------------
+
+# Each SRAM pin gets its own buffer beside it on its gate's net, so that one
+# gate can reach SRAMs up to 120 um apart with sharp edges.
+set sram_buffer BUFx4_ASAP7_75t_L
+foreach entry $sram_clocks {
+    lassign $entry pin net
+    $pin connect $net
+    lassign [pin_point $pin] x y
+    set name [[$pin getInst] getName]
+    insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x + 1.0}] $y] -buffer_name sram_clock -net_name sram_clock
+}
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Constraints on the built tree
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers,
+# which the SDC finds only once the tree is built, so it is read again.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+report_trunk_figures cts_tree SS
+
+# ---------------------------------------------------------------------------
+# Balance into the tiles' window
+# ---------------------------------------------------------------------------
+
+# The tree builder balances each tree on its own, so the gated trees, the
+# plain leaves and the tile pins reach their registers at different times.
+# Every group is delayed by a chain of small buffers at its root until its
+# mean arrival at SS meets the latest group. A tile counts with its own
+# mean register latency behind its pin.
+set delay_buffer BUFx2_ASAP7_75t_L
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock pins of the registers (kind register) or clock gates (kind gate)
+# that net reaches through the tree's buffers.
+proc tree_sinks {net kind} {
+    set found {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst   [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set found [concat $found [tree_sinks [[$inst findITerm Y] getNet] $kind]]
+        } elseif {$kind eq "register" && [string match SDFH* $master]} {
+            lappend found $pin
+        } elseif {$kind eq "gate" && [string match ICG* $master]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc mid_arrival {pin} {
+    lassign [clock_pin_arrival $pin clk_dsp SS] early late
+    expr {($early + $late) / 2.0}
+}
+
+set arrivals {}
+dict for {pin latency} [dict get [::clock_arrival::sinks clk_dsp] SS] {
+    dict set arrivals $pin $latency
+}
+
+# Each group: a name, its mean arrival, a pin that shows its delay, and the
+# load pins before which one more buffer goes.
+proc mean_of {pins arrivals} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { dict get $arrivals $pin }]] / [llength $pins]}
+}
+
+set groups {}
+foreach net $plain_nets {
+    set pins [lmap pin [tree_sinks $net register] { sta_pin $pin }]
+    if {![llength $pins]} continue
+    set roots [lmap pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        sta_pin $pin
+    }]
+    lappend groups [list [$net getName] [mean_of $pins $arrivals] [lindex $pins 0] $roots]
+}
+foreach net $gate_nets {
+    foreach gate_pin [tree_sinks $net gate] {
+        set gate [$gate_pin getInst]
+        set pins [lmap pin [tree_sinks [[$gate findITerm GCLK] getNet] register] { sta_pin $pin }]
+        if {![llength $pins]} continue
+        lappend groups [list [$gate getName] [mean_of $pins $arrivals] [lindex $pins 0] [list [sta_pin $gate_pin]]]
+    }
+}
+lassign [tile_register_latency] tile_first tile_last
+set tile_latency [expr {($tile_first + $tile_last) / 2.0}]
+set tile_mean [expr {[mid_arrival u_lane0/clk_dsp] + $tile_latency}]
+lappend groups [list tiles $tile_mean [get_pins u_lane0/clk_dsp] [get_pins clock_tap*/A]]
+
+set target [tcl::mathfunc::max {*}[lmap group $groups { lindex $group 1 }]]
+puts [format "balance: %d groups, means %.1f to %.1f ps at SS" [llength $groups] \
+    [tcl::mathfunc::min {*}[lmap group $groups { lindex $group 1 }]] $target]
+
+unset_dont_touch $trunk_held
+set padding 0
+foreach group $groups {
+    lassign $group name mean probe roots
+    set start [mid_arrival $probe]
+    set step  0.0
+    while {$mean + [mid_arrival $probe] - $start < $target - $step / 2.0} {
+        set before [mid_arrival $probe]
+        foreach pin $roots {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_delay -net_name clock_delay
+            incr padding
+        }
+        set step [expr {[mid_arrival $probe] - $before}]
+        if {$step <= 0.0} {
+            flow_fail "a delay buffer before $name added no delay"
+        }
+    }
+}
+set_dont_touch $trunk_held
+puts [format "balance: %d delay buffers towards %.1f ps at SS" $padding $target]
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_trunk_figures cts_balanced SS
+
+# ---------------------------------------------------------------------------
+# Setup and hold repair
+# ---------------------------------------------------------------------------
+
+# The top keeps the tile's 9 ps of hold in hand for flat timing and
+# extraction, and a picosecond more for the SRAM pins, whose typical view
+# stands in at FF.
+set hold_margin 10.0
+
+# Setup repair may size any cell here. The top uses few SLVT cells, and the
+# register read path alone misses, by a long wire through the read
+# multiplexers, which changing only a few cells left 68 ps short.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+check_supplies
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_trunk_figures cts SS
+report_trunk_figures cts FF
+report_tree_figures cts SS
+report_stage_timing cts
+report_corner_slack cts
+report_cell_figures cts
+
+# ---------------------------------------------------------------------------
+# Database and DEF
+# ---------------------------------------------------------------------------
+
+write_db  $build_dir/cts.odb
+write_def $build_dir/cts.def
