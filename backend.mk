@@ -111,7 +111,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,dpd_actuator,cts)
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) flow/dpd_actuator/route.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) flow/dpd_actuator/route.tcl tools/repair_scope.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_stage,dpd_actuator,route)

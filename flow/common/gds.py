@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -21,6 +22,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
+    parser.add_argument("--allow-empty", nargs="+", default=[], metavar="PATTERN",
+                        help="cells that have no layout and stay empty")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -43,8 +46,13 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    # A cell that comes again in a later file, such as a kit cell inside a
+    # hardened block's GDS, replaces the earlier copy, so that no shape is
+    # drawn twice.
+    cell_options = db.LoadLayoutOptions()
+    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in arguments.cells:
-        layout.read(path)
+        layout.read(path, cell_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu
@@ -53,8 +61,13 @@ def main():
 
     empty = sorted(cell.name for cell in merged.each_cell()
                    if cell.is_empty() and cell.cell_index() != merged_top.cell_index())
-    if empty:
-        for name in empty:
+    allowed = [name for name in empty
+               if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allow_empty)]
+    for name in allowed:
+        print(f"gds: {name} has no layout and stays an empty cell")
+    missing = [name for name in empty if name not in allowed]
+    if missing:
+        for name in missing:
             print(f"gds: {name} has no layout in the cell GDS files")
         sys.exit(1)
 

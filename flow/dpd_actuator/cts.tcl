@@ -57,13 +57,16 @@ set clock_port [$block findBTerm clk_dsp]
 set clock_net  [$clock_port getNet]
 lassign [pin_point $clock_port] root_x root_y
 
+# Lanes 0 to 3 stand west to east in the north row and lanes 7 to 4 in the
+# south row, so lanes n and 7 - n share a column. The two tiles of a column
+# stand up to a few sites apart, where their pins meet the tracks.
 set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dpd_lane"} continue
-    set x [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    dict lappend columns [format %.3f $x] [$inst findITerm clk_dsp]
+    if {![regexp {^u_lane([0-9]+)$} [$inst getName] -> lane]} continue
+    dict lappend columns [expr {min($lane, 7 - $lane)}] [$inst findITerm clk_dsp]
 }
-set column_keys [lsort -real [dict keys $columns]]
+set column_keys [lsort -integer [dict keys $columns]]
 if {[llength $column_keys] != 4} {
     flow_fail "found [llength $column_keys] tile columns, not 4"
 }
@@ -374,7 +377,12 @@ set hold_margin 10.0
 # register read path alone misses, by a long wire through the read
 # multiplexers, which changing only a few cells left 68 ps short.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair needs more buffers than its default cap of a fifth of the
+# cells. Each SRAM input needs about 50 ps and the input feeders up to
+# 75 ps at FF, and at the cap about 1,800 ends were left failing.
+set hold_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
 check_placement

@@ -67,7 +67,9 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build_dir/fin
 # GDS
 # ---------------------------------------------------------------------------
 
-# The tiles come in from their own routed GDS and the SRAMs from the kit's.
+# The tiles come in from their own routed GDS. The kit ships no layout for
+# the SRAM, which is an abstract macro, so its cell stays empty and sign-off
+# reads it as a black box.
 set gds_lefs [list $lef_dir/asap7_tech_1x_201209.lef \
                    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
                    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -75,16 +77,16 @@ set gds_lefs [list $lef_dir/asap7_tech_1x_201209.lef \
                    $tile_dir/dpd_lane.lef]
 set gds_cells [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
                     $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
-                    $platform_dir/gds/fakeram_256x64.gds \
                     [file dirname $tile_dir]/final.gds]
 
 exec $::env(PYTHON_EXE) flow/common/gds.py \
-    --def   $build_dir/final.def \
-    --top   $design \
-    --tech  $platform_dir/KLayout/asap7.lyt \
-    --lef   {*}$gds_lefs \
-    --cells {*}$gds_cells \
-    --out   $build_dir/final.gds >@ stdout 2>@ stderr
+    --def         $build_dir/final.def \
+    --top         $design \
+    --tech        $platform_dir/KLayout/asap7.lyt \
+    --lef         {*}$gds_lefs \
+    --cells       {*}$gds_cells \
+    --allow-empty fakeram_256x64 \
+    --out         $build_dir/final.gds >@ stdout 2>@ stderr
 
 # ---------------------------------------------------------------------------
 # Parasitics and final timing

@@ -78,6 +78,36 @@ set spine        [spine_height [tile_bits x_in*] [tile_bits y_out*] [tile_bits c
 set spine_height [dict get $spine height]
 report_spine $spine
 
+# The north tiles stand flipped in y and the south tiles do not, so their
+# M4 pins fall on the same tracks only where the two rows stand a whole
+# number of M4 pitches apart, after the flip. The spine is grown by whole
+# rows until they do, which is every 8 rows (2.16 um).
+proc tile_pin_centres {layer_name} {
+    set centres {}
+    foreach term [$::tile getMTerms] {
+        foreach mpin [$term getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne $layer_name} continue
+                lappend centres [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            }
+        }
+    }
+    return $centres
+}
+
+set m4_pitch    [[[$db getTech] findLayer M4] getPitch]
+set row_dbu     [expr {round(0.27 * $dbu)}]
+set tile_dbu    [$tile getHeight]
+set pin_centre  [lindex [tile_pin_centres M4] 0]
+set spine_rows  [expr {round($spine_height / 0.27)}]
+set derived     $spine_rows
+while {(2 * $tile_dbu + $spine_rows * $row_dbu - 2 * $pin_centre) % $m4_pitch} {
+    incr spine_rows
+}
+set spine_height [expr {$spine_rows * 0.27}]
+puts [format "spine: %d rows derived, %d rows for the M4 tracks of both tile rows, %.2f um" \
+    $derived $spine_rows $spine_height]
+
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
@@ -93,7 +123,10 @@ report_spine $spine
 
 set channel      [on_sites 10.0]
 set sram_column  [on_sites 21.0]
-set margin       1.08
+# The margin is a whole number of sites, rows and M4 and M5 pitches, so
+# that the core's rows and sites meet the tracks, which count from the
+# die's corner, every 8 rows and every 8 sites.
+set margin       2.16
 
 set per_stack    [expr {2 * int($tile_height / $sram_height)}]
 set west_stacks  [expr {([llength $input_srams]  + $per_stack - 1) / $per_stack}]
@@ -135,8 +168,61 @@ puts [format "floorplan: die height %.1f um against 4 SRAMs and the pin window %
 # one channel, lanes 3 and 4 across the east end and lanes 7 and 0 across
 # the west end.
 
-proc place_fixed {inst x y orientation} {
+# Pins of a macro that lie on no routing track of their layer. A pin on a
+# horizontal layer must sit on a track in y, one on a vertical layer in x.
+proc off_track_pins {inst} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {[$layer getRoutingLevel] < 2} continue
+                set box [odb::Rect]
+                $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                [$inst getTransform] apply $box
+                set grid [$block findTrackGrid $layer]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    lassign [$grid getGridPatternY 0] origin tracks step
+                    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                } else {
+                    lassign [$grid getGridPatternX 0] origin tracks step
+                    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+                if {($centre - $origin) % $step} {
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# Places a macro on the site grid at x y, then moves it by whole sites and
+# rows, the fewest that put its pins on the tracks. A y_direction of -1
+# moves it only down, 0 either way.
+proc place_fixed {inst x y orientation {y_direction 0}} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x0 y0
+    set site [expr {round(0.054 * $::dbu)}]
+    set row  [expr {round(0.27 * $::dbu)}]
+    set best {}
+    foreach dy {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+        if {$y_direction < 0 && $dy > 0} continue
+        foreach dx {0 1 -1 2 -2 3 -3 4 -4} {
+            $inst setLocation [expr {$x0 + $dx * $site}] [expr {$y0 + $dy * $row}]
+            if {![off_track_pins $inst]} {
+                set best [list $dx $dy]
+                break
+            }
+        }
+        if {[llength $best]} break
+    }
+    if {![llength $best]} {
+        flow_fail "[$inst getName] finds no place within 4 sites and 7 rows with its pins on tracks"
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -146,6 +232,7 @@ for {set column 0} {$column < 4} {incr column} {
     place_fixed [lindex $lanes [expr {7 - $column}]] $x $margin      MY
 }
 
+
 # ---------------------------------------------------------------------------
 # SRAM stacks
 # ---------------------------------------------------------------------------
@@ -153,8 +240,9 @@ for {set column 0} {$column < 4} {incr column} {
 # Input SRAMs stand at the west end, mirrored (FN, written MY) so that their
 # pins face east towards the feeders. Output SRAMs stand at the east end
 # unmirrored, pins facing west towards the output stage. Each stack holds
-# one SRAM flush with the south edge of the core and one flush with its
-# north edge, and the stack next to the tiles fills first. The pins keep
+# one SRAM flush with the south edge of the core and one near its north
+# edge, as high as the M4 tracks allow, and the stack next to the tiles
+# fills first. The pins keep
 # the rest of the 21 um column free on their side.
 
 set sram_step  [expr {0.27 * ceil($sram_height / 0.27 - 1e-6)}]
@@ -178,7 +266,7 @@ set slot 0
 foreach inst $input_srams {
     lassign [sram_slot $slot] stack y
     set column_west [expr {$tiles_west - $channel - $sram_column - $stack * $stack_pitch}]
-    place_fixed $inst [on_sites $column_west] $y MY
+    place_fixed $inst [on_sites $column_west] $y MY -1
     incr slot
 }
 
@@ -186,11 +274,20 @@ set slot 0
 foreach inst $output_srams {
     lassign [sram_slot $slot] stack y
     set column_east [expr {$tiles_east + $channel + $sram_column + $stack * $stack_pitch}]
-    place_fixed $inst [sites_below [expr {$column_east - $sram_width}]] $y R0
+    place_fixed $inst [sites_below [expr {$column_east - $sram_width}]] $y R0 -1
     incr slot
 }
 
 check_macros {MX MY R0}
+
+set off_track 0
+foreach inst [concat $lanes $input_srams $output_srams] {
+    incr off_track [off_track_pins $inst]
+}
+if {$off_track} {
+    flow_fail "$off_track macro pins lie on no track of their layer"
+}
+puts "floorplan: every macro pin lies on a track of its layer"
 
 # ---------------------------------------------------------------------------
 # Keep-outs

@@ -7,6 +7,7 @@ source flow/dpd_actuator/setup.tcl
 source flow/dpd_actuator/trunk.tcl
 source flow/common/spine.tcl
 source flow/common/figures.tcl
+source tools/repair_scope.tcl
 read_liberty -corner FF $tile_dir/dpd_lane_FF.lib
 read_liberty -corner FF $sram_lib
 
@@ -20,14 +21,40 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
+# Repair keeps to the slew, capacitance and fanout limits. The router's own
+# cure of nets that neighbours may slow buffered 6,089 nets over and into
+# the tiles here (7,794 buffers) and overflowed the spine, and no limit of
+# the design asks for it.
+repair_to_limits_only
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
+# Overflow of the last global route in tracks, summed from its congestion
+# report. The router passes a route whose overflow finds free tracks, and
+# writes no report when nothing overflows.
+set congestion_report $build_dir/reports/route_congestion.rpt
+
+proc route_overflow {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set overflow 0
+    foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} $text] {
+        incr overflow $tracks
+    }
+    return $overflow
+}
+
 # The capacity is cut by the share that the spine height was derived with.
-# Without -allow_congestion a route with overflow ends the stage here.
 set_global_routing_layer_adjustment $signal_layers $spine_adjustment
-global_route -verbose -congestion_report_file $build_dir/reports/route_congestion.rpt
+file delete $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
+puts "route_global_first: overflow [route_overflow $congestion_report] tracks"
 
 estimate_parasitics -global_routing
 report_corner_slack route_global_first
@@ -36,14 +63,19 @@ report_corner_slack route_global_first
 # Repair on global routes
 # ---------------------------------------------------------------------------
 
-set hold_margin 10.0
+# The same hold margin and buffer cap as at the clock tree.
+set hold_margin         10.0
+set hold_buffer_percent 40
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -few_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+file delete $congestion_report
 global_route -end_incremental
+set overflow [route_overflow $congestion_report]
+puts "route_global: overflow $overflow tracks"
 global_connect
 check_placement
 
@@ -58,11 +90,14 @@ write_db     $build_dir/route_global.odb
 write_def    $build_dir/route_global.def
 write_guides $build_dir/route_global.guide
 
-# No repair follows the detailed route, so it starts only on setup met
-# within 1% of the period at SS and on hold met at FF.
+# No repair follows the detailed route, so it starts only with no overflow,
+# setup met within 1% of the period at SS and hold met at FF.
 set setup_floor [expr {-0.01 * [get_property [get_clocks clk_dsp] period]}]
 set setup_slack [sta::worst_slack -max -scene SS]
 set hold_slack  [sta::worst_slack -min -scene FF]
+if {$overflow} {
+    flow_fail "global route leaves an overflow of $overflow tracks, listed in reports/route_congestion.rpt"
+}
 if {$setup_slack < $setup_floor || $hold_slack < 0.0} {
     flow_fail [format "global route leaves setup %.1f ps at SS and hold %.1f ps at FF" $setup_slack $hold_slack]
 }
