@@ -33,6 +33,10 @@ EQUIV_TOOL         := eqcheck
 EQUIV_RUN          := tools/eqcheck.sh
 EQUIV_SUMMARY      := grep -h "Verdict"
 
+# $(call sim_four_state,LIST,TOP,SEED) runs the files named in LIST in four
+# states, with every variable starting at X.
+sim_four_state      = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps --top $(2) --seed $(3) -f $(1)
+
 # ---------------------------------------------------------------------------
 # Versions, part of every stage's content stamp
 # ---------------------------------------------------------------------------
