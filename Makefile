@@ -280,3 +280,4 @@ clean-top:
 
 include verify.mk
 include backend.mk
+include checks.mk

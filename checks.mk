@@ -1,0 +1,202 @@
+# ---------------------------------------------------------------------------
+# checks.mk : the project's own sign-off checks and their failure tests
+# ---------------------------------------------------------------------------
+
+# The checks read what the build has left and build nothing, so a missing
+# netlist, DEF or parasitics file fails its check. The top is read from its
+# final files once they exist, and from its placed ones before that.
+
+CHECKS        := $(BUILD)/checks
+LANE_NETLIST  := $(LANE)/final.v
+TOP_NETLIST    = $(firstword $(wildcard $(TOP)/final.v) $(TOP)/place.v)
+
+# $(call own_check,NAME,COMMAND) runs COMMAND with its output in
+# build/checks/NAME.log. It passes on exit 0 with CHECK PASS as the last
+# verdict, and prints the figures and faults.
+define own_check
+	@mkdir -p $(CHECKS)
+	@echo "[check] $(1)"
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|fail:|error:|note:|FAULT)' $(CHECKS)/$(1).log; \
+	verdict=$$(grep -E '^CHECK (PASS|FAIL)$$' $(CHECKS)/$(1).log | tail -n 1); \
+	echo "[check] $(1): $${verdict:-no verdict}, exit $$status"; \
+	test $$status -eq 0 && test "$$verdict" = "CHECK PASS"
+endef
+
+# $(call expect_fail,NAME,COMMAND) runs a check on a bad input, which must
+# end with CHECK FAIL and a non-zero exit.
+define expect_fail
+	@mkdir -p $(CHECKS)/bad
+	@echo "[bad input] $(1)"
+	@$(2) > $(CHECKS)/bad/$(1).log 2>&1; status=$$?; \
+	grep -E '^(fail:|error:|FAULT)' $(CHECKS)/bad/$(1).log | head -n 3; \
+	verdict=$$(grep -E '^CHECK (PASS|FAIL)$$' $(CHECKS)/bad/$(1).log | tail -n 1); \
+	echo "[bad input] $(1): $${verdict:-no verdict}, exit $$status"; \
+	test $$status -ne 0 && test "$$verdict" = "CHECK FAIL"
+endef
+
+.PHONY: own-checks check-scripts-fail flat-timing-trial
+.NOTPARALLEL: own-checks check-scripts-fail flat-timing-trial
+
+own-checks: check-gated check-slvt check-utilization check-reset check-scan check-flat
+	@echo "own-checks: all passed"
+
+# ---------------------------------------------------------------------------
+# Clock gating and SLVT share
+# ---------------------------------------------------------------------------
+
+HIERARCHY      = $(TOP_NETLIST) $(LANE_NETLIST) --macro fakeram_256x64
+
+.PHONY: check-gated check-slvt
+check-gated:
+	$(call own_check,gated_share,python3 scripts/gated_share.py $(HIERARCHY))
+
+check-slvt:
+	$(call own_check,slvt_share,python3 scripts/slvt_share.py $(HIERARCHY))
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+
+SRAM_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+LANE_LAYOUT    = $(firstword $(wildcard $(LANE)/final.def) $(LANE)/place.def)
+TOP_LAYOUT     = $(firstword $(wildcard $(TOP)/final.def) $(TOP)/place.def)
+
+.PHONY: check-utilization check-utilization-lane check-utilization-top
+check-utilization: check-utilization-lane check-utilization-top
+
+check-utilization-lane:
+	$(call own_check,utilization_lane,python3 scripts/utilization.py --floorplan $(LANE)/floorplan.def \
+	    --def $(LANE_LAYOUT) $(CELL_LEFS))
+
+check-utilization-top:
+	$(call own_check,utilization_top,python3 scripts/utilization.py --floorplan $(TOP)/floorplan.def \
+	    --def $(TOP_LAYOUT) $(CELL_LEFS) --lef $(SRAM_LEF) --lef $(LANE)/views/dpd_lane.lef)
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+
+# The RTL with the bench, from a list file, so that a test can put a
+# faulty copy of one RTL file in place of the original.
+RESET_BENCH := tb/reset_check_tb.sv
+RESET_SEEDS := 1 2 3
+
+# $(call reset_list,LIST,RTL_FILES) writes the file list of the bench.
+define reset_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(2) $(CELL_MODELS) $(SRAM_MODEL) $(RESET_BENCH) > $(1)
+endef
+
+$(CHECKS)/reset/files.f: design.json $(CELL_MODELS) $(SRAM_MODEL) FORCE
+	$(call reset_list,$@,$(DESIGN_FILES))
+
+.PHONY: check-reset
+check-reset: $(foreach seed,$(RESET_SEEDS),check-reset-$(seed))
+
+check-reset-%: $(CHECKS)/reset/files.f
+	$(call own_check,reset_$*,$(call sim_four_state,$<,reset_check_tb,$*))
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# Cell models come from the kit's Liberty, which gives none for the clock
+# gates. The script copies the hand-written gate model for each ICG.
+SCAN_CELLS  := $(CHECKS)/scan/cells.v
+SCAN_RUN    := python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --gate-model sim/cells/ICGx1_ASAP7_75t_L.sv \
+               --threads $(THREADS) --period-ns 10
+
+$(SCAN_CELLS): $(SS_LIBS)
+	@mkdir -p $(@D)
+	@echo "[models] $@"
+	@yosys -q -p "$(foreach lib,$(SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	    > $(@D)/cells.log 2>&1 || { tail -n 20 $(@D)/cells.log; rm -f $@; exit 1; }
+
+.PHONY: check-scan check-scan-lane check-scan-top
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane: $(SCAN_CELLS)
+	$(call own_check,scan_lane,$(SCAN_RUN) $(LANE_NETLIST) --clock clk_dsp --hold scan_en=1 \
+	    --work $(CHECKS)/scan/dpd_lane)
+
+check-scan-top: $(SCAN_CELLS) $(SRAM_MODEL)
+	$(call own_check,scan_top,$(SCAN_RUN) $(TOP_NETLIST) $(LANE_NETLIST) --model $(SRAM_MODEL) \
+	    --clock clk_dsp --clock pclk --hold scan_en=1 --hold scan_mode=1 --hold rst_dsp_n=1 --hold presetn=1 \
+	    --work $(CHECKS)/scan/dpd_actuator)
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# Each corner and mode is timed in a session of its own. The settings go to
+# the script in its environment.
+FLAT_RUN    = $(PNR_RUN) scripts/flat_timing.tcl
+LANE_SPEF  := $(LANE)/final.spef
+LANE_BLOCK := FLAT_BLOCK=dpd_lane FLAT_BLOCK_NETLIST=$(LANE_NETLIST) FLAT_BLOCK_SPEF=$(LANE_SPEF)
+TOP_FLAT   := FLAT_DESIGN=dpd_actuator FLAT_NETLIST=$(TOP)/final.v FLAT_SPEF=$(TOP)/final.spef $(LANE_BLOCK)
+LANE_FLAT  := FLAT_DESIGN=dpd_lane FLAT_NETLIST=$(LANE_NETLIST) FLAT_SPEF=$(LANE_SPEF) \
+              FLAT_SDC=constraints/dpd_lane/func.sdc FLAT_MODE=func
+
+.PHONY: check-flat
+check-flat: $(foreach mode,func shift,$(foreach corner,SS FF,check-flat-$(mode)-$(corner)))
+
+check-flat-%: mode = $(word 1,$(subst -, ,$*))
+check-flat-%: corner = $(word 2,$(subst -, ,$*))
+check-flat-%:
+	$(call own_check,flat_$(mode)_$(corner),FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	    FLAT_SDC=constraints/dpd_actuator/$(mode).sdc $(TOP_FLAT) $(FLAT_RUN))
+
+# The tile inside a wrapper whose wires have no length, read under
+# read_spef -path, must pass and give the figures of the tile timed alone.
+TRIAL   := $(CHECKS)/trial
+WRAPPED := FLAT_DESIGN=dpd_lane_wrapper FLAT_NETLIST=$(TRIAL)/wrapper.v FLAT_SPEF=$(TRIAL)/wrapper.spef $(LANE_BLOCK)
+
+flat-timing-trial: flat-trial-SS flat-trial-FF
+	@echo "trial: the wrapped tile gives the figures of the tile alone"
+
+$(TRIAL)/wrapper.v: $(LANE_NETLIST) scripts/wrap_block.py
+	@mkdir -p $(@D)
+	python3 scripts/wrap_block.py $< --name dpd_lane_wrapper --instance u_lane0 --verilog $@ \
+	    --spef $(TRIAL)/wrapper.spef
+
+flat-trial-%: $(TRIAL)/wrapper.v
+	$(call own_check,trial_alone_$*,$(LANE_FLAT) FLAT_CORNER=$* $(FLAT_RUN))
+	$(call own_check,trial_wrapped_$*,$(LANE_FLAT) FLAT_CORNER=$* $(WRAPPED) $(FLAT_RUN))
+	@for run in alone wrapped; do \
+	    sed -nE 's/^FIGURE flat_dpd_lane(_wrapper)?_/FIGURE /p' $(CHECKS)/trial_$${run}_$*.log > $(TRIAL)/$$run.txt; \
+	done; \
+	diff $(TRIAL)/alone.txt $(TRIAL)/wrapped.txt || { echo "trial: the wrapped tile differs at $*"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Failure tests
+# ---------------------------------------------------------------------------
+
+# Each check is fed an input made bad on purpose and must fail on it. Each
+# bad copy is compared with its original, so that an edit that no longer
+# matches stops the test.
+BAD := $(CHECKS)/bad
+
+check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL)
+	@mkdir -p $(BAD)
+	@sed -E 's/\.CLK\(clknet_leaf_[0-9]+__[0-9]+_\)/.CLK(clk_dsp)/' $(LANE_NETLIST) > $(BAD)/ungated.v
+	@! cmp -s $(LANE_NETLIST) $(BAD)/ungated.v
+	$(call expect_fail,gated_share,python3 scripts/gated_share.py $(BAD)/ungated.v)
+	@sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE_NETLIST) > $(BAD)/all_slvt.v
+	@! cmp -s $(LANE_NETLIST) $(BAD)/all_slvt.v
+	$(call expect_fail,slvt_share,python3 scripts/slvt_share.py $(BAD)/all_slvt.v)
+	@sed -E 's/^(ROW .* DO )[0-9]+/\1700/' $(LANE)/floorplan.def > $(BAD)/narrow_floorplan.def
+	@! cmp -s $(LANE)/floorplan.def $(BAD)/narrow_floorplan.def
+	$(call expect_fail,utilization,python3 scripts/utilization.py --floorplan $(BAD)/narrow_floorplan.def \
+	    --def $(LANE_LAYOUT) $(CELL_LEFS))
+	@sed -E "s/if \(rst_dsp\)$$/if (1'b0)/" rtl/top_advance.sv > $(BAD)/top_advance.sv
+	@! cmp -s rtl/top_advance.sv $(BAD)/top_advance.sv
+	$(call reset_list,$(BAD)/reset.f,$(patsubst rtl/top_advance.sv,$(BAD)/top_advance.sv,$(DESIGN_FILES)))
+	$(call expect_fail,reset_check,$(call sim_four_state,$(BAD)/reset.f,reset_check_tb,1))
+	@sed -E "0,/\.SI\(/s/\.SI\([^)]*\)/.SI(1'b0)/" $(LANE_NETLIST) > $(BAD)/cut_chain.v
+	@! cmp -s $(LANE_NETLIST) $(BAD)/cut_chain.v
+	$(call expect_fail,scan_shift,$(SCAN_RUN) $(BAD)/cut_chain.v --clock clk_dsp --hold scan_en=1 --work $(BAD)/scan)
+	@sed -E 's/^(\*[0-9]+ )u_t1/\1renamed_t1/' $(LANE_SPEF) > $(BAD)/renamed.spef
+	@! cmp -s $(LANE_SPEF) $(BAD)/renamed.spef
+	$(call expect_fail,flat_timing,$(LANE_FLAT) FLAT_CORNER=SS FLAT_SPEF=$(BAD)/renamed.spef $(FLAT_RUN))
+	@echo "check-scripts-fail: every check failed on its bad input"
