@@ -401,10 +401,10 @@ Item                Size
 ==================  ==============================================================
 tile core           57.726 x 65.340 um, 2,186 um^2 of cells with scan flops at 58.0%
 tile die            59.886 x 67.500 um
-spine               28.35 um (105 rows)
+spine               30.24 um (112 rows)
 channels            9.99 um
 SRAM columns        21.0 um, two stacks at each end
-die                 395.658 x 165.510 um, 2.39:1
+die                 397.818 x 169.560 um, 2.35:1
 top region          27,894 um^2
 ==================  ==============================================================
 
@@ -414,7 +414,13 @@ traffic and 12 of control, 580 in all. M4 gives 20.8 tracks per um and M6
 15.6, of which the M6 strap pairs (2 x (0.288 + 0.096) um in every 5.4 um)
 take 14.2%. After the global-route adjustment of 0.25 there are (20.8 +
 13.4) x 0.75 = 25.7 tracks per um. At 80% the spine needs 580 / (0.8 x
-25.7) = 28.2 um, which is 28.35 um in whole rows.
+25.7) = 28.2 um, which is 28.35 um (105 rows) in whole rows. The spine is
+then grown to 112 rows (30.24 um), because the tile's pins lie on its own
+track grid and a tile flipped in y needs another track offset than one that
+is not. With both tile rows on the placement rows, their M4 pins are all on
+the top's tracks only when the spine is a multiple of 8 rows. The die margin
+of 2.16 um is a whole number of sites, rows and M4 and M5 pitches for the
+same reason.
 
 The die is lower than four SRAMs and the output pin window (196.3 um), so
 the output SRAMs stand as two stacks of two and the three input SRAMs as a
