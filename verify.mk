@@ -63,8 +63,8 @@ bench: $(SIM_DIR)/bench/dpd_tb
 # ---------------------------------------------------------------------------
 
 # CI's share of the sign-off command: the locked limits, the design files,
-# the testbench and its mutants, at both levels.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# the testbench, its coverage and its mutants, at both levels.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early
 signoff-function:

@@ -7,9 +7,10 @@ Runs
 ====
 
 Each run that decided something is listed below, with the stage it reached
-and its figures at the slow corner (setup) and with ideal clocks unless a
-record says otherwise. Hold is the worst hold slack before any hold repair.
-A dot means that the figure was not measured in that run. The records beside
+and its setup figures at the slow corner. Before the clock tree the clocks
+are ideal and hold is the worst slack before any hold repair. From the tree
+on, hold is at the fast corner after repair. A dot means that the figure was
+not measured in that run. The records beside
 this file give the paths and the causes.
 
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
@@ -22,8 +23,11 @@ dpd_actuator, first placement       placement     -109.1     -883.6      .      
 dpd_actuator, fenced register file  global route  -7.3       -18.5       -5.7       698       .      .           2026-12-23-top-groute
 dpd_lane                            placement     +47.0      0           -10.5      .         .      2,285       2026-12-23-place
 dpd_lane                            global route  +44.3      0           -10.6      0         .      2,285       2026-12-23-top-groute
+dpd_lane, routed and signed off     sign-off      +36.2      0           +7.6       0         0      2,437       2026-12-23-lane-signoff
 dpd_actuator                        placement     +23.3      0           -7.2       .         .      39,549      2026-12-23-place
 dpd_actuator                        global route  +34.1      0           -7.2       22        .      39,549      2026-12-23-top-groute
+dpd_actuator, site-grid macros      global route  +18.7      0           -9.0       1,383     .      40,431      2026-12-23-top-route
+dpd_actuator, macros on tracks      global route  +58.0      0           -14.5      164       .      39,845      2026-12-23-top-route
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures
