@@ -89,3 +89,16 @@ signoff-early: $(LANE)/place.def $(TOP)/synth.v
 .PHONY: check
 check: model-test signoff-function place-lane equiv-lane signoff-early check-floorplan
 	@echo "check: all passed"
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, the sign-off command judges the tile and
+# then the top, which needs the tile's verdict, and the project's own checks
+# follow. It runs outside CI.
+.PHONY: signoff
+signoff: final-lane views-lane final-top
+	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks

@@ -59,9 +59,12 @@ testbench and mutant checks at both levels, the flow of the tile through
 placement with its equivalence check, the early constraint checks of both
 levels, and the floorplan check. CI runs it through `.ci/run`.
 
-The main targets are `make place-lane`, `make final-lane` and
-`make views-lane` for the tile, `make place-top` and `make groute-top` for
-the top, and `make bench` for the testbench in the simulator.
+The main targets are `make final-lane` and `make views-lane` for the tile,
+`make place-top`, `make cts-top` and `make route-top` for the top, `make
+bench` for the testbench in the simulator, `make own-checks` for the
+project's own sign-off scripts, and `make signoff`, which rebuilds every
+level to GDS and runs the sign-off command and those scripts. The top does
+not route yet, so `make signoff` stops at its route stage.
 
 ## Documents
 
@@ -70,4 +73,6 @@ the top, and `make bench` for the testbench in the simulator.
 - `doc/interface.rst`: ports, registers, access rules and resets.
 - `doc/design_review.rst`: the findings against the plan and the runs
   that cover them.
-- `tb/README.rst`: the testbench runs.
+- `doc/integration.rst`: hand-off views, stream and control use, and the
+  enable and broadcast closure.
+- `tb/README.rst`: the testbench runs. `scripts/README.rst`: the own checks.
