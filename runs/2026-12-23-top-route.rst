@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. 2026-12-23-top-route.rst : top macros on tracks, repair scope, overflow
+.. 2026-12-23-top-route.rst : top macros on tracks, overflow and detailed route
 .. ---------------------------------------------------------------------------
 
-=====================================
-dpd_actuator routing, first attempts
-=====================================
+====================
+dpd_actuator routing
+====================
 
 The earlier round stopped at the start of detailed routing with DRT-0073:
 4,360 pins of the tiles and SRAMs had no access point. The floorplan placed
@@ -99,3 +99,146 @@ its GDS, the picture of the routed top and signoff. The GDS merge with the
 SRAM left empty was run once by hand on the global-route DEF only. The new
 track check and overflow check were each seen to fail on the earlier
 round's files.
+
+Overflow at the middle of the spine
+===================================
+
+The gcells over capacity stood in columns across the spine, at x = 159,
+164, 191, 202, 207 and 213 um among others, nearly all of them over a
+pair of M5 straps. Two things took the horizontal tracks there, and both were
+measured by changing them on the routed database alone, with the
+placement held, before any flow run.
+
+The tree builder gives the upper half of every tree's levels double
+spacing unless told otherwise. At the top that ruled 528 clock nets, and
+the roots of the coefficient banks' gated trees run from x = 140 to 265
+um, with five to seven leaf buffers each, on M4 and M6 (the clock layers
+start at M4). At x = 205 um, 160 clock nets crossed the spine, 110 of them
+under the rule. With the rule taken off those nets, the overflow fell
+from 168 to 14 tracks. The stacks from the M2 rails to the M5 straps put
+a 24 nm pad on M4 at every rail, off the M4 track grid, which closed
+about a third of the M4 tracks in each strap's gcell column. Taking the
+stacks out of the spine gave M4 1.6% more capacity and left 1 track of
+overflow where there had been 10, and rebuilding them on the tracks did
+the same. Across the middle the spine then carries about 820 signal and
+139 clock nets (guides crossing x = 205 um), against the 580 wires and no
+clock wires of its derived height. The broadcast bits cross every cut of
+the spine whatever the placement, since each reaches tile pins in all four
+columns.
+
+The hold buffers were not the cause: taking the 2,635 hold buffers that
+end on scan inputs out of the same database changed the overflow from 10
+to 15 tracks.
+
+Each change below was judged on its own run, through the route stage's
+global route and repair, and each row keeps the changes above it. The
+figures are after the repair, on global routes. The placement, and with
+it the overflow, moves by up to about 15 tracks between runs for small
+causes, which is why the tree rule and the stacks were also judged with
+the placement held, as above.
+
+===================================  =====  ======  =============  ============  ======  ========================
+Change                               First  Repair  Setup SS (ps)  Hold FF (ps)  Cells   Insertion / skew SS (ps)
+===================================  =====  ======  =============  ============  ======  ========================
+none (the state above)               190    164     +58.0          +10.2         19,905  511.9 / 69.9
+no wide-spacing rule on the trees    14     8       +55.1          +10.0         19,755  510.8 / 70.6
+M2 to M5 stacks on the tracks        25     23      +62.1          +11.0         19,985  510.1 / 67.3
+routability-driven global placement  5      9       +61.7          +10.1         19,876  516.0 / 74.7
+spine 120 rows (32.40 um)            1      1       +84.2          +10.5         20,224  505.3 / 62.7
+spine 128 rows (34.56 um)            0      0       +65.0          +10.1         19,484  469.4 / 56.0
+===================================  =====  ======  =============  ============  ======  ========================
+
+Two more changes were each tried on the routability-driven placement with
+the spine at 112 rows, and reverted:
+
+==================================================  =====  ======  ========  =========
+Change                                              First  Repair  Setup SS  Cells
+==================================================  =====  ======  ========  =========
+repair to the limits alone from placement on        20     45      +47.2 ps  16,670
+nets between neighbouring tiles kept unbuffered     21     15      +66.9 ps  20,000
+==================================================  =====  ======  ========  =========
+
+With the placer's cures against switching neighbours off, the placement
+held 2,981 of the repair's buffers in place of 7,988, and the longer
+unbuffered wires took more of M4 and M6 (demand 199,094 and 123,096
+against 195,015 and 114,584). Keeping the 348 nets between neighbouring
+tiles unbuffered gave a result within the spread of the placement.
+
+The spine now stands at 128 rows. The derivation leaves out the clock
+wires, and at 112 and 120 rows the route still overflowed by 9 and 1
+tracks. Each step of 8 rows keeps both tile rows on the M4 tracks. The
+die is 397.818 x 173.880 um (2.29:1, against about 2.4:1), and the top
+region 29,502 um2 at 20.7% utilization. Section 12 of the specification
+and the README still give the die of 112 rows.
+
+The floorplan check then failed on its keep-outs ("no placement blockage
+over the tile row at y 2.16"), as it had on the earlier floorplan, where
+the tiles stood at the same sites: lanes 3 and 4 stand one and two sites
+east of the nominal row end, past its blockage. Each tile row's blockage
+now reaches as far as its tiles, and the check passes. A first version
+that also moved the west end of the blockage three sites east, onto the
+tiles, gave 4 and 2 tracks of overflow, which is the measure of the
+margin left. Its final form adds only area that the tiles cover, and the
+run repeated the figures of 128 rows exactly.
+
+The global route stage now writes an empty congestion report when
+nothing overflows, as the router writes none, and the picture of the
+congestion read a stale one before.
+
+Detailed route and finish
+=========================
+
+With no overflow, setup at +65.0 ps and hold at +10.1 ps, the route stage
+went on to detailed routing, in about 3 s. The router's count of
+violations went 1,187, 250, 145, 75, 57 and then 0 from the sixth round
+on.
+
+.. code-block:: text
+
+   spine: 105 rows derived, 112 rows for the M4 tracks of both tile rows, 128 rows for the clock trees, 34.56 um
+   floorplan: die 397.818 x 173.880 um, 2.29:1, tile 59.886 x 67.500 um, spine 34.56 um
+   route_global_first: overflow 0 tracks
+   route_global: overflow 0 tracks
+   [INFO GRT-9011] Tightest area (123.1, 70.7) (125.4, 73.0) um: 97% of what detailed routing can fill; 0.0% of the die is above 100%.
+   route: 0 violations left by the router
+   route slack at SS: setup 109.2 ps (TNS 0.0), hold 15.4 ps (TNS 0.0)
+   route slack at FF: setup 261.3 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+   final: 0 design rule violations
+   gds: fakeram_256x64 has no layout and stays an empty cell
+   final trunk at SS: through the hierarchy 366.3 to 418.4 ps, insertion 418.4 ps, skew 52.1 ps
+   final slack at SS: setup 106.5 ps (TNS 0.0), hold 8.5 ps (TNS 0.0)
+   final slack at FF: setup 259.4 ps (TNS 0.0), hold 1.2 ps (TNS 0.0)
+
+The finish stage filled the rows, found no fault in the wiring and no
+design rule violation (the router's own check), and wrote the final
+database, DEF, netlist, SPEF and GDS, with the tiles' GDS merged and the
+SRAM as an empty cell. The picture of the routed top is
+``img/dpd_actuator_route.png``. Figures are on extracted wires, with the
+tile's abstract and the SRAM's typical view at SS and FF, so they are
+estimates.
+
+The figures of the two rounds are compared below.
+
+=======================================  ==================  ==================
+Figure                                   Before              After
+=======================================  ==================  ==================
+spine                                    30.24 um, 112 rows  34.56 um, 128 rows
+die                                      397.818 x 169.560   397.818 x 173.880
+overflow, first global route             190                 0
+overflow after repair                    164                 0
+router violations, last round            not routed          0
+design rule violations at finish         not run             0
+setup SS, extracted                      not run             +106.5 ps
+hold FF, extracted                       not run             +1.2 ps
+insertion through the hierarchy, SS      511.9 ps (est.)     418.4 ps
+skew through the hierarchy, SS           69.9 ps (est.)      52.1 ps
+cells                                    19,905              19,484
+=======================================  ==================  ==================
+
+Hold at FF is thinnest on the pclk register ``u_apb.u_hold`` (+1.2 ps),
+fed from the APB inputs, against the 10 ps asked of the repair at global
+route. Flat timing across the hierarchy,
+sign-off (extraction, timing, DRC and LVS by its own decks, the grid's
+drop with the stacks on the tracks, antennas) and the scan and reset
+simulations of this layout were not run. The congestion picture of the
+global route stage was not redrawn.

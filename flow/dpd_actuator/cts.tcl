@@ -186,8 +186,8 @@ global_connect
 # ---------------------------------------------------------------------------
 
 # Double width and spacing on M6 and M7, where the trunk runs, so that its
-# resistance halves and neighbours couple less. The tap and leaf nets stay
-# on the default rule, since the tree builder rules the nets below them.
+# resistance halves and neighbours couple less. The nets below the taps
+# stay on the default rule.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [concat $root_net $corner_net $middle_net $centre_net $west_net $east_net $tap_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -224,7 +224,11 @@ set tree_roots [concat $leaf_nets [gated_nets $leaf_nets] $pclk_net [gated_nets 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_skew     20.0
 
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_skew \
+# The trees get no wide-spacing rule of their own. By default the upper
+# half of each tree's levels takes double spacing, and the coefficient
+# banks' gated trees run 120 um along the middle of the spine on M4 and
+# M6, where the spine's track budget has no room for them twice over.
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_skew -apply_ndr none \
     -clk_nets [lmap net $tree_roots { $net getName }]
 report_cts -out_file $build_dir/reports/cts_tree.txt
 

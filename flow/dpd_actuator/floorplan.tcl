@@ -104,9 +104,17 @@ set derived     $spine_rows
 while {(2 * $tile_dbu + $spine_rows * $row_dbu - 2 * $pin_centre) % $m4_pitch} {
     incr spine_rows
 }
+set aligned $spine_rows
+
+# The derived cut holds no clock wires, but the coefficient banks' register
+# trees put about 140 clock nets across the middle of the spine. Global
+# routing overflowed by 9 tracks at the aligned height and by 1 at 8 rows
+# more, so the spine takes two more steps of 8 rows, each of which keeps
+# both tile rows on the M4 tracks.
+incr spine_rows 16
 set spine_height [expr {$spine_rows * 0.27}]
-puts [format "spine: %d rows derived, %d rows for the M4 tracks of both tile rows, %.2f um" \
-    $derived $spine_rows $spine_height]
+puts [format "spine: %d rows derived, %d rows for the M4 tracks of both tile rows, %d rows for the clock trees, %.2f um" \
+    $derived $aligned $spine_rows $spine_height]
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -296,11 +304,18 @@ puts "floorplan: every macro pin lies on a track of its layer"
 # The top's cells go in the spine and at both ends. Each tile row, with
 # the channels between its tiles, is blocked, and each SRAM keeps a halo
 # of 2.16 um (8 rows) free for the wires to its pins. Rows left in a channel
-# are dropped by their least width.
+# are dropped by their least width. A row's blockage reaches as far as its
+# tiles do, since the moves onto the tracks take some of them a few sites
+# past the nominal row.
 
 set sram_halo 2.16
-foreach y [list $margin $spine_north] {
-    create_blockage -region [list $tiles_west $y $tiles_east [expr {$y + $tile_height}]]
+foreach row [list [lrange $lanes 0 3] [lrange $lanes 4 7]] {
+    set boxes [lmap inst $row { $inst getBBox }]
+    set west  [expr {min($tiles_west, [microns [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]])}]
+    set east  [expr {max($tiles_east, [microns [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]])}]
+    set south [microns [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]]
+    set north [microns [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
+    create_blockage -region [list $west $south $east $north]
 }
 foreach inst [concat $input_srams $output_srams] {
     set halo [expr {round($sram_halo * $dbu)}]

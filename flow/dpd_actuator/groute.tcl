@@ -15,10 +15,17 @@ read_constraints $flow_sdc
 # ---------------------------------------------------------------------------
 
 # The capacity is cut by the share that the spine height was derived with.
-# A route with overflow is kept, so that its congestion can be read.
+# A route with overflow is kept, so that its congestion can be read. The
+# router writes no report when nothing overflows, so the report of an
+# earlier run is replaced by an empty one, which the congestion picture
+# reads as no marks.
+set congestion_report $build_dir/reports/groute_congestion.rpt
 set_global_routing_layer_adjustment $signal_layers $spine_adjustment
-global_route -allow_congestion -verbose \
-    -congestion_report_file $build_dir/reports/groute_congestion.rpt
+file delete $congestion_report
+global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+    close [open $congestion_report w]
+}
 
 # ---------------------------------------------------------------------------
 # Timing at the slow corner

@@ -20,6 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps across the whole core, and an M8 and M9 mesh over the whole block.
 # The bumps land on M9. The M5 and M6 straps stop at the tiles, whose
 # abstracts fill M1 to M6.
+#
+# The stacks from the M2 rails to the M5 straps keep their M3 and M4 pads
+# on the routing tracks. Off the tracks, the pads at each M5 strap closed
+# about a third of the M4 tracks there, and every east-west wire of the
+# spine crosses fifty such straps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
@@ -29,7 +34,7 @@ add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -off
 add_pdn_stripe  -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
 add_pdn_stripe  -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # pdngen's own V6 arrays put cuts 34 nm apart, where the kit wants 45 nm

@@ -17,10 +17,11 @@ read_constraints $flow_sdc
 # spreads the coefficient banks and the broadcast registers (some 1,450
 # cells) along the middle of the spine, where every east-west wire passes
 # as well. At 0.60 they packed into about 80 um of it, and the global
-# route overflowed there.
+# route overflowed there. The placer also looks at global routes and
+# spreads cells out of the gcells that they fill.
 set density 0.35
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
 
 # ---------------------------------------------------------------------------
 # Scan chains
