@@ -401,10 +401,10 @@ Item                Size
 ==================  ==============================================================
 tile core           57.726 x 65.340 um, 2,186 um^2 of cells with scan flops at 58.0%
 tile die            59.886 x 67.500 um
-spine               30.24 um (112 rows)
+spine               34.56 um (128 rows)
 channels            9.99 um
 SRAM columns        21.0 um, two stacks at each end
-die                 397.818 x 169.560 um, 2.35:1
+die                 397.818 x 173.880 um, 2.29:1
 top region          27,894 um^2
 ==================  ==============================================================
 
@@ -422,10 +422,17 @@ the top's tracks only when the spine is a multiple of 8 rows. The die margin
 of 2.16 um is a whole number of sites, rows and M4 and M5 pitches for the
 same reason.
 
+The first routed top showed that the cut carries more than the estimate.
+About 820 signal nets and 139 clock nets cross the spine's centre, where the
+estimate counted 580 signal wires and no clock. At 112 rows the global route
+overflowed by 164 tracks there, and at 128 rows (34.56 um) it routes with no
+overflow. The outline is then 2.29:1, against the plan's 2.4:1, because the
+spine's height is set by its wires and the width by the tiles and SRAMs.
+
 The die is lower than four SRAMs and the output pin window (196.3 um), so
 the output SRAMs stand as two stacks of two and the three input SRAMs as a
 stack of two and one more. Each SRAM sits flush with the north or south edge
 of the core, so that the spine's band stays free for the sample pins. The
-top region, the core less the two tile rows, holds 1,364 um^2 of cells and
-4,916 um^2 of SRAMs at the floorplan (22.5%), below the 52% start, because
-the spine's height is set by its wires and not by its cells.
+top region, the core less the two tile rows, held 1,364 um^2 of cells and
+4,916 um^2 of SRAMs at the first floorplan (22.5%), below the 52% start,
+because the spine's height is set by its wires and not by its cells.

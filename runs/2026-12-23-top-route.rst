@@ -23,7 +23,7 @@ put its pins on tracks. The two tiles of a column then stand one site
 apart, so the clock stage finds its columns by lane number. A check at the
 end of the floorplan counts the macro pins off their tracks. On the earlier
 floorplan it failed with 4,484 pins (the router counted only the 4,360
-that carry a net); it now passes. The spec's figures of section 12 (die
+that carry a net); it now passes. The figures of the specification's section 12 (die
 395.658 x 165.510 um, spine 28.35 um in 105 rows) no longer match the die,
 which is 397.818 x 169.560 um (2.35:1).
 

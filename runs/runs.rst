@@ -28,6 +28,11 @@ dpd_actuator                        placement     +23.3      0           -7.2   
 dpd_actuator                        global route  +34.1      0           -7.2       22        .      39,549      2026-12-23-top-groute
 dpd_actuator, site-grid macros      global route  +18.7      0           -9.0       1,383     .      40,431      2026-12-23-top-route
 dpd_actuator, macros on tracks      global route  +58.0      0           -14.5      164       .      39,845      2026-12-23-top-route
+dpd_actuator, no tree spacing rule  global route  +55.1      0           +10.0      8         .      39,821      2026-12-23-top-route
+dpd_actuator, spine 120 rows        global route  +84.2      0           +10.5      1         .      39,903      2026-12-23-top-route
+dpd_actuator, spine 128 rows        global route  +65.0      0           +10.1      0         .      39,808      2026-12-23-top-route
+dpd_actuator, routed                route         +109.2     0           +4.1       0         0      39,808      2026-12-23-top-route
+dpd_actuator, finished              finish        +106.5     0           +1.2       0         0      39,808      2026-12-23-top-route
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

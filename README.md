@@ -10,12 +10,13 @@ output samples for the adaptation processor. The block is hardened on ASAP7
 at two levels: the lane tile `dpd_lane`, placed eight times, and the top
 `dpd_actuator`.
 
-![Top level after placement](runs/img/dpd_actuator_place.png)
+![Top level after routing](runs/img/dpd_actuator_route.png)
 
 The design is **not signed off**. The tile `dpd_lane` passes its whole
-sign-off (SIGNOFF PASS, runs/2026-12-23-lane-signoff). The top has its
-clock trunk and tree but is not routed yet, and the items still open are
-listed in `signoff/pending` and below.
+sign-off (SIGNOFF PASS, runs/2026-12-23-lane-signoff). The top is routed
+with no overflow and no router violation (runs/2026-12-23-top-route), and
+its whole sign-off has not passed yet. The items still open are listed in
+`signoff/pending` and below.
 
 ## Targets
 
@@ -30,15 +31,16 @@ under `runs/`, and `runs/runs.rst` holds their table.
 | Output bit-exact with random gaps and transmit-off slots | bit-exact | 12 of 12 runs pass | `signoff --only bench` at both levels |
 | clk_dsp setup at SS (tile) | 888.8 ps, 27 ps uncertainty, 5% OCV | +36.2 ps after routing | tile sign-off, runs/2026-12-23-lane-signoff |
 | Hold at FF (tile) | 8 ps uncertainty | +7.6 ps after routing | same run |
-| clk_dsp and pclk setup at SS (top) | as above, pclk 10 ns | +34.1 ps at global route, ideal clocks | runs/2026-12-23-top-groute |
-| Clock insertion delay | at most 595 ps through the hierarchy | 468 ps, the latest register at the top's tree stage (tile registers 276 ps plus at most 166 ps inside the tile, SS, derated); flat timing not run | top tree stage, commit decf1bf |
-| Clock skew | at most 100 ps through the hierarchy | 73 ps at the top's tree stage; flat timing not run | top tree stage, commit decf1bf |
+| clk_dsp and pclk setup at SS (top) | as above, pclk 10 ns | +106.5 ps after routing and extraction | runs/2026-12-23-top-route |
+| Hold at FF (top) | 8 ps uncertainty | +1.2 ps after routing and extraction | runs/2026-12-23-top-route |
+| Clock insertion delay | at most 595 ps through the hierarchy | 418.4 ps after routing (SS, derated), the top's figure with the tile's own tree added | runs/2026-12-23-top-route |
+| Clock skew | at most 100 ps through the hierarchy | 52.1 ps after routing (same run) | runs/2026-12-23-top-route |
 | Flops behind clock gates | at least 85% | 97.3% (8,430 of 8,660, RTL count) | RTL count; netlist script pending |
 | SLVT cells | at most 32% | tile 28.3% after routing | tile route stage |
 | Static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.279%; top not routed | tile sign-off |
 | Tile utilization at start | 58% | 58.0% at floorplan, 65.2% routed | runs/2026-12-23-floorplan |
 | Top region utilization at start | 52% | 22.5% at floorplan (spine set by its wires) | runs/2026-12-23-floorplan |
-| Outline | about 2.4:1 | 397.818 x 169.560 um, 2.35:1 | runs/2026-12-23-top-route |
+| Outline | about 2.4:1 | 397.818 x 173.880 um, 2.29:1 (spine set by 959 nets at its centre) | runs/2026-12-23-top-route |
 | Channels | at most 12 um | 9.99 um | runs/2026-12-23-floorplan |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run whole | runs/2026-12-23-lane-signoff, `signoff/pending` |
 
@@ -63,8 +65,7 @@ The main targets are `make final-lane` and `make views-lane` for the tile,
 `make place-top`, `make cts-top` and `make route-top` for the top, `make
 bench` for the testbench in the simulator, `make own-checks` for the
 project's own sign-off scripts, and `make signoff`, which rebuilds every
-level to GDS and runs the sign-off command and those scripts. The top does
-not route yet, so `make signoff` stops at its route stage.
+level to GDS and runs the sign-off command and those scripts.
 
 ## Documents
 
