@@ -19,9 +19,10 @@ module dpd_tb;
   localparam int  LATENCY         = 14;
   localparam int  APB_WAIT_LIMIT  = 64;
   localparam int  ERROR_LIMIT     = 20;
-  localparam int  FIRST_ACCEPT_LO = 17;
-  localparam int  FIRST_ACCEPT_HI = 21;
-  localparam int  READY_SEEN_CYC  = 6;
+  localparam int  SYNC_EDGES      = 3;
+  localparam int  FLUSH_CYCLES    = 16;
+  localparam int  FIRST_ACCEPT    = SYNC_EDGES + FLUSH_CYCLES;
+  localparam int  READY_SEEN_CYC  = 8;
   localparam int  GOLD_MAX        = 2048;
   localparam real WATCHDOG_US     = 200.0;
 
@@ -179,10 +180,25 @@ module dpd_tb;
     return 12'(rand_range(-900, 900));
   endfunction
 
+  // With large_end_lanes set, lanes 0 and 7 carry samples of large
+  // magnitude, so that a history or lag term left over shows in the output.
+  bit large_end_lanes = 1'b0;
+
+  function automatic logic [11:0] large_component();
+    int value;
+    value = rand_range(1400, 2047);
+    return 12'($urandom_range(1, 0) ? value : -value);
+  endfunction
+
   function automatic logic [191:0] random_vector();
     logic [191:0] vector;
     for (int k = 0; k < 16; k++)
       vector[12 * k +: 12] = random_component();
+    if (large_end_lanes)
+      for (int part = 0; part < 2; part++) begin
+        vector[12 * part +: 12]       = large_component();
+        vector[168 + 12 * part +: 12] = large_component();
+      end
     return vector;
   endfunction
 
@@ -507,14 +523,18 @@ module dpd_tb;
   // Reset tracking
   // =========================================================================
 
-  // dsp_phase: 0 live epoch, 1 reset seen but registers may still move,
-  // 2 in reset, 3 out of reset and vector 0 not yet identified.
+  // dsp_phase: 0 live epoch, 1 reset seen and the registers still acting
+  // as before, 2 in reset, 3 out of reset and vector 0 not yet identified.
   int      dsp_phase      = 1;
   bit      old_epoch      = 1'b0;
   longint  fall_edge      = 0;
   longint  rise_edge      = 0;
   bit      risen          = 1'b0;
-  realtime dsp_rise_time  = 0.0;
+  realtime dsp_edge_time  = 0.0;
+  realtime dsp_fall_time  = -1.0;
+  realtime dsp_rise_time  = -1.0;
+  bit      fall_unclear   = 1'b1;
+  bit      rise_unclear   = 1'b0;
   int      dsp_resets     = 0;
   bit      ready_low_seen = 1'b0;
   longint  apb_fall_edge  = 0;
@@ -523,26 +543,40 @@ module dpd_tb;
   int      apb_resets     = 0;
 
   function automatic void record_presentation(logic [191:0] vector, longint edge_number);
-    if (dsp_phase == 0)
+    if (dsp_phase == 0 || (dsp_phase == 1 && old_epoch))
       push_vector(vector, edge_number);
     else if (dsp_phase == 3 && edge_number > rise_edge)
       push_vector(vector, edge_number);
   endfunction
 
+  // A reset port that changes in the time step of a clock edge can be
+  // sampled at that edge or the next, so such a change gets one edge of
+  // slack. The power-on reset has no falling edge and counts as unclear.
   always @(negedge rst_dsp_n) begin
     dsp_resets++;
     ready_low_seen = 1'b0;
-    fall_edge = dsp_edge;
-    risen     = 1'b0;
-    old_epoch = (dsp_phase == 0);
-    dsp_phase = 1;
+    fall_edge      = dsp_edge;
+    dsp_fall_time  = $realtime;
+    fall_unclear   = ($realtime == dsp_edge_time);
+    risen          = 1'b0;
+    old_epoch      = (dsp_phase == 0);
+    dsp_phase      = 1;
     reset_coef_model();
   end
 
   always @(posedge rst_dsp_n) begin
     rise_edge     = dsp_edge;
     dsp_rise_time = $realtime;
+    rise_unclear  = ($realtime == dsp_edge_time);
     risen         = 1'b1;
+  end
+
+  always @(posedge clk_dsp) begin
+    if ($realtime == dsp_fall_time)
+      fall_unclear = 1'b1;
+    if ($realtime == dsp_rise_time)
+      rise_unclear = 1'b1;
+    dsp_edge_time = $realtime;
   end
 
   always @(negedge presetn) begin
@@ -652,27 +686,36 @@ module dpd_tb;
     total_outputs++;
   endfunction
 
-  // Vector 0 after a reset is found among the presented vectors: vectors
-  // presented before the flush can end must never appear, and vectors after
-  // the latest possible end must not be skipped. Among the candidates whose
-  // 13th later acceptance fits the edge, the one whose output matches is
-  // taken, else the only one, so that its mismatch is reported as such.
+  // Vector 0 after a reset is the first vector presented at or after edge
+  // FIRST_ACCEPT from the rise, because the third edge ends the reset and
+  // the flush forces the next 16 advances. A rise in the time step of an
+  // edge allows one edge either way, and the candidate that matches is taken.
+  function automatic void accept_window(output int low, output int high);
+    low  = FIRST_ACCEPT - (rise_unclear ? 1 : 0);
+    high = FIRST_ACCEPT + (rise_unclear ? 1 : 0);
+  endfunction
+
   function automatic bit resolve_base(longint e);
+    int           low;
+    int           high;
     int           found;
     int           timed;
     int           timed_count;
-    int           hits;
+    int           first;
     longint       relative;
     logic [223:0] expected;
 
+    accept_window(low, high);
     found       = -1;
     timed       = -1;
     timed_count = 0;
-    hits        = 0;
+    first       = -1;
     for (int o = 0; o < acc_vec.size() && o < 64; o++) begin
       relative = acc_edge[o] - rise_edge;
-      if (relative < FIRST_ACCEPT_LO)
+      if (relative < low)
         continue;
+      if (first < 0)
+        first = o;
       if (o + 13 < acc_vec.size() && acc_edge[o + 13] == e - 1) begin
         timed = o;
         timed_count++;
@@ -681,27 +724,23 @@ module dpd_tb;
         if (expected !== out_data && win_count > 0)
           expected = expect_vector(o, win_set[0]);
         sample_floor = 0;
-        if (expected === out_data) begin
-          if (found < 0)
-            found = o;
-          hits++;
-        end
+        if (expected === out_data && found < 0)
+          found = o;
       end
-      if (relative > FIRST_ACCEPT_HI)
+      if (relative >= high)
         break;
     end
     if (found < 0 && timed_count == 1)
       found = timed;
     if (found < 0) begin
-      fail($sformatf("first output after the reset (edge %0d, %0d edges after the rise) belongs to no vector accepted after the flush",
-                     e, e - rise_edge));
-      for (int o = 0; o < acc_vec.size() && o < 4; o++)
-        note($sformatf("vector presented %0d edges after the rise, 13th later one %0d edges after it", acc_edge[o] - rise_edge,
-                       (o + 13 < acc_vec.size()) ? acc_edge[o + 13] - rise_edge : -1));
+      if (first < 0)
+        fail($sformatf("output at edge %0d, %0d edges after rst_dsp_n rose, before any vector was presented %0d edges or more after the rise",
+                       e, e - rise_edge, low));
+      else
+        fail($sformatf("first output after the reset (edge %0d, %0d edges after the rise) is not that of vector 0, presented %0d edges after the rise",
+                       e, e - rise_edge, acc_edge[first] - rise_edge));
       return 1'b0;
     end
-    if (hits > 1)
-      note($sformatf("first output after the reset matches %0d candidates; the earliest is taken", hits));
     for (int o = 0; o < found; o++) begin
       void'(acc_vec.pop_front());
       void'(acc_edge.pop_front());
@@ -716,14 +755,34 @@ module dpd_tb;
     return 1'b1;
   endfunction
 
+  // Vector 0 overdue
+  function automatic void check_base_due(longint e);
+    int     low;
+    int     high;
+    longint relative;
+    accept_window(low, high);
+    for (int o = 0; o < acc_vec.size() && o < 64; o++) begin
+      relative = acc_edge[o] - rise_edge;
+      if (relative < high)
+        continue;
+      if (o + 13 < acc_vec.size() && acc_edge[o + 13] < e - 1)
+        fail($sformatf("no output at edge %0d for vector 0, presented %0d edges after rst_dsp_n rose",
+                       e, acc_edge[o] - rise_edge));
+      return;
+    end
+  endfunction
+
+  // The registers act as before at the first two edges after rst_dsp_n
+  // falls and are in reset from the third, so outputs stay exact through
+  // the second edge and out_valid is low from the third.
   always @(negedge clk_dsp) begin
     longint e;
     bit     advanced;
+    bit     live;
     e = dsp_edge;
     advanced = pres_hist[(e - 1) % 64];
 
-    // leave the old epoch three edges after the reset fell
-    if (dsp_phase == 1 && e > fall_edge + 3) begin
+    if (dsp_phase == 1 && e >= fall_edge + SYNC_EDGES + (fall_unclear ? 1 : 0)) begin
       clear_epoch();
       reset_output_model();
       out_count  = 0;
@@ -733,15 +792,16 @@ module dpd_tb;
     end
     if (dsp_phase == 2 && risen)
       dsp_phase = 3;
+    live = (dsp_phase == 0) || (dsp_phase == 1 && old_epoch && !fall_unclear);
 
-    if (dsp_phase == 1) begin
+    if (dsp_phase == 1 && !live) begin
       if (old_epoch && out_valid === 1'b1)
         take_output(e, 1'b1);
     end else if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
       fail("out_valid is unknown");
     end else if (dsp_phase == 2) begin
       if (out_valid)
-        fail("out_valid high while rst_dsp_n holds the datapath in reset");
+        fail($sformatf("out_valid high %0d edges after rst_dsp_n fell, with the datapath in reset", e - fall_edge));
     end else if (out_valid) begin
       if (dsp_phase == 3) begin
         if (resolve_base(e)) begin
@@ -753,17 +813,22 @@ module dpd_tb;
       end else begin
         take_output(e, 1'b0);
       end
-    end else if (e > rise_edge + FIRST_ACCEPT_HI + 1) begin
+    end else begin
+      if (dsp_phase == 3)
+        check_base_due(e);
+
       // O1 stands still without an advance, and an advance that moves an
       // invalid vector only ever carries a flushed zero vector
-      if (advanced && out_data !== '0)
-        fail($sformatf("out_data is %h while out_valid is low after an advance, expected zero", out_data));
-      else if (!advanced && out_data !== last_out_data)
-        fail("out_data changed without an advance");
+      if (e > rise_edge + FIRST_ACCEPT + 2) begin
+        if (advanced && out_data !== '0)
+          fail($sformatf("out_data is %h while out_valid is low after an advance, expected zero", out_data));
+        else if (!advanced && out_data !== last_out_data)
+          fail("out_data changed without an advance");
+      end
     end
 
     // outputs that are due must have appeared
-    if (dsp_phase == 0) begin
+    if (live) begin
       while (expect_ptr < acc_edge.size() && acc_edge[expect_ptr] <= e - 1)
         expect_ptr++;
       if (out_count < expect_ptr - 13)
@@ -893,13 +958,21 @@ module dpd_tb;
   int          capture_first;
   int          capture_arm_count;
   int          capture_arm_end;
-  logic [15:0] swap_vector_reset = 16'h0;
-  logic [4:0]  pending_reset     = 5'h0;
 
   function automatic void model_coef(int set, int tap, int index, logic [31:0] word);
     bank_model[set][140 * tap + 28 * index +: 14]      = word[13:0];
     bank_model[set][140 * tap + 28 * index + 14 +: 14] = word[29:16];
     bank_word[set] = -1;
+  endfunction
+
+  // The low six bits of re name the word, so that every word differs. Bits
+  // outside the fields are random and must read back as zero.
+  function automatic logic [31:0] coef_pattern(int set, int tap, int index);
+    logic [13:0] re;
+    logic [13:0] im;
+    re = {8'($urandom), 2'(set), 1'(tap), 3'(index)};
+    im = {3'(index), 1'(tap), 2'(set), 8'($urandom)};
+    return {2'($urandom), im, 2'($urandom), re};
   endfunction
 
   task automatic coef_write(int set, int tap, int index, logic [31:0] word, bit refused = 1'b0);
@@ -936,12 +1009,9 @@ module dpd_tb;
 
   task automatic check_reset_registers(string when);
     read_state();
-    if (state_word[2:0] != 0 || state_word[6:5] != 0)
-      fail($sformatf("STATE %h %s, expected set 0, no swap pending, no capture", state_word, when));
-    if (state_word[4:0] !== pending_reset)
-      fail($sformatf("STATE pending set field %h %s differs from its value after the first reset %h",
-                     state_word[4:0], when, pending_reset));
-    expect_read(ADDR_SWAP_VECTOR, {16'h0, swap_vector_reset}, 1'b0, {"SWAP_VECTOR ", when});
+    if (state_word !== 32'h0)
+      fail($sformatf("STATE %h %s, expected set 0, no swap pending, pending set 0, no capture", state_word, when));
+    expect_read(ADDR_SWAP_VECTOR, 32'h0, 1'b0, {"SWAP_VECTOR ", when});
   endtask
 
   // Polls STATUS back to back and checks DSP_READY against its bound after
@@ -1213,12 +1283,6 @@ module dpd_tb;
     join
     wait_ready();
     detect_taps();
-    read_state();
-    pending_reset = state_word[4:0];
-    apb_read(ADDR_SWAP_VECTOR);
-    swap_vector_reset = apb_data[15:0];
-    if (pending_reset != 0 || swap_vector_reset != 0)
-      note($sformatf("after reset STATE reads %h and SWAP_VECTOR %h", state_word, apb_data));
     check_reset_registers("after power-on");
   endtask
 
@@ -1739,7 +1803,56 @@ module dpd_tb;
     check_coefs("after the full reset");
     start_stream(S_RUN);
     wait_accepted(30);
+    reset_full_pipeline();
     drain(S_RUN);
+  endtask
+
+  // The stream stops at the rise, so that the swap to the lag set is
+  // pending before vector 0 arrives and vector 0 is its first vector.
+  task automatic reset_full_pipeline();
+    coef_set_t lag_set;
+
+    // registers away from their reset values
+    load_set(1, random_set(1'b0));
+    load_set(2, random_set(1'b0));
+    swap_to(2, 1'b0, "before the mid-traffic reset");
+    settle_swap(2);
+    load_set(3, random_set(1'b1));
+    load_set(0, random_set(1'b0));
+    arm_capture("CAPTURE before the mid-traffic reset");
+    wait_capture_done();
+    read_state();
+    if (state_word !== 32'h0000_0042)
+      fail($sformatf("STATE %h before the mid-traffic reset, expected set 2 and capture done", state_word));
+    apb_read(ADDR_SWAP_VECTOR);
+    if (apb_err || apb_data == 0)
+      fail($sformatf("SWAP_VECTOR reads %h before the mid-traffic reset, expected a vector number", apb_data));
+
+    // rst_dsp_n with the pipeline full
+    large_end_lanes = 1'b1;
+    wait_accepted(acc_vec.size() + 2 * LATENCY);
+    pulse_dsp_reset(0.05);
+    start_stream(S_TXOFF);
+    wait_ready();
+    check_reset_registers("after rst_dsp_n in mid-traffic");
+    check_coefs("after rst_dsp_n in mid-traffic");
+
+    // On a set of cg alone, with c0 on tap 1 at TAPS = 2, lane 0 of vector
+    // 0 is made only of history terms and must be zero.
+    lag_set = '0;
+    lag_set[14 * 6 +: 14] = 14'(6000);
+    lag_set[14 * 7 +: 14] = 14'(-3000);
+    if (taps > 1)
+      lag_set[140 +: 14] = 14'(4096);
+    load_set(1, lag_set);
+    swap_to(1, 1'b0, "after rst_dsp_n in mid-traffic");
+    start_stream(S_RUN);
+    settle_swap(1, 0);
+    wait_outputs(1);
+    if (out_log[0][27:0] !== 28'h0)
+      fail($sformatf("lane 0 of vector 0 after rst_dsp_n is I=%0d Q=%0d, expected zero from a cleared history",
+                     $signed(out_log[0][13:0]), $signed(out_log[0][27:14])));
+    large_end_lanes = 1'b0;
   endtask
 
   // =========================================================================
@@ -1980,6 +2093,16 @@ module dpd_tb;
   // Test: register access rules
   // =========================================================================
 
+  task automatic pattern_write(int set, int tap, int index);
+    logic [31:0] word;
+    word = coef_pattern(set, tap, index);
+    apb_write(coef_addr(set, tap, index) + 16'(rand_range(0, 3)), word);
+    if (apb_err)
+      fail($sformatf("COEF set %0d tap %0d c%0d write refused", set, tap, index));
+    else
+      model_coef(set, tap, index, word);
+  endtask
+
   task automatic test_apb();
     logic [15:0] unmapped [];
     int          other;
@@ -2029,22 +2152,15 @@ module dpd_tb;
     expect_read(ADDR_CAPTURE, 32'h0, 1'b1, "CAPTURE");
     check_reset_registers("after refused accesses");
 
-    // coefficient fields, byte offsets and the active set
+    // every word of the inactive sets, at random byte offsets
     for (int s = 1; s < 4; s++)
       for (int l = 0; l < taps; l++)
-        for (int j = 0; j < COEF_PER_TAP; j++) begin
-          logic [31:0] word;
-          word = $urandom;
-          apb_write(coef_addr(s, l, j) + 16'(rand_range(0, 3)), word);
-          if (apb_err)
-            fail($sformatf("COEF set %0d tap %0d c%0d write refused", s, l, j));
-          word &= 32'h3FFF_3FFF;
-          bank_model[s][140 * l + 28 * j +: 14]      = word[13:0];
-          bank_model[s][140 * l + 28 * j + 14 +: 14] = word[29:16];
-        end
-    for (int j = 0; j < COEF_PER_TAP; j++)
-      coef_write(0, 0, j, $urandom, 1'b1);
-    check_coefs("after field writes");
+        for (int j = 0; j < COEF_PER_TAP; j++)
+          pattern_write(s, l, j);
+    for (int l = 0; l < taps; l++)
+      for (int j = 0; j < COEF_PER_TAP; j++)
+        coef_write(0, l, j, $urandom, 1'b1);
+    check_coefs("after pattern writes");
     apb_read(coef_addr(3, 0, 2) + 16'h2);
     if (apb_err || apb_data !== coef_word(bank_model[3], 0, 2))
       fail("COEF read with paddr[1:0] set");
@@ -2056,6 +2172,12 @@ module dpd_tb;
     start_stream(S_RUN);
     settle_swap(2, 0);
     coef_write(2, 0, 0, 32'h1000, 1'b1);
+
+    // set 0, now inactive, gets its own patterns
+    for (int l = 0; l < taps; l++)
+      for (int j = 0; j < COEF_PER_TAP; j++)
+        pattern_write(0, l, j);
+    check_coefs("after the patterns of set 0");
     coef_write(0, 0, 0, 32'h0000_1000);
 
     // no capture before the first arm
