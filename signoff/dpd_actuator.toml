@@ -119,8 +119,29 @@ reason = "asynchronous reset ports, each sampled by a two-stage synchronizer in 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_slave.*request*", "u_dsp_regs.*acknowledge*", "u_dsp_regs.*ready*"]
-reason = "request, acknowledge and DSP_READY of the four-phase APB handshake"
+from   = ["u_apb.request", "u_dsp_regs.acknowledge", "u_dsp_regs.dsp_ready"]
+reason = "request, acknowledge and DSP_READY of the four-phase APB handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_hold.g_group[*].stored"]
+to     = ["u_dsp_regs.u_command.g_group[*].stored"]
+reason = "address, write data and direction stay in pclk registers while the request is high, and the command register loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_dsp_regs.u_response.g_group[*].stored"]
+to     = ["u_apb.apb_pslverr", "u_apb.u_prdata.g_group[*].stored"]
+reason = "read data and error stay in clk_dsp registers while the acknowledge is high, and the pclk side loads them only on the synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map ignores the byte offset, and no register field lies in write data bits 15:14 or 31:30"
 
 # ---------------------------------------------------------------------------
 # Hardened blocks and memories
@@ -153,3 +174,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 synth = "build/dpd_actuator/synth.v"
 def   = "build/dpd_actuator/final.def"
 gds   = "build/dpd_actuator/final.gds"
+
+# ---------------------------------------------------------------------------
+# Power of the hardened tiles
+# ---------------------------------------------------------------------------
+
+# Each tile draws the power of its own whole run on the sustained workload
+# (10.247 mW at TT, runs/2026-12-23-lane-signoff), at its M6 supply pins.
+[power.macro_mw]
+dpd_lane = 10.247

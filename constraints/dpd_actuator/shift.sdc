@@ -99,6 +99,13 @@ set_input_delay  {*}$dsp_outside  -min 0.0          [get_ports rst_dsp_n]
 set_input_delay  {*}$pclk_outside -max $pclk_budget [get_ports presetn]
 set_input_delay  {*}$pclk_outside -min 0.0          [get_ports presetn]
 
+# With scan_en high every scan flop loads its scan input, so the first stage
+# of the clk_dsp reset synchronizer takes nothing from its D pin in this
+# mode. Only that pin's hold check from the reset port is removed, since the
+# port reaches it directly and would otherwise be padded for a path that
+# carries no data here.
+set_false_path -hold -from [get_ports rst_dsp_n] -to [get_pins {u_dsp_reset_sync.u_sync.stage1$_DFF_P_/D}]
+
 # ---------------------------------------------------------------------------
 # Clock crossings
 # ---------------------------------------------------------------------------
