@@ -13,21 +13,21 @@ failing checks failed only because the pending list still held rows for a
 top that was not routed, and those rows were removed. The faults that the
 run found in the design, its constraints and its configuration are these.
 
-================  ====================================================================  ==========================================
-Check             Report line                                                           Action
-================  ====================================================================  ==========================================
-structure         6 unread inputs: apb_paddr[0], apb_paddr[1], apb_pwdata[14], ...       listed under [[allow]] with the reason
-crossings         77 crossings with no [[crossing]] entry: u_apb.request to              entries for the handshake bits and the
-                  u_dsp_regs.u_request_sync.stage1, the held command and response       held command and response words
-slack             hold/shift: -18.0 ps, rst_dsp_n to u_dsp_reset_sync.u_sync.stage1/D  hold-only false path in the shift mode,
-                                                                                        where that D pin carries no data
-equiv, rtl        8 of 3565 macro inputs differ: u_lane7/scan_in, u_lane6/scan_in, ...  open: the chains must enter each tile first
-electrical        3 ports meet logic with no buffer: apb_penable, in_valid, tx_on       open: port buffers in the flow
-drc, lvs          21560 wires, vias or pins of the database are missing from the GDS    open: the GDS merge
-levels            dpd_lane: no run of its own has judged this GDS                       open: the tile's GDS was written again
-                                                                                        after its whole run
-record            runs/signoff.csv has no row for dpd_actuator                          open until a passing whole run
-================  ====================================================================  ==========================================
+==========  ==================================================================  ===========================================
+Check       Report line                                                         Action
+==========  ==================================================================  ===========================================
+structure   6 unread inputs: apb_paddr[0], apb_paddr[1], apb_pwdata[14], ...    listed under [[allow]] with the reason
+crossings   77 crossings with no [[crossing]] entry: u_apb.request to           entries for the handshake bits and the
+            u_dsp_regs.u_request_sync.stage1, the held command and response     held command and response words
+slack       hold/shift: -18.0 ps, rst_dsp_n to the reset synchronizer's D pin   hold-only false path in the shift mode,
+                                                                                where that D pin carries no data
+equiv, rtl  8 of 3565 macro inputs differ: u_lane7/scan_in, u_lane6/scan_in     open: the chains must enter each tile first
+electrical  3 ports meet logic with no buffer: apb_penable, in_valid, tx_on     open: port buffers in the flow
+drc, lvs    21560 wires, vias or pins of the database are missing from the GDS  open: the GDS merge
+levels      dpd_lane: no run of its own has judged this GDS                     open: the tile's GDS was written again
+                                                                                after its whole run
+record      runs/signoff.csv has no row for dpd_actuator                        open until a passing whole run
+==========  ==================================================================  ===========================================
 
 A second run of the changed checks alone (``--only
 structure,crossings,slack,sdc,exceptions,constrained``) passed all six,
