@@ -242,3 +242,95 @@ sign-off (extraction, timing, DRC and LVS by its own decks, the grid's
 drop with the stacks on the tracks, antennas) and the scan and reset
 simulations of this layout were not run. The congestion picture of the
 global route stage was not redrawn.
+
+First sign-off faults
+=====================
+
+The first whole sign-off of the routed top failed three items of the
+layout: equiv and rtl (macros), electrical (port_buffers) and lvs
+(gds/wires).
+
+The 21,560 objects missing from the GDS were the top's own M4 pads of the
+power grid's via ``VIA45_1_2_58_58`` over the east SRAMs. The tile's GDS
+holds a via cell of the same name from its own DEF, with an M4 pad of
+0.104 x 0.024 um against the top's 0.120 x 0.096 um, and the merge reads
+the cell GDS files with cells of a later file replacing earlier ones, so
+the tile's copy replaced the top's. Of the 11 via cells in the tile's
+GDS, 7 share a name with one of the top's, and this is the only one whose
+shapes differ. The merge now gives each level's via cells the level's
+name (``dpd_actuator_VIA_*``, ``dpd_lane_VIA_*``) before the cells are
+read. Both reported points (M4 at 348.922 150.354 and 348.866 150.384 um)
+lie on drawn M4 in the new GDS and on none in the old one.
+
+A placement stage was tried that stitches chain k from scan_in[k] into
+tile k, as the RTL connects it, and from the tile's scan_out through the
+top's share of flops to scan_out[k]. The tile's output net, which bore the port's
+name, is renamed ``u_laneK_scan_out``. Chain 8 and the shares (335 or 336
+flops each, 85 in chain 8) are unchanged, and the synchronizer guard of
+``scan_order`` still holds. apb_penable, in_valid and tx_on get a
+BUFx4 each after the stitch, and so does each scan_out[0..7], which is
+now a flop's output that also feeds logic; all eleven are dont_touch.
+
+That placement did not route, and the placement stage was left as it was,
+so the stitching into the tiles and the three port buffers stay open.
+Every variant tried left an overflow at
+global route, in single gcells across the middle of the spine, and setup
+at SS fell from +65.0 ps to between +15.6 and +38.5 ps, on the
+u_dsp_regs command to response paths. The tree's repair and the
+placement itself were not changed. The overflow after the route's repair,
+in tracks:
+
+=========================================================  ======  =================
+Placement variant                                          Repair  Setup SS
+=========================================================  ======  =================
+old stitch (the routed state)                              0       +65.0 ps
+new stitch, input buffers after the incremental placement  7       +20.8 ps
+input buffers before the incremental placement             11      +24.7 ps
+the same, incremental placement routability-driven         16      +20.8 ps
+input buffers before the first global placement            2       +18.3 ps
+the same, scan stripes 5, 12, 15 and 20 um                 2 to 7  +15.9 to +38.5 ps
+the same, each share ordered from the port and reversed    1       +15.6 ps
+the same, stripes 8, 9 and 11 um                           3 to 5  +19.2 to +26.7 ps
+reversed, input buffers after the legal placement          10      +22.1 ps
+reversed, with the scan_out buffers                        5       +24.3 ps
+new stitch and all eleven buffers                          5       +17.1 ps
+=========================================================  ======  =================
+
+A second global route of every net after the repair, where the
+incremental one left 2 tracks, left 12, and was reverted.
+
+Sign-off (``--only equiv,rtl,electrical,lvs,slack``, in
+``build/signoff/top_fix``) ran on the old stitch with the new GDS merge,
+since the new placement did not reach the finish stage:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed
+           fail macros: 8 of 3565 macro inputs differ from the synthesised netlist: u_lane7/scan_in, ...
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: apb_penable, in_valid, tx_on
+   OPEN  rtl          5 of 6 items passed
+           fail macros: 8 of 3565 macro inputs differ from the RTL: u_lane7/scan_in, ...
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row dpd_actuator:lvs: remove the row
+   PASS  slack        36 of 36 items passed
+
+=================================  ====================  ====================
+Item                               First sign-off        This round
+=================================  ====================  ====================
+equiv, rtl: macros                 8 tile inputs differ  unchanged (old stitch)
+electrical: port_buffers           3 ports unbuffered    unchanged (old stitch)
+lvs: gds/wires                     21,560 missing        pass
+lvs: pending/*                     .                     fails: its row is stale
+slack                              pass                  pass
+router overflow, new stitch        .                     5 tracks, not routed
+=================================  ====================  ====================
+
+Every item of lvs that checks the layout passed. The item that failed
+asked for the row dpd_actuator:lvs in signoff/pending to be removed, and
+it was removed afterwards.
+
+Not done: a routed top with the new stitch and buffers, and therefore its
+equiv, rtl and electrical results; the chain flush in simulation of such a
+layout. ``make final-lane`` reran its finish stage with the new merge and
+passed.

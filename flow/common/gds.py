@@ -42,9 +42,16 @@ def main():
         sys.exit(f"gds: {arguments.def_file} has no cell {arguments.top}")
 
     # The cells come in from the DEF as their LEF abstracts. These are
-    # cleared and filled from the cell layouts. Vias stay as they are.
+    # cleared and filled from the cell layouts. Vias stay as they are, but
+    # take the level's name: a hardened block's GDS holds via cells of the
+    # same names from its own DEF, often of other sizes, and these would
+    # otherwise replace this level's vias.
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        if cell.cell_index() == top.cell_index():
+            continue
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{arguments.top}_{cell.name}"
+        else:
             cell.clear()
     # A cell that comes again in a later file, such as a kit cell inside a
     # hardened block's GDS, replaces the earlier copy, so that no shape is
