@@ -33,8 +33,8 @@ under `runs/`, and `runs/runs.rst` holds their table.
 | Hold at FF (tile) | 8 ps uncertainty | +7.6 ps after routing | same run |
 | clk_dsp and pclk setup at SS (top) | as above, pclk 10 ns | +106.5 ps after routing and extraction | runs/2026-12-23-top-route |
 | Hold at FF (top) | 8 ps uncertainty | +1.2 ps after routing and extraction | runs/2026-12-23-top-route |
-| Clock insertion delay | at most 595 ps through the hierarchy | 418.4 ps after routing (SS, derated), the top's figure with the tile's own tree added | runs/2026-12-23-top-route |
-| Clock skew | at most 100 ps through the hierarchy | 52.1 ps after routing (same run) | runs/2026-12-23-top-route |
+| Clock insertion delay | at most 595 ps through the hierarchy | 438.8 ps, flat across both levels at SS with derates | `make check-flat`, runs/2026-12-23-top-signoff |
+| Clock skew | at most 100 ps through the hierarchy | **168.5 ps, missed**: flat, on setup paths at SS with derates, arrivals spread over 99.2 ps (the flow's own figure was 52.1 ps) | `make check-flat`, runs/2026-12-23-top-signoff |
 | Flops behind clock gates | at least 85% | 97.3% (8,430 of 8,660, RTL count) | RTL count; netlist script pending |
 | SLVT cells | at most 32% | tile 28.3% after routing | tile route stage |
 | Static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.279%; top not routed | tile sign-off |
