@@ -60,7 +60,7 @@ plan and is settled in the specification.
 Id      Failing case                                           Severity  Fix                                                          Covered by
 ======  =====================================================  ========  ===========================================================  ===========================================
 SR-1    The top's drop analysis had power for the SRAMs only,  high      Each tile counts with its own measured power at its supply   top-level ``ir`` check, with each tile
-        not for the eight tiles                                          pins, and an analysis without it is invalid (10)             at its own run's 10.25 mW (power.macro_mw)
+        not for the eight tiles                                          pins, and an analysis without it is invalid (10)             at its own run's 10.35 mW (power.macro_mw)
 SR-2    At the end of reset, adv was still 1 for one edge, so  high      The A1 load that follows the last forced advance loads       bench ``reset_dsp`` (non-zero in_data during
         A1 took the vector on in_data, never accepted                    zeros (specification 6.3)                                    reset, lane 0 history checked)
 SR-3    A second arm during a capture restarted the row        medium    An arm is refused with PSLVERR until the capture's last      bench ``capture``

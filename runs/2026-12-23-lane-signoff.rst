@@ -48,3 +48,23 @@ was not searched for crossings, the DRC deck ran on 36 of 42 windows, and
 the tile was timed alone, not flat in the top. Hold at FF is +7.6 ps inside
 the tile alone, and flat timing across the hierarchy has not been run, so
 the 4 to 6 ps that flat timing can cost a block is not yet known here.
+
+Second run
+==========
+
+The GDS merge was then mended so that each level's via cells keep their
+own names, which wrote the tile's GDS again, and the testbench gained the
+checks that closed three mutants. A second whole run on that GDS and
+testbench, ``signoff run signoff/dpd_lane.toml -j 6 --record``, gave SIGNOFF
+PASS again, with the same slacks and wire length. Power moved from 10.247
+to 10.351 mW, since the workload run of the changed testbench starts its
+stream about 100 ns earlier, and runs/signoff.csv was recorded again.
+
+======================  ==========  ==========
+Figure                  First run   Second run
+======================  ==========  ==========
+setup slack             +36.2 ps    +36.2 ps
+hold slack              +7.6 ps     +7.6 ps
+power                   10.247 mW   10.351 mW
+cell area               2,437 um^2  2,437 um^2
+======================  ==========  ==========

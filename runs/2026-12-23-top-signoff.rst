@@ -45,9 +45,9 @@ The figures of the whole run were these::
 The power of 32.1 mW and the static drop of 0.63% on VDD were computed
 without the tiles' power, since the configuration then gave none for them,
 and the drop was fed over every M9 pin shape rather than a bump map. Neither
-figure is valid for the top. The configuration now gives each tile its own
-run's 10.247 mW, and the drop analysis is to be run again with it and with
-the bump map of the plan.
+figure is valid for the top. The configuration now gives each tile the
+power of its own second whole run (10.351 mW), and the drop analysis is to
+be run again with it and with the bump map of the plan.
 
 The project's flat timing script (``make check-flat``) on the routed top
 read both levels' netlists and parasitics and measured, at SS in the
