@@ -199,4 +199,9 @@ check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL)
 	@sed -E 's/^(\*[0-9]+ )u_t1/\1renamed_t1/' $(LANE_SPEF) > $(BAD)/renamed.spef
 	@! cmp -s $(LANE_SPEF) $(BAD)/renamed.spef
 	$(call expect_fail,flat_timing,$(LANE_FLAT) FLAT_CORNER=SS FLAT_SPEF=$(BAD)/renamed.spef $(FLAT_RUN))
+	@awk -v net=clknet_leaf_0_clk_dsp '$$2 == net { id = $$1 } /^\*D_NET/ { inside = ($$2 == id) } \
+	    /^\*RES/ { resistors = 1 } /^\*END/ { resistors = 0 } \
+	    inside && resistors && NF == 4 { $$4 = $$4 * 100 } { print }' $(LANE_SPEF) > $(BAD)/slow_leaf.spef
+	@! cmp -s $(LANE_SPEF) $(BAD)/slow_leaf.spef
+	$(call expect_fail,flat_skew,$(LANE_FLAT) FLAT_CORNER=SS FLAT_SPEF=$(BAD)/slow_leaf.spef $(FLAT_RUN))
 	@echo "check-scripts-fail: every check failed on its bad input"

@@ -95,27 +95,79 @@ puts "[llength $unannotated] loaded drivers without parasitics [lrange $unannota
 # ---------------------------------------------------------------------------
 
 # Only clk_dsp is held to the insertion and skew limits, which match it to
-# the interpolator and the DAC interface. The latency report takes the
-# early derate for the earliest arrival and the late one for the latest.
+# the interpolator and the DAC interface. The latency report covers the
+# clock pins of registers and macros, with the early derate on the earliest
+# arrival and the late one on the latest, for rising and falling edges.
 utl::redirectStringBegin
 report_clock_latency -clock clk_dsp -digits 1
 set latency [utl::redirectStringEnd]
-if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+) latency$} $latency -> earliest latest]} {
-    check_fail "no clock latency of clk_dsp:\n$latency"
+set edges [regexp -all -inline -line {^\s*([0-9.]+)\s+([0-9.]+) latency$} $latency]
+if {[llength $edges] != 6} {
+    check_fail "no rise and fall latency of clk_dsp:\n$latency"
+}
+set earliest Inf
+set latest   0.0
+set spread   0.0
+foreach {match early late} $edges {
+    set earliest [expr {min($earliest, $early)}]
+    set latest   [expr {max($latest, $late)}]
+    set spread   [expr {max($spread, $late - $early)}]
 }
 
-# Skew is taken as the timer gives it between related registers, with
-# CRPR and without the uncertainty. The spread of all arrivals holds the
-# derate of the common trunk as well, so it is printed but not judged.
+# The stem of the tree, from the port to the first cell that drives more
+# than one load, is common to every pair of registers, so the difference
+# of its own late and early arrival is taken off the spread, as clock
+# reconvergence pessimism removal does for each pair.
+proc clock_stem {port} {
+    set stem {}
+    set net [get_nets -of_objects [get_ports $port]]
+    while {1} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} break
+        set cell [get_cells -of_objects $loads]
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[llength $outputs] != 1 || ![regexp {^(BUF|INV)} [get_property [get_lib_cells -of_objects $cell] name]]} break
+        set stem $outputs
+        set net [get_nets -of_objects $outputs]
+    }
+    return $stem
+}
+
+proc stem_credit {pin} {
+    utl::redirectStringBegin
+    report_arrival -digits 3 $pin
+    set text [utl::redirectStringEnd]
+    set credit Inf
+    foreach pattern {{\(clk_dsp \^\) r ([0-9.]+):([0-9.]+)} {\(clk_dsp v\) r \S+ f ([0-9.]+):([0-9.]+)}} {
+        if {![regexp $pattern $text -> early late]} {
+            check_fail "no clk_dsp arrival at [get_full_name $pin]:\n$text"
+        }
+        set credit [expr {min($credit, $late - $early)}]
+    }
+    return $credit
+}
+
+set stem [clock_stem clk_dsp]
+set stem_name [expr {[llength $stem] ? [get_full_name $stem] : "clk_dsp"}]
+set credit [expr {[llength $stem] ? [stem_credit $stem] : 0.0}]
+puts [format "clock stem of clk_dsp ends at %s, %.1f ps of derate in common" $stem_name $credit]
+set spread [expr {$spread - $credit}]
+
+# Skew is judged as that spread, which bounds the skew of every pair of
+# registers, since it takes credit only for the stem. The timer's
+# skew between related registers also counts clock-gating checks, whose
+# clock pin lies inside the tree ahead of the gated branch, so it is
+# printed and not judged.
 proc related_skew {check} {
     utl::redirectStringBegin
     report_clock_skew -clock clk_dsp -$check -digits 1
     set text [utl::redirectStringEnd]
     set skew 0.0
     foreach term {{source latency} {target latency} CRPR} {
-        if {[regexp -line "^\\s*(-?\[0-9.\]+) $term" $text -> value]} {
-            set skew [expr {$skew + $value}]
+        if {![regexp -line "^\\s*(-?\[0-9.\]+) $term" $text -> value]} {
+            check_fail "no $term in the $check skew report:\n$text"
         }
+        set skew [expr {$skew + $value}]
     }
     return [expr {abs($skew)}]
 }
@@ -133,26 +185,22 @@ set failures        {}
 set figures [list \
     insertion_ps  $latest \
     earliest_ps   $earliest \
-    spread_ps     [expr {$latest - $earliest}] \
-    setup_skew_ps $setup_skew \
-    hold_skew_ps  $hold_skew]
-if {$corner eq "SS"} {
-    lappend figures setup_wns_ps $setup_slack setup_tns_ps $setup_tns
-    if {$setup_slack < 0} {
-        lappend failures "setup misses by [format %.1f $setup_slack] ps"
-    }
+    skew_ps       $spread \
+    related_setup_skew_ps $setup_skew \
+    related_hold_skew_ps  $hold_skew]
+lappend figures setup_wns_ps $setup_slack setup_tns_ps $setup_tns
+lappend figures hold_wns_ps $hold_slack hold_tns_ps $hold_tns
+if {$setup_slack < 0} {
+    lappend failures "setup misses by [format %.1f $setup_slack] ps"
 }
-if {$corner eq "FF"} {
-    lappend figures hold_wns_ps $hold_slack hold_tns_ps $hold_tns
-    if {$hold_slack < 0} {
-        lappend failures "hold misses by [format %.1f $hold_slack] ps"
-    }
+if {$hold_slack < 0} {
+    lappend failures "hold misses by [format %.1f $hold_slack] ps"
 }
 if {$latest > $insertion_limit} {
-    lappend failures "insertion delay $latest ps over $insertion_limit ps"
+    lappend failures "insertion delay [format %.1f $latest] ps over $insertion_limit ps"
 }
-if {max($setup_skew, $hold_skew) > $skew_limit} {
-    lappend failures "skew [expr {max($setup_skew, $hold_skew)}] ps over $skew_limit ps"
+if {$spread > $skew_limit} {
+    lappend failures "skew [format %.1f $spread] ps over $skew_limit ps"
 }
 if {[llength $unannotated] || ![regexp {Found 0 partially unannotated} $annotation]} {
     lappend failures "nets without parasitics"
