@@ -469,8 +469,14 @@ def check_scan(design, masters):
         net = design["pins"][port]["net"]
         length = 0
         last = None
+        first = True
         while True:
             links = next_links(net)
+            lane = re.fullmatch(r"scan_in\[([0-7])\]", port)
+            if first and lane and design["name"] == "dpd_actuator":
+                if links != [("tile", f"u_lane{lane.group(1)}")]:
+                    faults.append(f"chain from {port} does not enter u_lane{lane.group(1)} first")
+            first = False
             if len(links) != 1:
                 faults.append(f"chain from {port} forks or stops after {length} flops "
                               f"({len(links)} links from net {net})")

@@ -330,7 +330,9 @@ foreach inst [concat $input_srams $output_srams] {
 # centred on the spine. APB and pclk on the south edge under the west
 # stacks. clk_dsp enters at the foot of the west channel, where its trunk
 # climbs to the spine, with rst_dsp_n beside it. The scan ports follow
-# east of them, under lane 7.
+# east of them. Chain k enters tile k first, so its two ports stand under
+# that tile's column, and its wires cross the south tile on M7 rather than
+# run along the spine. Chain 8 and the scan controls stand under lane 7.
 
 proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
@@ -344,7 +346,14 @@ set_io_pin_constraint -pin_names [port_names {out_data* out_valid}] \
     -region right:$spine_south-$spine_north
 set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
     -region bottom:0-[expr {$tiles_west - $channel}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] \
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$tiles_west + $column * ($tile_width + $channel)}]
+    set south [expr {7 - $column}]
+    set_io_pin_constraint -pin_names [list "scan_in\[$column\]" "scan_out\[$column\]" \
+                                           "scan_in\[$south\]" "scan_out\[$south\]"] \
+        -region bottom:$x-[expr {$x + $tile_width}]
+}
+set_io_pin_constraint -pin_names {scan_en scan_mode scan_in[8] scan_out[8]} \
     -region bottom:$tiles_west-[expr {$tiles_west + $tile_width}]
 
 place_pin -pin_name clk_dsp   -layer M7 -location [list $west_channel 0] -force_to_die_boundary

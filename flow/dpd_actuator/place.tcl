@@ -28,9 +28,9 @@ global_placement -timing_driven -routability_driven -density $density
 # ---------------------------------------------------------------------------
 
 # Chain 8 holds the pclk flops, from scan_in[8] to scan_out[8]. The clk_dsp
-# flops are shared among chains 0 to 7 by place: chain k runs from
-# scan_in[k] through its share and then enters tile k, whose own chain ends
-# at scan_out[k].
+# flops are shared among chains 0 to 7 by place: chain k enters tile k from
+# scan_in[k], as the RTL connects it, and runs from the tile's scan_out
+# through its share to scan_out[k].
 
 set block [ord::get_db_block]
 set flops [lmap inst [$block getInsts] {
@@ -71,15 +71,35 @@ for {set column 0} {$column < 4} {incr column} {
     set north [lindex $lanes [expr {2 * $column + 1}] 2]
     foreach lane [list $south $north] part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
         regexp {u_lane([0-9]+)} [$lane getName] -> chain
-        set tile_input [$lane findITerm scan_in]
-        set port_net   [$tile_input getNet]
-        set order [scan_order [lmap entry $part { lindex $entry 2 }] \
-            [pin_centre [$block findBTerm "scan_in\[$chain\]"]] [pin_centre $tile_input]]
-        $tile_input disconnect
-        $tile_input connect [scan_link $order $port_net]
-        puts "scan chain $chain: [llength $order] flops, then [$lane getName]"
+        set tile_output [$lane findITerm scan_out]
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set order [scan_order [lmap entry $part { lindex $entry 2 }] [pin_centre $tile_output] [pin_centre $port]]
+        $tile_output disconnect
+        set tile_net [odb::dbNet_create $block "[$lane getName]_scan_out"]
+        $tile_output connect $tile_net
+        scan_drive_port "scan_out\[$chain\]" [scan_link $order $tile_net]
+        puts "scan chain $chain: [$lane getName], then [llength $order] flops"
     }
 }
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# These inputs reach logic and clock-gate enables with no register at the
+# pin, and each scan_out is a flop's output that also feeds logic. Each
+# gets a buffer of its own, kept by dont_touch so that repair leaves it.
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers {}
+foreach port {apb_penable in_valid tx_on} {
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net $port \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered]
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports "scan_out\[$chain\]"] \
+        -buffer_name scan_out${chain}_buffer -net_name scan_out${chain}_buffered]
+}
+set_dont_touch $port_buffers
 
 global_placement -timing_driven -incremental -density $density
 check_constraints
