@@ -93,13 +93,14 @@ $(PICTURES)/dpd_lane_route.png: $(LANE)/route.odb
 # dpd_actuator
 # ---------------------------------------------------------------------------
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 cts-top:   $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+eco-top:   $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
 TOP_FIGURES     := $(LANE_FIGURES) flow/dpd_actuator/trunk.tcl
-TOP_PINNED      := $(foreach stage,cts route final,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb)
+TOP_PINNED      := $(foreach stage,cts route eco final,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb)
 $(TOP_PINNED): private THREADS := 8
 
 # The clock stage balances the top's registers into the window of the
@@ -116,8 +117,15 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_stage,dpd_actuator,route)
 
+# The ECO stage edits the routed database and routes the changes.
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) flow/dpd_actuator/eco.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_stage,dpd_actuator,eco)
+
 # finish.tcl writes final.odb first, then the DEF, netlist, GDS and SPEF.
-$(TOP)/final.stamp: $(TOP)/route.odb $(LANE)/final.gds FORCE
+$(TOP)/final.stamp: $(TOP)/eco.odb $(LANE)/final.gds FORCE
 	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(LANE)/final.gds flow/dpd_actuator/finish.tcl flow/common/gds.py tools/routed_checks.tcl,$(PNR_VERSION) THREADS=$(THREADS))
 
 $(TOP)/final.odb: $(TOP)/final.stamp
@@ -127,5 +135,5 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final
 
 pictures: $(PICTURES)/dpd_actuator_route.png
 
-$(PICTURES)/dpd_actuator_route.png: $(TOP)/route.odb
-	$(call picture,$(TOP_LEFS),$(TOP)/route.def,,1400)
+$(PICTURES)/dpd_actuator_route.png: $(TOP)/eco.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/eco.def,,1400)

@@ -10,7 +10,7 @@ source tools/routed_checks.tcl
 read_liberty -corner FF $tile_dir/dpd_lane_FF.lib
 read_liberty -corner FF $sram_lib
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 apply_stage_settings
 
 # ---------------------------------------------------------------------------
