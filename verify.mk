@@ -98,7 +98,27 @@ check: model-test signoff-function place-lane equiv-lane signoff-early check-flo
 # then the top, which needs the tile's verdict, and the project's own checks
 # follow. It runs outside CI.
 .PHONY: signoff
-signoff: final-lane views-lane final-top
+signoff: final-lane views-lane final-top check-bumps
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+
+# ---------------------------------------------------------------------------
+# Bump map
+# ---------------------------------------------------------------------------
+
+# The feed points of the top's drop analysis follow its M9 straps. They are
+# generated into the committed configuration, and the sign-off target stops
+# when the routed top's straps would give other points.
+BUMP_MAP := python3 scripts/bump_map.py --def $(TOP)/final.def
+
+.PHONY: bump-map check-bumps
+bump-map: $(TOP)/final.odb
+	$(BUMP_MAP) > signoff/dpd_actuator_bumps.toml
+
+check-bumps: $(TOP)/final.odb
+	@mkdir -p $(BUILD)/checks
+	@$(BUMP_MAP) > $(BUILD)/checks/bumps.toml
+	@cmp -s $(BUILD)/checks/bumps.toml signoff/dpd_actuator_bumps.toml \
+	    || { echo "check-bumps: signoff/dpd_actuator_bumps.toml differs from the top's M9 straps; run make bump-map"; exit 1; }
+	@echo "check-bumps: the bump map matches the top's M9 straps"

@@ -110,6 +110,13 @@ Scan is full scan on every flip-flop of both levels. Clock gates are kit ICG
 cells behind the ``clock_gate`` wrapper, whose test enable is scan_en.
 Synchronizers sit behind ``sync_2ff`` and SRAMs behind ``sram_256x64``.
 
+The tile has one chain from scan_in to scan_out. The top has nine. Chain k
+(0 to 7) enters tile k from scan_in[k], as the RTL connects it, and runs
+from the tile's scan_out through a share of the top's clk_dsp flip-flops,
+taken by place, to scan_out[k]. Chain 8 holds the pclk flip-flops. No chain
+ends on a synchronizer's first stage. The chains are stitched in the
+layout, so the RTL ties scan_out[8] low and leaves scan_in[8] unread.
+
 4 Ports
 =======
 
@@ -332,7 +339,8 @@ tiles, and between a tile and an SRAM column, are 10 um and never more than
 Sample inputs are on the west edge and outputs on the east edge, on M4 and
 M6, centred on the spine. APB and pclk are on the south edge at its west end,
 clk_dsp at the southwest corner, and scan ports on the south edge east of
-APB. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+APB. The two ports of chain k stand under the column of tile k, and chain 8
+and the scan controls under lane 7. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only.
 
 The spine height is set by its widest cut (samples, results, coefficient
@@ -356,7 +364,11 @@ Insertion delay is budgeted at 520 ps without derates (330 ps from the pin to
 the farthest tile pin, 190 ps inside a tile), 546 ps derated against the
 limit of 595 ps. Skew is budgeted at 30 ps inside a tile, 25 ps between tile
 pins and 34 ps of derate on unshared branches, 89 ps against the limit of
-100 ps.
+100 ps. Skew through the hierarchy is measured on the clock pins of every
+register and SRAM of both levels, as the latest arrival with the late
+derate less the earliest with the early derate, less the derate difference
+on the stem that all of them share. Clock-gate clock pins are not sinks and
+do not count.
 
 Each tile has M1 rails, M2 followers and M5 and M6 straps, and its supply
 pins are its M6 straps. The top adds M5 and M6 straps over its own rows and
@@ -367,6 +379,21 @@ capture SRAM counts as 3 mW. At the top the tiles are macros, so each tile
 counts with the power measured in its own run on the sustained workload,
 drawn at its M6 supply pins. A top-level drop analysis that has no power
 figure for a tile is not a valid result.
+
+The top is fed at bumps on M9. The bump map below is the one that the drop
+analysis assumes, and the chip's bump plan must give each rail at least as
+many bumps at no greater spacing.
+
+==================  ==============================================================
+Item                Value
+==================  ==============================================================
+columns             one for each pair of M9 straps, 21.6 um apart
+rows                four, 43.2 um apart, centred on the die
+rails               VDD and VSS alternating along each row and each column
+bumps               36 for VDD and 36 for VSS
+pads                16 um, each over its rail's M9 strap
+feed points         on the strap under each pad, 1 um apart
+==================  ==============================================================
 
 11 Budgets
 ==========

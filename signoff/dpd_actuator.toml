@@ -2,7 +2,7 @@
 # dpd_actuator.toml : sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include = "signoff/dpd_actuator.limits.toml"
+include = ["signoff/dpd_actuator.limits.toml", "signoff/dpd_actuator_bumps.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------------------
