@@ -53,6 +53,31 @@ set order [scan_order $pclk_flops [pin_centre $scan_in] [pin_centre $scan_out]]
 scan_drive_port {scan_out[8]} [scan_link $order [$scan_in getNet]]
 puts "scan chain 8: [llength $order] flops"
 
+# Timing-driven placement may have buffered the tile's scan_out on its way
+# to the port. The chain now ends there from the top's flops, so those
+# buffers and their nets go, and the port is left free.
+proc drop_buffer_chain {net} {
+    set dropped 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            flow_fail "[$net getName] reaches [$inst getName] on its way to a scan port"
+        }
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        incr dropped
+        if {$output ne "NULL"} {
+            incr dropped [drop_buffer_chain $output]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    return $dropped
+}
+
 # The clk_dsp flops are cut into four equal groups from west to east, one
 # for each tile column, and each group into a north and a south half, for
 # the tiles of that column.
@@ -74,11 +99,13 @@ for {set column 0} {$column < 4} {incr column} {
         set tile_output [$lane findITerm scan_out]
         set port [$block findBTerm "scan_out\[$chain\]"]
         set order [scan_order [lmap entry $part { lindex $entry 2 }] [pin_centre $tile_output] [pin_centre $port]]
+        set old_net [$tile_output getNet]
         $tile_output disconnect
+        set dropped [drop_buffer_chain $old_net]
         set tile_net [odb::dbNet_create $block "[$lane getName]_scan_out"]
         $tile_output connect $tile_net
-        scan_drive_port "scan_out\[$chain\]" [scan_link $order $tile_net]
-        puts "scan chain $chain: [$lane getName], then [llength $order] flops"
+        $port connect [scan_link $order $tile_net]
+        puts "scan chain $chain: [$lane getName], then [llength $order] flops ($dropped buffers to the port removed)"
     }
 }
 
