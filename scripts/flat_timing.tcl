@@ -97,13 +97,20 @@ puts "[llength $unannotated] loaded drivers without parasitics [lrange $unannota
 # Only clk_dsp is held to the insertion and skew limits, which match it to
 # the interpolator and the DAC interface. The latency report covers the
 # clock pins of registers and macros, with the early derate on the earliest
-# arrival and the late one on the latest, for rising and falling edges.
+# arrival and the late one on the latest, for the rising edge and then the
+# falling edge. The falling edge counts only where a flip-flop captures on
+# it.
 utl::redirectStringBegin
 report_clock_latency -clock clk_dsp -digits 1
 set latency [utl::redirectStringEnd]
 set edges [regexp -all -inline -line {^\s*([0-9.]+)\s+([0-9.]+) latency$} $latency]
 if {[llength $edges] != 6} {
     check_fail "no rise and fall latency of clk_dsp:\n$latency"
+}
+set falling [llength [all_registers -edge_triggered -fall_clock [get_clocks clk_dsp]]]
+puts "$falling flip-flops capture on the falling edge of clk_dsp"
+if {!$falling} {
+    set edges [lrange $edges 0 2]
 }
 set earliest Inf
 set latest   0.0
