@@ -24,12 +24,21 @@ tile abstract           build/dpd_lane/views/dpd_lane.lef       ``make views-lan
 tile timing models      build/dpd_lane/views/dpd_lane_SS.lib,   ``make views-lane``
                         dpd_lane_TT.lib, dpd_lane_FF.lib
 constraints             constraints/LEVEL/func.sdc, shift.sdc   committed
-top layout and views    build/dpd_actuator/final.*              ``make final-top``
+top layout              build/dpd_actuator/final.gds, .def      ``make final-top``
+top netlist             build/dpd_actuator/final.v              ``make final-top``
+top parasitics          build/dpd_actuator/final.spef           ``make final-top``
+top bump map            signoff/dpd_actuator_bumps.toml         ``make bump-map``, committed
 ======================  ======================================  ==================================
 
-The top is not routed yet, so its final views do not exist. The tile's
-views are written one corner a session from constraints without a driving
-cell, so that the fast view carries the fast clock-to-output delays.
+The tile's views are written one corner a session from constraints without
+a driving cell, so that the fast view carries the fast clock-to-output
+delays. The SRAM has no layout in the kit and stays an empty cell in the
+top's GDS.
+
+The top's drop analysis assumes the bump map of the specification's
+section 10: a bump column for each pair of M9 straps (21.6 um), four rows
+43.2 um apart, VDD and VSS alternating, 36 bumps a rail. The chip's bump
+plan must give each rail at least as many bumps at no greater spacing.
 
 2 Stream
 ========
@@ -80,9 +89,9 @@ broadcast to the tiles' coef_in     +463 ps      top placement, placed tile view
 ==================================  ===========  ===================================
 
 The top-level figures rest on the placed tile's views and ideal clocks.
-They are repeated on the routed top once it exists, where the clock trunk
-puts the tile pins 276 ps after the clock port and the top's registers in
-the tiles' window.
+On the routed top the worst setup slack at SS is +158.5 ps by the sign-off
+command with the tile's views, and +26.8 ps in flat timing of both levels,
+where the worst path lies inside a tile (runs/2026-12-23-top-scan-eco).
 
 5 Clocks and resets
 ===================
@@ -94,3 +103,20 @@ resets are asynchronous inputs, synchronized inside. rst_dsp_n must be low
 for at least 4 clk_dsp cycles and presetn for at least 3 pclk cycles. In
 the shift mode (scan_en and scan_mode high) both clocks run at 10 ns and the
 reset ports drive the internal resets directly.
+
+6 Scan
+======
+
+The top has nine chains, each shifted on the rising edge of clk_dsp (or of
+pclk for chain 8) with scan_en and scan_mode high. Chain k (0 to 7) enters
+tile k at scan_in[k] and leaves at scan_out[k] after the tile's own chain
+and a share of the top's flip-flops. The chains and their lengths are
+listed below. SDFH has only an inverting output, so a chain may invert
+between its ports, and the scan shift check traces each chain's polarity.
+
+=========  =====================================  ==============
+Chain      Path                                   Flip-flops
+=========  =====================================  ==============
+0 to 7     scan_in[k], tile k, top share          1,603 or 1,604
+8          scan_in[8], pclk flip-flops            85
+=========  =====================================  ==============

@@ -365,8 +365,9 @@ the farthest tile pin, 190 ps inside a tile), 546 ps derated against the
 limit of 595 ps. Skew is budgeted at 30 ps inside a tile, 25 ps between tile
 pins and 34 ps of derate on unshared branches, 89 ps against the limit of
 100 ps. Skew through the hierarchy is measured on the clock pins of every
-register and SRAM of both levels, as the latest arrival with the late
-derate less the earliest with the early derate, less the derate difference
+register and SRAM of both levels at the rising edge, on which all of them
+capture, as the latest arrival with the late derate less the earliest with
+the early derate, less the derate difference
 on the stem that all of them share. Clock-gate clock pins are not sinks and
 do not count.
 
@@ -432,7 +433,7 @@ spine               34.56 um (128 rows)
 channels            9.99 um
 SRAM columns        21.0 um, two stacks at each end
 die                 397.818 x 173.880 um, 2.29:1
-top region          27,894 um^2
+top region          30,352 um^2
 ==================  ==============================================================
 
 The widest cut of the spine is beside the broadcast register at its centre:
@@ -462,4 +463,26 @@ stack of two and one more. Each SRAM sits flush with the north or south edge
 of the core, so that the spine's band stays free for the sample pins. The
 top region, the core less the two tile rows, held 1,364 um^2 of cells and
 4,916 um^2 of SRAMs at the first floorplan (22.5%), below the 52% start,
-because the spine's height is set by its wires and not by its cells.
+because the spine's height is set by its wires and not by its cells. At
+128 rows the top region is 30,352 um^2 and starts at 20.7%.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit cdfbf5e, the last commit that changed rtl/,
+with TAPS = 2. The frozen design's sizes and outlines are listed below.
+Later RTL changes need a reason from a report, a review or a failing test,
+given in the commit message.
+
+========================  ==========================================================
+Item                      Value
+========================  ==========================================================
+tile cells, synthesis     15,538, of which 1,268 flip-flops
+tile cells, routed        18,052
+top cells, synthesis      6,653, of which 2,768 flip-flops, without the tiles
+top cells, routed         19,919, without the tiles
+tile outline              59.886 x 67.500 um, core 57.726 x 65.340 um at 58.0%
+top outline               397.818 x 173.880 um, 2.29:1, spine 34.56 um (128 rows)
+top region                30,352 um^2, 20.7% at the floorplan
+========================  ==========================================================
+

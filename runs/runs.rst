@@ -33,6 +33,14 @@ dpd_actuator, spine 120 rows        global route  +84.2      0           +10.5  
 dpd_actuator, spine 128 rows        global route  +65.0      0           +10.1      0         .      39,808      2026-12-23-top-route
 dpd_actuator, routed                route         +109.2     0           +4.1       0         0      39,808      2026-12-23-top-route
 dpd_actuator, finished              finish        +106.5     0           +1.2       0         0      39,808      2026-12-23-top-route
+dpd_actuator, chain ports by tile   global route  +105.1     0           +10.5      3         .      .           2026-12-23-top-scan-eco
+dpd_actuator, chains into tiles     global route  +92.1      0           +10.6      0         .      39,829      2026-12-23-top-scan-eco
+dpd_actuator, scan_in[8] buffer     global route  +101.9     0           +10.1      2         .      .           2026-12-23-top-scan-eco
+dpd_actuator, spine 136 rows        global route  +109.0     0           +10.3      2         .      .           2026-12-23-top-scan-eco
+dpd_actuator, padded bank cells     global route  +113.4     0           +10.4      5         .      .           2026-12-23-top-scan-eco
+dpd_actuator, ECO                   finish        +106.5     0           +8.2       0         0      39,851      2026-12-23-top-scan-eco
+dpd_actuator, scan paths cleared    finish        +124.3     0           +9.8       0         0      39,850      2026-12-23-top-scan-eco
+dpd_actuator, signed off            sign-off      +158.5     0           +8.9       0         0      39,850      2026-12-23-top-scan-eco
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures
