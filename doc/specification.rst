@@ -340,8 +340,8 @@ Sample inputs are on the west edge and outputs on the east edge, on M4 and
 M6, centred on the spine. APB and pclk are on the south edge at its west end,
 clk_dsp at the southwest corner, and scan ports on the south edge east of
 APB. The two ports of chain k stand under the column of tile k, and chain 8
-and the scan controls under lane 7. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
-only.
+and the scan controls under lane 7. Tiles route on M1 to M6 and the top on
+M1 to M7. M8 and M9 carry power only.
 
 The spine height is set by its widest cut (samples, results, coefficient
 broadcast and APB traffic) at no more than 80% of the M4 and M6 tracks left

@@ -150,3 +150,23 @@ ps on this layout, between u_advance.adv and the clock pin of a broadcast
 clock gate. The check now takes the arrivals at register and SRAM clock
 pins at the rising edge, with derates and less the derate of the stem that
 all of them share.
+
+Rebuild from a clean checkout
+=============================
+
+``make signoff THREADS=8`` ran on a fresh clone of commit b897218 with an
+empty HOME in 24.5 minutes. It rebuilt both levels from synthesis to GDS,
+ran the whole sign-off of the tile and then of the top, and the own
+checks. The routed DEFs of both levels were identical to the ones signed
+off above. The GDS files differ only in their header's date.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dpd_actuator: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed
+   PASS  record       19 of 19 items passed
+   own-checks: all passed
+
+The clone had no locked limits beside it, so lock was not applicable in
+that run. It passed in the whole runs in the working checkout.

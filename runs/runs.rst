@@ -41,6 +41,7 @@ dpd_actuator, padded bank cells     global route  +113.4     0           +10.4  
 dpd_actuator, ECO                   finish        +106.5     0           +8.2       0         0      39,851      2026-12-23-top-scan-eco
 dpd_actuator, scan paths cleared    finish        +124.3     0           +9.8       0         0      39,850      2026-12-23-top-scan-eco
 dpd_actuator, signed off            sign-off      +158.5     0           +8.9       0         0      39,850      2026-12-23-top-scan-eco
+both levels, clean rebuild          sign-off      +158.5     0           +8.9       0         0      39,850      2026-12-23-top-scan-eco
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

@@ -19,9 +19,11 @@ checks pass on the routed top (`make own-checks`). `signoff/pending` is
 empty. The RTL is frozen at commit cdfbf5e with two memory taps
 (specification, section 13). The sign-off figures of paths through the
 tiles and SRAMs rest on the tile's Liberty views and the SRAM's
-typical-only model, so they are estimates there. The layouts that were
-signed off were built stage by stage in one build folder; a rebuild of
-every level from a clean checkout by `make signoff` has not been run yet.
+typical-only model, so they are estimates there. `make signoff THREADS=8`
+on a clean clone of commit b897218 rebuilt both levels to GDS in 24.5
+minutes, gave SIGNOFF PASS at both levels with their figures within 2% of
+`runs/signoff.csv`, and passed every own check. The clone stood where no
+locked limits lie beside it, so the lock check was not applicable there.
 
 ## Targets
 
