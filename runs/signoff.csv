@@ -26,7 +26,7 @@ dpd_lane,excepted_endpoints,0
 dpd_lane,exceptions,2
 dpd_lane,hold_slack_ns,0.007562
 dpd_lane,period_ns,0.8888
-dpd_lane,power_mw,10.3505
+dpd_lane,power_mw,9.26418
 dpd_lane,setup_slack_ns,0.036197
 dpd_lane,synth_cells,15538
 dpd_lane,timed_endpoints,5362

@@ -69,7 +69,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# capture SRAMs at 3 mW each
+# power and static drop at the slow corner of the targets, capture SRAMs at 3 mW each
+[power]
+corner = "SS"
+
 [power.macro_mw]
 fakeram_256x64 = 3.0
 
@@ -81,3 +84,10 @@ min = 8.0
 [[goal]]
 figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
+
+# outline at the start utilization: tiles at 58%, the top at 52% of its core
+# over all its instances (eight tiles, seven SRAMs, its own cells at the
+# floorplan), 2.4:1, with the 2.16 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 76900.0

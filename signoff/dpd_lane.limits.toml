@@ -21,6 +21,16 @@ uncertainty_ns = [0.008, 0.027]
 [limits]
 ir_drop_pct = 1.0
 
+# power and static drop at the slow corner of the targets
+[power]
+corner = "SS"
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at the start utilization: cells with scan flops at 58% of the core,
+# with the 2.16 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 4050.0
