@@ -89,7 +89,10 @@ def main():
         merged_top.shapes(merged.layer(layer, DRAWN_DATATYPE)).insert(shapes)
         copied += shapes.size()
 
-    merged.write(arguments.out)
+    # No time stamps, so that a rebuild writes the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(arguments.out, save_options)
     print(f"gds: {arguments.out}, {sum(1 for _ in merged.each_cell())} cells, "
           f"{copied} pin shapes copied to drawn metal")
 
