@@ -184,7 +184,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@$(SYNTH_SUMMARY) $(TOP)/logs/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
-	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/spine_cut.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_stage,dpd_actuator,floorplan)
@@ -234,7 +234,7 @@ check-floorplan-top: $(TOP)/place.odb
 # The PNG files under runs/img are made here and committed with the run
 # records. The placed tile shows the registers of stages T1 to T8, each
 # stage in its own colour. The congestion picture marks the gcells that the
-# global route left over capacity.
+# global route before the detailed route left over the adjusted capacity.
 
 OPENROAD   ?= openroad
 PICTURES   := runs/img
@@ -264,8 +264,8 @@ $(PICTURES)/dpd_lane_place.png: $(LANE)/place.odb
 $(PICTURES)/dpd_actuator_place.png: $(TOP)/place.odb
 	$(call picture,$(TOP_LEFS),$(TOP)/place.def,,1400)
 
-$(PICTURES)/dpd_actuator_congestion.png: $(TOP)/groute.odb
-	$(call picture,$(TOP_LEFS),$(TOP)/groute.def,$(TOP)/reports/groute_congestion.rpt,1400)
+$(PICTURES)/dpd_actuator_congestion.png: $(TOP)/route.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/route_global.def,$(TOP)/reports/route_congestion.rpt,1400)
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -133,6 +133,20 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb
 
+# The spine's cut by kind and the use of its gcells, on the global route
+# that the detailed route starts from. The first session routes a copy with
+# no signal nets for the tracks that blockages and the layer adjustment
+# take, the second reads them.
+.PHONY: spine-top
+spine-top: $(TOP)/reports/route_global_spine.txt
+
+$(TOP)/reports/route_global_reserved.txt: $(TOP)/route.odb flow/dpd_actuator/spine_report.tcl flow/dpd_actuator/spine_cut.tcl
+	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/spine_report.tcl,spine_reserved,FLOW_STAGE=route_global FLOW_STEP=reserved)
+
+$(TOP)/reports/route_global_spine.txt: $(TOP)/reports/route_global_reserved.txt
+	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/spine_report.tcl,spine_report,FLOW_STAGE=route_global FLOW_STEP=report)
+	@grep "spine" $(TOP)/logs/spine_report.log | grep -v "^\[" | head -n 20
+
 pictures: $(PICTURES)/dpd_actuator_route.png
 
 $(PICTURES)/dpd_actuator_route.png: $(TOP)/eco.odb

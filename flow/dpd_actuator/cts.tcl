@@ -36,14 +36,46 @@ set_wire_rc -clock -layer M5
 
 # The tree builder puts macro clock pins on a tree of their own, which
 # clocks them well ahead of the registers. The SRAM pins are taken off their
-# gates here and joined again once the register trees stand.
+# gates here and joined again once the register trees stand. Each SRAM gets
+# a clock gate of its own beside its pin, a copy of the one that clocked
+# it, so that the leaf of its column reaches the gate on the tree and no
+# long gated wire runs along the stack. With one gate for a stack, the far
+# SRAMs of the taller die were clocked 40 to 75 ps after the registers.
 set sram_clocks {}
+set sram_gates  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [$pin getNet]]
+    set pin  [$inst findITerm clk]
+    set net  [$pin getNet]
+    set gate {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        flow_fail "[$inst getName] is clocked by no clock gate"
+    }
     $pin disconnect
+    lassign [pin_point $pin] x y
+    if {$gate ni $sram_gates} {
+        lappend sram_gates $gate
+        set own_gate $gate
+        set own_net  $net
+    } else {
+        set name "[$gate getName]_[lindex [split [$inst getName] .] end-1]"
+        set own_gate [odb::dbInst_create $block [$gate getMaster] $name]
+        set own_net  [odb::dbNet_create $block ${name}_clock]
+        foreach term {CLK ENA SE} {
+            [$own_gate findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        [$own_gate findITerm GCLK] connect $own_net
+    }
+    $own_gate setLocation [expr {round(($x + 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $own_gate setPlacementStatus PLACED
+    lappend sram_clocks [list $pin $own_net]
 }
+detailed_placement
 
 # ---------------------------------------------------------------------------
 # Trunk geometry
@@ -141,23 +173,99 @@ foreach key $column_keys point $tap_points column {0 1 2 3} {
 set leaf_nets [concat $gate_nets $plain_nets]
 
 # ---------------------------------------------------------------------------
+# Clock gates by column
+# ---------------------------------------------------------------------------
+
+# A clock gate whose flops stand nearer to more than one column's tap gets
+# a copy for each further column, with the same enables, so that no gated
+# tree leaves its column. As one gate, the coefficient banks' and broadcast
+# register's gates drove trees across the spine's centre, and 103 clock
+# nets crossed it after routing. Every gate then moves to the middle of
+# its flops, since the placer had put some of them a column away, by
+# their enables.
+set tap_xs [lmap point $tap_points { lindex $point 0 }]
+
+proc nearest_column {x} {
+    set nearest 0
+    foreach column {1 2 3} {
+        if {abs($x - [lindex $::tap_xs $column]) < abs($x - [lindex $::tap_xs $nearest])} {
+            set nearest $column
+        }
+    }
+    return $nearest
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]] || [[$inst findITerm CLK] getNet] ne $clock_net} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set by_column {}
+    foreach pin [$output getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lassign [pin_point $pin] x y
+        dict lappend by_column [nearest_column $x] [list $pin $x $y]
+    }
+    if {[dict size $by_column] < 2} continue
+    set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {column pins} $by_column { list $column [llength $pins] }]]] 0]
+    dict for {column pins} $by_column {
+        if {$column == $kept} continue
+        set name "[$inst getName]_column$column"
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block ${name}_clock]
+        foreach term {CLK ENA SE} {
+            [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        set xs {}
+        set ys {}
+        foreach entry $pins {
+            lassign $entry pin x y
+            $pin disconnect
+            $pin connect $copy_net
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+}
+
+set centred 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set points [lmap pin [$output getITerms] {
+        if {[$pin isOutputSignal]} continue
+        pin_point $pin
+    }]
+    if {![llength $points]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr centred
+}
+puts "clock gates: $copies copies for further columns, $centred gates moved to their flops"
+
+# ---------------------------------------------------------------------------
 # Top registers to the leaves
 # ---------------------------------------------------------------------------
 
 # Every register and clock gate still on the port net moves to a leaf of
 # the nearest column. Those beyond the end columns take the end leaves.
-set tap_xs [lmap point $tap_points { lindex $point 0 }]
 set moved {0 0 0 0}
 foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
     if {$inst in $trunk_cells} continue
     lassign [pin_point $pin] x y
-    set nearest 0
-    foreach column {1 2 3} {
-        if {abs($x - [lindex $tap_xs $column]) < abs($x - [lindex $tap_xs $nearest])} {
-            set nearest $column
-        }
-    }
+    set nearest [nearest_column $x]
     set leaves [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_nets : $plain_nets}]
     $pin disconnect
     $pin connect [lindex $leaves $nearest]
@@ -236,18 +344,10 @@ report_cts -out_file $build_dir/reports/cts_tree.txt
 # SRAM clock pins again
 # ---------------------------------------------------------------------------
 
-# Each SRAM pin gets its own buffer beside it on its gate's net, so that one
-# gate can reach SRAMs up to 120 um apart with sharp edges.
-set sram_buffer BUFx4_ASAP7_75t_L
 foreach entry $sram_clocks {
     lassign $entry pin net
     $pin connect $net
-    lassign [pin_point $pin] x y
-    set name [[$pin getInst] getName]
-    insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
-        -location [list [expr {$x + 1.0}] $y] -buffer_name sram_clock -net_name sram_clock
 }
-detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------------
@@ -276,7 +376,7 @@ proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Clock pins of the registers (kind register) or clock gates (kind gate)
+# Clock pins of the registers and SRAMs (kind register) or clock gates (kind gate)
 # that net reaches through the tree's buffers.
 proc tree_sinks {net kind} {
     set found {}
@@ -286,7 +386,7 @@ proc tree_sinks {net kind} {
         set master [[$inst getMaster] getName]
         if {[string match BUF* $master] || [string match INV* $master]} {
             set found [concat $found [tree_sinks [[$inst findITerm Y] getNet] $kind]]
-        } elseif {$kind eq "register" && [string match SDFH* $master]} {
+        } elseif {$kind eq "register" && ([string match SDFH* $master] || $master eq "fakeram_256x64")} {
             lappend found $pin
         } elseif {$kind eq "gate" && [string match ICG* $master]} {
             lappend found $pin

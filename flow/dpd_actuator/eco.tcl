@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl : dpd_actuator port buffer and hold repair on the routed top
+# eco.tcl : dpd_actuator hold repair on the routed top
 # ---------------------------------------------------------------------------
 
 set corners {SS FF}
@@ -43,20 +43,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# ---------------------------------------------------------------------------
-# Port buffer
-# ---------------------------------------------------------------------------
-
-# scan_in[8] meets the first flop of chain 8 with no buffer. The buffer went
-# in here rather than at placement, where one cell more moved the placement
-# of the spine enough to overflow its global route by two tracks.
-set port_pin [$block findBTerm {scan_in[8]}]
-set box [$port_pin getBBox]
-set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-set scan_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets {scan_in[8]}] \
-                     -location [list $port_x 2.5] -buffer_name scan_in8_buffer -net_name scan_in8_buffered]
-set_dont_touch $scan_buffer
 
 # ---------------------------------------------------------------------------
 # Hold repair

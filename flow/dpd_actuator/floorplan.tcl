@@ -5,6 +5,7 @@
 set corners {SS}
 source flow/dpd_actuator/setup.tcl
 source flow/common/spine.tcl
+source flow/dpd_actuator/spine_cut.tcl
 
 read_physical_views
 read_verilog $build_dir/synth.v
@@ -106,15 +107,17 @@ while {(2 * $tile_dbu + $spine_rows * $row_dbu - 2 * $pin_centre) % $m4_pitch} {
 }
 set aligned $spine_rows
 
-# The derived cut holds no clock wires, but the coefficient banks' register
-# trees put about 140 clock nets across the middle of the spine. Global
-# routing overflowed by 9 tracks at the aligned height and by 1 at 8 rows
-# more, so the spine takes two more steps of 8 rows, each of which keeps
-# both tile rows on the M4 tracks.
-incr spine_rows 16
-set spine_height [expr {$spine_rows * 0.27}]
-puts [format "spine: %d rows derived, %d rows for the M4 tracks of both tile rows, %d rows for the clock trees, %.2f um" \
-    $derived $aligned $spine_rows $spine_height]
+# The planned cut left out the clock wires and the coefficient banks' read
+# and select logic, which the routed top showed to cross the spine as well.
+# The spine is therefore sized from the cut at the centre that the routed
+# top's global route measured, at the same fill, in whole steps of 8 rows
+# from the aligned height, so that both tile rows stay on the M4 tracks.
+set measured      [spine_wire_height $spine_measured_cut]
+set measured_rows [expr {int(ceil($measured / 0.27 - 1e-6))}]
+set spine_rows    [expr {$aligned + 8 * int(ceil(($measured_rows - $aligned) / 8.0))}]
+set spine_height  [expr {$spine_rows * 0.27}]
+puts [format "spine: %d rows planned, %d aligned, %d wires measured need %.2f um, %d rows, %.2f um" \
+    $derived $aligned $spine_measured_cut $measured $spine_rows $spine_height]
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -374,9 +377,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Register access reads the SRAMs at both ends within one cycle, from its
 # command register through the read multiplexers to its response register,
 # so its registers and their clock gates are fixed in the rows nearest the
-# middle of the spine, as far from the west stacks as from the east ones.
-# Left to the placer, they went anywhere between the west end and the
-# middle, and a read of the east SRAMs then crossed the die twice.
+# middle of the spine. Left to the placer, they went anywhere between the
+# west end and the middle, and a read of the east SRAMs then crossed the
+# die twice. The window ends just west of the clock trunk's H-tree root,
+# so that its clock trees stay within the west half of the spine and none
+# of their wires crosses the spine's centre.
 
 set access [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$block getInsts] {
@@ -384,8 +389,8 @@ set access [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
         set inst
     }]]
 set access_count [llength $access]
-set access_left  [expr {round(($die_width / 2 - 10.0) * $dbu)}]
-set access_right [expr {round(($die_width / 2 + 10.0) * $dbu)}]
+set access_right [expr {round(([spine_centre_x] - 1.0) * $dbu)}]
+set access_left  [expr {$access_right - round(20.0 * $dbu)}]
 set access_y     [expr {($spine_south + $spine_north) / 2 * $dbu}]
 
 # Rows across the 20 um window, nearest the spine's middle first. The cells

@@ -17,9 +17,12 @@ read_constraints $flow_sdc
 # spreads the coefficient banks and the broadcast registers (some 1,450
 # cells) along the middle of the spine, where every east-west wire passes
 # as well. At 0.60 they packed into about 80 um of it, and the global
-# route overflowed there. The placer also looks at global routes and
-# spreads cells out of the gcells that they fill.
-set density 0.35
+# route overflowed there. At 0.35 in the 184-row spine they still formed
+# one block 60 um wide across the centre, and the global route left 3
+# tracks over the adjusted capacity inside it. At 0.25 they spread over
+# about 115 um. The placer also looks at global routes and spreads cells
+# out of the gcells that they fill.
+set density 0.25
 
 global_placement -timing_driven -routability_driven -density $density
 
@@ -114,13 +117,15 @@ for {set column 0} {$column < 4} {incr column} {
 # ---------------------------------------------------------------------------
 
 # These inputs reach logic and clock-gate enables with no register at the
-# pin, and each scan_out is a flop's output that also feeds logic. Each
-# gets a buffer of its own, kept by dont_touch so that repair leaves it.
+# pin, scan_in[8] meets the first flop of chain 8 directly, and each
+# scan_out is a flop's output that also feeds logic. Each gets a buffer of
+# its own, kept by dont_touch so that repair leaves it.
 set port_buffer BUFx4_ASAP7_75t_L
 set port_buffers {}
-foreach port {apb_penable in_valid tx_on} {
-    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net $port \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered]
+foreach port {apb_penable in_valid tx_on scan_in[8]} {
+    set name [string map {[ {} ] {}} $port]
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [get_nets $port] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered]
 }
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports "scan_out\[$chain\]"] \
