@@ -67,11 +67,12 @@ check-utilization: check-utilization-lane check-utilization-top
 
 check-utilization-lane:
 	$(call own_check,utilization_lane,python3 scripts/utilization.py --floorplan $(LANE)/floorplan.def \
-	    --def $(LANE_LAYOUT) $(CELL_LEFS))
+	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(LANE)/logs/route.log)
 
 check-utilization-top:
 	$(call own_check,utilization_top,python3 scripts/utilization.py --floorplan $(TOP)/floorplan.def \
-	    --def $(TOP_LAYOUT) $(CELL_LEFS) --lef $(SRAM_LEF) --lef $(LANE)/views/dpd_lane.lef)
+	    --def $(TOP_LAYOUT) $(CELL_LEFS) --lef $(SRAM_LEF) --lef $(LANE)/views/dpd_lane.lef \
+	    --route-log $(TOP)/logs/route.log --route-log $(TOP)/logs/eco.log)
 
 # ---------------------------------------------------------------------------
 # Four-state reset check
@@ -185,10 +186,17 @@ check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL)
 	@sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE_NETLIST) > $(BAD)/all_slvt.v
 	@! cmp -s $(LANE_NETLIST) $(BAD)/all_slvt.v
 	$(call expect_fail,slvt_share,python3 scripts/slvt_share.py $(BAD)/all_slvt.v)
+	@sed -E 's/^(ROW .* DO )[0-9]+/\12000/' $(LANE)/floorplan.def > $(BAD)/wide_floorplan.def
+	@! cmp -s $(LANE)/floorplan.def $(BAD)/wide_floorplan.def
+	$(call expect_fail,utilization,python3 scripts/utilization.py --floorplan $(BAD)/wide_floorplan.def \
+	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(LANE)/logs/route.log)
 	@sed -E 's/^(ROW .* DO )[0-9]+/\1700/' $(LANE)/floorplan.def > $(BAD)/narrow_floorplan.def
 	@! cmp -s $(LANE)/floorplan.def $(BAD)/narrow_floorplan.def
+	@sed -E 's/^route: 0 violations left by the router$$/route: 3 violations left by the router/' \
+	    $(LANE)/logs/route.log > $(BAD)/violations_route.log
+	@! cmp -s $(LANE)/logs/route.log $(BAD)/violations_route.log
 	$(call expect_fail,utilization,python3 scripts/utilization.py --floorplan $(BAD)/narrow_floorplan.def \
-	    --def $(LANE_LAYOUT) $(CELL_LEFS))
+	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(BAD)/violations_route.log)
 	@sed -E "s/if \(rst_dsp\)$$/if (1'b0)/" rtl/top_advance.sv > $(BAD)/top_advance.sv
 	@! cmp -s rtl/top_advance.sv $(BAD)/top_advance.sv
 	$(call reset_list,$(BAD)/reset.f,$(patsubst rtl/top_advance.sv,$(BAD)/top_advance.sv,$(DESIGN_FILES)))

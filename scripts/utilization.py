@@ -10,7 +10,7 @@ from collections import defaultdict
 
 START = {"dpd_lane": 58.0, "dpd_actuator": 52.0}
 # The core is sized in whole rows and sites, so the start may come out up
-# to half a point above the plan.
+# to half a point off the plan.
 ALLOWANCE = 0.5
 ROW_HEIGHT = 0.27
 BLOCK = "dpd_lane"
@@ -19,6 +19,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
 parser.add_argument("--def", dest="layout", required=True, help="DEF of a later stage")
 parser.add_argument("--lef", action="append", required=True, help="LEF of cells, macros and blocks")
+parser.add_argument("--route-log", action="append", default=[],
+                    help="log of a routing stage of the level, read for its violations and overflow")
 arguments = parser.parse_args()
 
 
@@ -94,18 +96,23 @@ def area(box):
 
 
 def utilization(path):
-    """Design name, cell and SRAM area, region area and utilization. Cells
-    are the standard cells less taps, fill and decap. The region is the
-    core less the bounding box of each row of tiles, so in the tile it is
-    the whole core."""
+    """Design name, then the flow's figures: the area of every instance
+    (cells and taps, SRAMs and tiles) and the core's area; then the top
+    region's own: cell and SRAM area and the region's area. Cells leave out
+    taps, fill and decap there, and the region is the core less the
+    bounding box of each row of tiles, so in the tile it is the whole
+    core."""
     design, rows, placed = read_def(path)
     boxes = [(x, y, right, y + ROW_HEIGHT) for x, y, right in rows]
-    cells = macros = 0.0
+    instances = cells = macros = 0.0
     tiles = defaultdict(list)
     for master, where, orient in placed:
         kind = masters.get(master, {"class": ""})["class"]
         width, height = size_of(master)
-        if kind.startswith("CORE") and not kind.endswith(("SPACER", "WELLTAP")):
+        if kind.startswith("CORE") and kind.endswith("SPACER"):
+            continue
+        instances += width * height
+        if kind.startswith("CORE") and not kind.endswith("WELLTAP"):
             cells += width * height
         elif kind.startswith("BLOCK"):
             if where is None:
@@ -122,15 +129,38 @@ def utilization(path):
     tile_rows = [(min(box[0] for box in row), y, max(box[2] for box in row), max(box[3] for box in row))
                  for y, row in tiles.items()]
     region = area(core) - sum(area(row) for row in tile_rows)
-    return design, cells, macros, region, 100.0 * (cells + macros) / region
+    return {"design": design, "instances": instances, "core": area(core),
+            "flow": 100.0 * instances / area(core), "cells": cells, "macros": macros,
+            "region": region, "own": 100.0 * (cells + macros) / region}
+
+
+def routed_clean(paths):
+    """Whether the routing logs show no router violation and no gcell edge
+    short of tracks, with the lines that tell."""
+    if not paths:
+        raise LayoutError("no routing log given")
+    lines = []
+    for path in paths:
+        text = open(path).read()
+        violations = re.findall(r"^(?:route|eco): (\d+) violations left by the router$", text, re.M)
+        if not violations:
+            raise LayoutError(f"{path} has no count of router violations")
+        short = re.findall(r"^route_global: .*, (\d+) gcell edges short of tracks$", text, re.M)
+        lines.append(f"{path}: {violations[-1]} router violations"
+                     + (f", {short[-1]} gcell edges short of tracks" if short else ""))
+        if int(violations[-1]) or (short and int(short[-1])):
+            return False, lines
+    return True, lines
 
 
 try:
     masters = read_lefs(arguments.lef)
-    design, cells, macros, region, start = utilization(arguments.floorplan)
-    later_design, later_cells, later_macros, later_region, later = utilization(arguments.layout)
-    if later_design != design or design not in START:
-        raise LayoutError(f"the DEFs hold {design} and {later_design}, not one planned level")
+    start = utilization(arguments.floorplan)
+    later = utilization(arguments.layout)
+    design = start["design"]
+    if later["design"] != design or design not in START:
+        raise LayoutError(f"the DEFs hold {design} and {later['design']}, not one planned level")
+    clean, route_lines = routed_clean(arguments.route_log)
 except (LayoutError, OSError) as error:
     print(f"error: {error}")
     print("CHECK FAIL")
@@ -140,17 +170,37 @@ except (LayoutError, OSError) as error:
 # Figures
 # ---------------------------------------------------------------------------
 
+# The start is the flow's figure at the floorplan: every instance over the
+# core. A sparser start means a larger outline than planned and fails. A
+# denser one stands once the level has routed with no violation and no
+# gcell edge short of tracks.
 planned = START[design]
-region_name = "core" if design == BLOCK else "top region"
-print(f"{design}: {region_name} {region:.1f} um2, planned start {planned:.1f}%")
-print(f"  {'floorplan':10s} cells {cells:9.1f} um2  SRAMs {macros:8.1f} um2  {start:5.1f}%")
-print(f"  {'later':10s} cells {later_cells:9.1f} um2  SRAMs {later_macros:8.1f} um2  {later:5.1f}%  "
-      f"{later - planned:+.1f} points against the start")
+print(f"{design}: core {start['core']:.1f} um2, planned start {planned:.1f}% of the core")
+for stage, figures in (("floorplan", start), ("later", later)):
+    print(f"  {stage:10s} instances {figures['instances']:9.1f} um2  {figures['flow']:5.1f}% of the core")
+if design != BLOCK:
+    for stage, figures in (("floorplan", start), ("later", later)):
+        print(f"  {stage:10s} top region {figures['region']:.1f} um2, cells {figures['cells']:.1f} um2, "
+              f"SRAMs {figures['macros']:.1f} um2, {figures['own']:5.1f}% of the region")
+for line in route_lines:
+    print(f"  {line}")
 print(f"FIGURE utilization_start_{design} {planned:.1f}")
-print(f"FIGURE utilization_floorplan_{design} {start:.2f}")
-print(f"FIGURE utilization_{design} {later:.2f}")
-failed = start > planned + ALLOWANCE
-if failed:
-    print(f"fail: {design} starts at {start:.2f}%, over {planned + ALLOWANCE:.1f}%")
+print(f"FIGURE utilization_floorplan_{design} {start['flow']:.2f}")
+print(f"FIGURE utilization_{design} {later['flow']:.2f}")
+if design != BLOCK:
+    print(f"FIGURE utilization_region_floorplan_{design} {start['own']:.2f}")
+    print(f"FIGURE utilization_region_{design} {later['own']:.2f}")
+
+failed = False
+if start["flow"] < planned - ALLOWANCE:
+    print(f"fail: {design} starts at {start['flow']:.2f}%, below {planned - ALLOWANCE:.1f}%, "
+          f"so its outline is larger than planned")
+    failed = True
+elif start["flow"] > planned + ALLOWANCE and not clean:
+    print(f"fail: {design} starts at {start['flow']:.2f}%, over {planned + ALLOWANCE:.1f}%, "
+          f"and has not routed clean")
+    failed = True
+elif start["flow"] > planned + ALLOWANCE:
+    print(f"{design} starts {start['flow'] - planned:+.2f} points over the plan and routed clean")
 print("CHECK FAIL" if failed else "CHECK PASS")
 sys.exit(1 if failed else 0)
