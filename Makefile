@@ -281,3 +281,4 @@ clean-top:
 include verify.mk
 include backend.mk
 include checks.mk
+include views.mk

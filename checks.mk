@@ -38,7 +38,7 @@ endef
 .PHONY: own-checks check-scripts-fail flat-timing-trial
 .NOTPARALLEL: own-checks check-scripts-fail flat-timing-trial
 
-own-checks: check-gated check-slvt check-utilization check-reset check-scan check-flat
+own-checks: check-gated check-slvt check-utilization check-reset check-scan check-flat check-views closure-figures
 	@echo "own-checks: all passed"
 
 # ---------------------------------------------------------------------------
@@ -170,6 +170,30 @@ flat-trial-%: $(TRIAL)/wrapper.v
 	diff $(TRIAL)/alone.txt $(TRIAL)/wrapped.txt || { echo "trial: the wrapped tile differs at $*"; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Enable and broadcast closure
+# ---------------------------------------------------------------------------
+
+# Flat timing of the adv and coefficient broadcast paths on the final
+# layouts of both levels, with the exceptions of every constraint file.
+# The bad input is the top netlist with the adv_in of u_lane5 left open.
+CLOSURE_RUN    = $(PNR_RUN) scripts/closure_figures.tcl
+CLOSURE_SDCS  := $(wildcard constraints/dpd_actuator/*.sdc constraints/dpd_lane/*.sdc)
+CLOSURE        = $(TOP_FLAT) FLAT_SDC=constraints/dpd_actuator/func.sdc CLOSURE_DEF=$(TOP)/final.def \
+                 CLOSURE_BLOCK_DEF=$(LANE)/final.def CLOSURE_SDCS="$(CLOSURE_SDCS)"
+
+.PHONY: closure-figures closure-figures-fail
+closure-figures:
+	@mkdir -p $(TOP)/reports
+	$(call own_check,closure_figures,$(CLOSURE) CLOSURE_REPORT=$(TOP)/reports/closure_figures.txt $(CLOSURE_RUN))
+
+closure-figures-fail:
+	@mkdir -p $(BAD)
+	@sed -E '/^ *dpd_lane u_lane5 /s/\.adv_in\([^)]*\)/.adv_in()/' $(TOP)/final.v > $(BAD)/open_adv_in.v
+	@! cmp -s $(TOP)/final.v $(BAD)/open_adv_in.v
+	$(call expect_fail,closure_figures,$(CLOSURE) FLAT_NETLIST=$(BAD)/open_adv_in.v \
+	    CLOSURE_REPORT=$(BAD)/closure_figures.txt $(CLOSURE_RUN))
+
+# ---------------------------------------------------------------------------
 # Failure tests
 # ---------------------------------------------------------------------------
 
@@ -178,7 +202,7 @@ flat-trial-%: $(TRIAL)/wrapper.v
 # matches stops the test.
 BAD := $(CHECKS)/bad
 
-check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL)
+check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL) closure-figures-fail
 	@mkdir -p $(BAD)
 	@sed -E 's/\.CLK\(clknet_leaf_[0-9]+__[0-9]+_\)/.CLK(clk_dsp)/' $(LANE_NETLIST) > $(BAD)/ungated.v
 	@! cmp -s $(LANE_NETLIST) $(BAD)/ungated.v

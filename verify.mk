@@ -98,7 +98,7 @@ check: model-test signoff-function place-lane equiv-lane signoff-early check-flo
 # then the top, which needs the tile's verdict, and the project's own checks
 # follow. It runs outside CI.
 .PHONY: signoff
-signoff: final-lane views-lane final-top check-bumps
+signoff: final-lane views-lane final-top check-bumps views
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks

@@ -10,30 +10,71 @@ Cretonne-DPD actuator integration
 ==========
 
 The actuator is delivered as a hardened top, ``dpd_actuator``, over eight
-instances of the hardened tile ``dpd_lane``. ``make`` builds every view
-from the repository and the installed tools. The views and the targets that
-build them are listed below.
+instances of the hardened tile ``dpd_lane``. ``make views`` builds every
+view of both levels from the repository and the installed tools, into
+build/dpd_lane/views and build/dpd_actuator/views, and ``make check-views``
+checks them (``views-lane-all`` and ``views-top`` build one level each).
+The views are listed below, with LEVEL for the level's name. The checks
+are described in the Own sign-off checks notes, section 2.
 
-======================  ======================================  ==================================
-View                    Files                                   Target
-======================  ======================================  ==================================
-tile layout             build/dpd_lane/final.gds, final.def     ``make final-lane``
-tile netlist            build/dpd_lane/final.v                  ``make final-lane``
-tile parasitics         build/dpd_lane/final.spef               ``make final-lane``
-tile abstract           build/dpd_lane/views/dpd_lane.lef       ``make views-lane``
-tile timing models      build/dpd_lane/views/dpd_lane_SS.lib,   ``make views-lane``
-                        dpd_lane_TT.lib, dpd_lane_FF.lib
-constraints             constraints/LEVEL/func.sdc, shift.sdc   committed
-top layout              build/dpd_actuator/final.gds, .def      ``make final-top``
-top netlist             build/dpd_actuator/final.v              ``make final-top``
-top parasitics          build/dpd_actuator/final.spef           ``make final-top``
-top bump map            signoff/dpd_actuator_bumps.toml         ``make bump-map``, committed
-======================  ======================================  ==================================
+==================  =======================  ==============  ============================  ============================================
+View                File                     Target          Checked by                    Leaves out
+==================  =======================  ==============  ============================  ============================================
+layout              LEVEL.gds                ``views``       sign-off drc and lvs,         the SRAM's layout, which the kit lacks:
+                                                             on final.gds, its source      fakeram_256x64 is an empty cell at the top
+abstract            LEVEL.lef                ``views``,      ``check-views-lef``           antenna figures, of which the writer has none
+                                             ``views-lane``
+timing models       LEVEL_SS.lib,            ``views``,      ``check-views-liberty``,      the shift mode, exceptions with -through or
+                    LEVEL_TT.lib,            ``views-lane``  ``check-views-model``         -to, and the SRAM's own corners
+                    LEVEL_FF.lib                             (top, SS and FF)
+routed netlist      LEVEL.v                  ``views``       none of its own               nothing, as it holds every cell and its
+                                                                                           supply pins
+simulation netlist  LEVEL_sim.v              ``views``       none; seen equal to final.v,  tap, filler and decap cells, supply pins
+                                                             which ``check-scan`` runs
+parasitics          LEVEL_SS.spef,           ``views``       ``check-flat`` and the view   any RC spread between corners: all three
+                    LEVEL_TT.spef,                           checks, on final.spef, their  are the one extraction
+                    LEVEL_FF.spef                            source
+constraints         LEVEL_func.sdc,          ``views``       ``check-views-sdc``           the reference register of each port budget
+                    LEVEL_shift.sdc
+bump map            signoff/                 ``bump-map``,   ``check-bumps``,              the chip's bump plan (see below)
+                    dpd_actuator_bumps.toml  committed       ``check-views-lef``
+==================  =======================  ==============  ============================  ============================================
 
-The tile's views are written one corner a session from constraints without
-a driving cell, so that the fast view carries the fast clock-to-output
-delays. The SRAM has no layout in the kit and stays an empty cell in the
-top's GDS.
+Each timing model is written in a session that loads its corner alone,
+from the functional SDC without set_driving_cell. The fast model then
+carries the fast clock-to-output delays, and no arc counts the driving cell
+of a clock. The setup and hold arcs already hold the SDC's 5% derates,
+while the delay arcs take the derates of the chip's timer. Read that way,
+the top's SS and FF models gave the setup, hold and clock-to-output of
+sample, APB and scan ports within 2 ps of flat timing of both routed
+levels. The models are of the functional mode. Their generator leaves out
+exceptions with -through or -to, which at the top are the bounds on the
+clock crossings and on the test inputs into the pclk registers, so an arc
+that they cover reads tighter in the model. fakeram_256x64 has a typical view
+only, taken at every corner with 10% derates, so every figure of a path
+through an SRAM, in the top or in its models, is an estimate.
+
+The committed SDCs count each port budget from the clock arrival at one
+register, which a procedure of the sign-off command finds. The written SDCs
+source nothing and give the same constraints with plain numbers from the
+clock edge at the port: a maximum delay holds the clock arrival at that
+register at SS and a minimum delay the arrival at FF. An output delay also
+holds the reconvergence credit that the timer gives the path from its
+register against that reference, which differs from port to port (19.9 to
+33.5 ps for clk_dsp at the top at SS). They give sign-off's setup at SS and
+hold at FF at every port within 0.001 ps. At TT, and for setup at FF or
+hold at SS, the port delays are off by the change of the clock arrival
+between corners.
+
+Sign-off times setup at SS and hold at FF, clock slew at TT and power at
+SS. The kit holds one set of extraction rules, so the three SPEF files are
+copies of one extraction and their RC does not change with the corner.
+
+The top's abstract blocks M1 to M7 over its whole outline and keeps out the
+M8 and M9 straps as drawn, so that the chip can route between them. Its
+supply pins are the lengths of M9 strap under the bumps of the map that the
+drop analysis assumes, 16 um at each bump. The tile's abstract blocks M1 to
+M6, and its supply pins are its M6 straps.
 
 The top's drop analysis assumes the bump map of the specification's
 section 10: a bump column for each pair of M9 straps (21.6 um), four rows
