@@ -65,7 +65,8 @@ $(LANE)/final.def $(LANE)/final.v $(LANE)/final.gds $(LANE)/final.spef: $(LANE)/
 $(LANE)/reports/final_%_ends.txt: $(LANE)/final.odb constraints/dpd_lane/%.sdc flow/common/final_timing.tcl $(LANE_SETUP) $(LANE_FIGURES)
 	$(call run_session,dpd_lane,$(LANE),flow/common/final_timing.tcl,final_$*,FLOW_LEVEL=dpd_lane FLOW_MODE=$*)
 
-# One session for each corner. The SS session also writes the abstract.
+# One session for each corner. The SS session also writes the abstract and
+# the netlists.
 $(LANE_VIEWS)/dpd_lane_%.lib: $(LANE)/final.odb constraints/dpd_lane/func.sdc flow/dpd_lane/views.tcl $(LANE_SETUP)
 	$(call run_session,dpd_lane,$(LANE),flow/dpd_lane/views.tcl,views_$*,FLOW_CORNER=$*)
 

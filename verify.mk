@@ -94,14 +94,20 @@ check: model-test signoff-function place-lane equiv-lane signoff-early check-flo
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS, the sign-off command judges the tile and
-# then the top, which needs the tile's verdict, and the project's own checks
-# follow. It runs outside CI.
-.PHONY: signoff
+# Every level is rebuilt to GDS with its views, the sign-off command judges
+# the tile and then the top, which needs the tile's verdict, the project's
+# own checks follow, and last the release bars of each level, each in a
+# folder of its own. It runs outside CI.
+.PHONY: signoff release
 signoff: final-lane views-lane final-top check-bumps views
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+	$(MAKE) release
+
+release:
+	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_lane_release
+	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_actuator_release
 
 # ---------------------------------------------------------------------------
 # Bump map

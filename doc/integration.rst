@@ -80,6 +80,16 @@ The top's drop analysis assumes the bump map of the specification's
 section 10: a bump column for each pair of M9 straps (21.6 um), four rows
 43.2 um apart, VDD and VSS alternating, 36 bumps a rail. The chip's bump
 plan must give each rail at least as many bumps at no greater spacing.
+The power and static drop of each level on the sustained workload are
+listed below (runs/2026-12-23-freeze-limits). The top's figures include
+its eight tiles and seven SRAMs at 3 mW each, so they are estimates there.
+
+==============  ==========  ==========  ===================  ===================
+Level           Power SS    Power TT    Drop SS, VDD / VSS   Drop TT, VDD / VSS
+==============  ==========  ==========  ===================  ===================
+dpd_lane        9.264 mW    10.351 mW   0.278% / 0.286%      0.279%, worse rail
+dpd_actuator    104.8 mW    115.3 mW    1.954% / 1.713%      1.769% / 1.518%
+==============  ==========  ==========  ===================  ===================
 
 2 Stream
 ========
@@ -114,26 +124,71 @@ read while the stream is frozen.
 4 Enable and broadcast closure
 ==============================
 
-The advance enable ``adv`` is registered once at the top, copied once for
-each tile column with the same D input, and reaches every clock-gate enable
-in the block at the next edge with no multicycle exception. The coefficient
-broadcast leaves one register set at the spine's centre and reaches the
-input registers of all eight tiles in one cycle. The figures measured so
-far are given below, at SS with 5% derates and 27 ps of uncertainty.
+The advance enable ``adv`` is registered once at the top from in_valid AND
+tx_on. Four more flip-flops with the same D input, one for each tile column,
+drive the adv_in pins of the column's two tiles, and inside each tile adv_in
+reaches all 44 clock-gate enables through one or two buffers. ``adv`` itself
+drives 57 of the top's 151 clock gates. The coefficient broadcast leaves
+the broadcast register B, whose 280 flip-flops stand across the spine's
+centre (x 141.7 to 255.2 um, y 75.9 to 113.9 um), and reaches the T1
+coefficient registers of all eight tiles. Both paths are timed as single
+cycle paths. None of the 26 exception lines of the constraint files names
+them: those are the bounds and hold waivers of the reset ports, of the
+pclk and clk_dsp crossings, and of scan_en and scan_mode, which are given
+with their reasons in the constraint files. In the functional mode every
+end of both paths is captured one period after launch for setup and at the
+launch edge for hold, with no path delay.
 
-==================================  ===========  ===================================
-Path                                Slack        Run
-==================================  ===========  ===================================
-adv_in to the tile's clock gates    +291 ps      tile placement, ideal clock
-adv copies to the tiles             +553 ps      top placement, placed tile views
-broadcast to the tiles' coef_in     +463 ps      top placement, placed tile views
-==================================  ===========  ===================================
+The register positions on the routed top are listed below.
 
-The top-level figures rest on the placed tile's views and ideal clocks.
-On the routed top the worst setup slack at SS is +158.5 ps by the sign-off
-command with the tile's views, and +26.8 ps in flat timing of both levels,
-where the worst path lies inside a tile (runs/2026-12-23-top-scan-eco).
+==============================  ====================  ==================
+Register                        Position (um)         Drives
+==============================  ====================  ==================
+u_advance.adv                   (144.6, 75.9)         top clock gates
+u_advance.adv_column[0]         (112.5, 75.6)         u_lane0, u_lane7
+u_advance.adv_column[1]         (143.5, 75.3)         u_lane1, u_lane6
+u_advance.adv_column[2]         (145.6, 76.1)         u_lane2, u_lane5
+u_advance.adv_column[3]         (146.0, 75.9)         u_lane3, u_lane4
+==============================  ====================  ==================
 
+The placer keeps the copies near their common D input rather than at their
+columns, so the copies of columns 2 and 3 reach their tiles through 3 or 4
+repeaters over about 90 to 160 um on M2 to M7, mostly M4, where those of
+columns 0 and 1 use 1 or 2. The broadcast is buffered by 2,547 repeaters
+(1 to 8 a bit to each tile), with 129 mm of wire on M2 to M7, most of it
+on M4 (34.9 mm) and M6 (27.3 mm).
+
+The worst slack of each tile is given below, in flat timing of both routed
+and extracted levels with 5% derates, setup at SS and hold at FF, from
+``make closure-figures`` on the layout of runs/2026-12-23-spine. Each figure
+is followed by the clock arrivals at launch and capture.
+
+=========  =====================  =====================  =====================  =====================
+Tile       adv setup SS (ps)      adv hold FF (ps)       coef setup SS (ps)     coef hold FF (ps)
+=========  =====================  =====================  =====================  =====================
+u_lane0    395.3 (420.5, 328.8)   86.6 (220.0, 243.7)    253.1 (429.4, 373.1)   55.3 (213.6, 255.2)
+u_lane1    381.4 (425.0, 329.8)   90.1 (220.0, 244.1)    309.4 (432.2, 373.3)   57.8 (214.4, 258.3)
+u_lane2    282.4 (425.0, 332.5)   137.7 (220.0, 246.7)   350.0 (422.4, 380.6)   52.6 (219.4, 259.1)
+u_lane3    301.3 (425.0, 331.1)   130.0 (220.0, 245.7)   281.3 (422.4, 379.2)   80.2 (217.9, 261.7)
+u_lane4    305.5 (425.0, 331.3)   126.2 (220.0, 245.8)   327.0 (432.2, 378.0)   67.2 (220.3, 256.9)
+u_lane5    283.8 (425.0, 332.7)   136.4 (220.0, 246.9)   352.3 (441.3, 380.4)   57.1 (217.2, 259.9)
+u_lane6    429.0 (425.0, 330.0)   68.0 (220.0, 244.4)    335.5 (430.7, 379.5)   57.9 (214.6, 256.1)
+u_lane7    397.5 (420.5, 328.9)   84.6 (220.0, 243.8)    272.8 (430.7, 378.4)   75.6 (220.2, 255.8)
+top gates  311.8 (425.0, 303.8)   94.9 (220.0, 239.8)    .                      .
+=========  =====================  =====================  =====================  =====================
+
+The setup of adv into a tile is limited inside the tile: its two buffers
+and their wires take about 155 ps, the clock gate's setup time is 90.5 ps,
+and the gate's clock pin is clocked about 92 ps before the copy, because
+the top's registers are balanced into the window of the tile's registers,
+which lie behind the tile's own tree. The worst margin is 282.4 ps. The
+broadcast's setup is limited by the top's repeater chain (6 to 8 cells,
+250 to 363 ps), and its worst margin is 253.1 ps at u_lane0, at the west
+end. Hold is held on both paths by the same skew, the capture clock 24 to
+44 ps after launch, against the repeaters and the tile's input buffers. Its
+worst margins are 68.0 ps for adv and 52.6 ps for the broadcast. Figures of
+the top rest on flat timing of both netlists. The SRAM's typical-only model
+plays no part in these paths.
 5 Clocks and resets
 ===================
 

@@ -329,12 +329,24 @@ on its west edge. South-row tiles are placed FN and north-row tiles FS.
 
 The three input SRAMs stand in the west column with their pins facing east,
 beside the feeders. The four output SRAMs stand in the east column with their
-pins facing west, beside the output stage. The feeders, A stages and adv
-registers sit at the spine's west end, the coefficient banks and broadcast
-register at its centre, the collection and output registers at its east end,
-and the APB slave and pclk logic at its southwest corner. Channels between
-tiles, and between a tile and an SRAM column, are 10 um and never more than
-12 um.
+pins facing west, beside the output stage. The feeders and A stages sit at
+the spine's west end, the coefficient banks and broadcast register across
+its centre with the adv register and its column copies beside them, the
+collection and output registers at its east end, and the APB slave and pclk
+logic at its southwest corner. Register access is fixed in the 20 um just
+west of the clock trunk's H-tree root. Channels between tiles, and between
+a tile and an SRAM column, are 10 um and never more than 12 um.
+
+A level's utilization is the area of all its instances (cells and taps,
+SRAMs and, at the top, the tiles) over its core, as the flow reports it.
+The start is 58% in the tile and 52% at the top, and the outlines that
+these give are the limits: at most 4,050 um^2 for the tile and 76,900 um^2
+for the top, at 2.4:1 with the 2.16 um ring. A sparser start means a larger
+outline and is not allowed. A denser start stands once the level routes
+with no router violation and no gcell edge short of tracks. The top
+region's own density (its cells and SRAMs over the core less the two tile
+rows) is given beside the top's figure, because it is low: the spine's
+height is set by its wires and the ends by the SRAM stacks.
 
 Sample inputs are on the west edge and outputs on the east edge, on M4 and
 M6, centred on the spine. APB and pclk are on the south edge at its west end,
@@ -376,10 +388,12 @@ pins are its M6 straps. The top adds M5 and M6 straps over its own rows and
 over each SRAM, and an M8 and M9 mesh over the whole block, joined to the
 tiles through M7. The static drop limit of 3% per rail is shared as 1.0%
 inside a tile and 2.0% from the bumps to the tile pins and top cells. Each
-capture SRAM counts as 3 mW. At the top the tiles are macros, so each tile
-counts with the power measured in its own run on the sustained workload,
-drawn at its M6 supply pins. A top-level drop analysis that has no power
-figure for a tile is not a valid result.
+capture SRAM counts as 3 mW. Power and drop are judged at SS (0.63 V,
+100 C), where leakage is several times the typical figure. At the top the
+tiles are macros, so each tile counts with the power measured in its own
+run on the sustained workload at the same corner, drawn at its M6 supply
+pins. A top-level drop analysis that has no power figure for a tile is not
+a valid result.
 
 The top is fed at bumps on M9. The bump map below is the one that the drop
 analysis assumes, and the chip's bump plan must give each rail at least as
@@ -395,6 +409,18 @@ bumps               36 for VDD and 36 for VSS
 pads                16 um, each over its rail's M9 strap
 feed points         on the strap under each pad, 1 um apart
 ==================  ==============================================================
+
+The power and drop of each level on the sustained workload are listed
+below, from the whole runs of the routed levels (runs/2026-12-23-freeze-limits).
+The top's power holds its eight tiles and seven SRAMs. The two levels' drops
+add to 2.23% on VDD and 2.00% on VSS at SS, against 3%.
+
+==============  ==========  ==========  ===============  ===============
+Level           Power SS    Power TT    Drop SS, VDD     Drop SS, VSS
+==============  ==========  ==========  ===============  ===============
+dpd_lane        9.264 mW    10.351 mW   0.278% of 1.0%   0.286% of 1.0%
+dpd_actuator    104.8 mW    115.3 mW    1.954% of 2.0%   1.713% of 2.0%
+==============  ==========  ==========  ===============  ===============
 
 11 Budgets
 ==========
@@ -429,11 +455,12 @@ Item                Size
 ==================  ==============================================================
 tile core           57.726 x 65.340 um, 2,186 um^2 of cells with scan flops at 58.0%
 tile die            59.886 x 67.500 um
-spine               34.56 um (128 rows)
+spine               49.68 um (184 rows), from the measured cut
 channels            9.99 um
 SRAM columns        21.0 um, two stacks at each end
-die                 397.818 x 173.880 um, 2.29:1
-top region          30,352 um^2
+die                 397.818 x 189.000 um, 2.10:1, 75,188 um^2
+utilization         53.3% of the core at the floorplan (all instances)
+top region          36,301 um^2, 17.3% at the floorplan
 ==================  ==============================================================
 
 The widest cut of the spine is beside the broadcast register at its centre:
@@ -450,21 +477,32 @@ the top's tracks only when the spine is a multiple of 8 rows. The die margin
 of 2.16 um is a whole number of sites, rows and M4 and M5 pitches for the
 same reason.
 
-The first routed top showed that the cut carries more than the estimate.
-About 820 signal nets and 139 clock nets cross the spine's centre, where the
-estimate counted 580 signal wires and no clock. At 112 rows the global route
-overflowed by 164 tracks there, and at 128 rows (34.56 um) it routes with no
-overflow. The outline is then 2.29:1, against the plan's 2.4:1, because the
-spine's height is set by its wires and the width by the tiles and SRAMs.
+The routed top showed that the cut carries more than the estimate. On the
+global route that the detailed route starts from, 980 nets cross the line
+through the clock trunk's H-tree root: 95 sample, 40 neighbour, 115 result,
+638 coefficient, 72 APB and SRAM, 3 advance, 10 scan and 7 clock nets. The
+coefficient count holds the 280 broadcast wires and the nets between the
+banks and their two multiplexers, since the register-read multiplexer takes
+words of both taps in its first gates. Each clock gate drives flops of one
+tile column only, and each SRAM has its own clock gate, so the only clock
+nets across the centre are the trunk's and leaves with one flop on the
+line. At 80% of the adjusted M4 and M6 tracks the cut needs 980 / (0.8 x
+25.7) = 47.7 um, which is 184 rows (49.68 um) in steps of 8 rows from the
+aligned 112. The most used gcell column then takes 53.4% of the adjusted M2
+tracks, 74.7% of M4 and 68.5% of M6. The outline is 2.10:1, against the
+plan's 2.4:1, because the spine's height is set by its wires and the width
+by the tiles and SRAMs. The tile keeps the outline that the planned cut
+gave it.
 
-The die is lower than four SRAMs and the output pin window (196.3 um), so
+The die is lower than four SRAMs and the output pin window (217.7 um), so
 the output SRAMs stand as two stacks of two and the three input SRAMs as a
 stack of two and one more. Each SRAM sits flush with the north or south edge
 of the core, so that the spine's band stays free for the sample pins. The
-top region, the core less the two tile rows, held 1,364 um^2 of cells and
-4,916 um^2 of SRAMs at the first floorplan (22.5%), below the 52% start,
-because the spine's height is set by its wires and not by its cells. At
-128 rows the top region is 30,352 um^2 and starts at 20.7%.
+top region, the core less the two tile rows, holds 1,364 um^2 of cells and
+4,916 um^2 of SRAMs at the floorplan. Over its 36,301 um^2 that is 17.3%,
+because the spine's height is set by its wires and not by its cells. Over
+the whole core, with the tiles, the top starts at 53.3% against its 52%,
+and the tile at 58.5% against 58%.
 
 13 RTL freeze
 =============
@@ -480,9 +518,9 @@ Item                      Value
 tile cells, synthesis     15,538, of which 1,268 flip-flops
 tile cells, routed        18,052
 top cells, synthesis      6,653, of which 2,768 flip-flops, without the tiles
-top cells, routed         19,919, without the tiles
-tile outline              59.886 x 67.500 um, core 57.726 x 65.340 um at 58.0%
-top outline               397.818 x 173.880 um, 2.29:1, spine 34.56 um (128 rows)
-top region                30,352 um^2, 20.7% at the floorplan
+top cells, routed         19,075, without the tiles
+tile outline              59.886 x 67.500 um (4,042 um^2), 58.5% of the core at the floorplan
+top outline               397.818 x 189.000 um (75,188 um^2), 2.10:1, spine 49.68 um (184 rows)
+top utilization           53.3% of the core at the floorplan, top region 17.3%
 ========================  ==========================================================
 

@@ -42,6 +42,13 @@ dpd_actuator, ECO                   finish        +106.5     0           +8.2   
 dpd_actuator, scan paths cleared    finish        +124.3     0           +9.8       0         0      39,850      2026-12-23-top-scan-eco
 dpd_actuator, signed off            sign-off      +158.5     0           +8.9       0         0      39,850      2026-12-23-top-scan-eco
 both levels, clean rebuild          sign-off      +158.5     0           +8.9       0         0      39,850      2026-12-23-top-scan-eco
+dpd_lane, whole run at SS           sign-off      +36.2      0           +7.6       .         0      2,437       2026-12-23-freeze-limits
+dpd_actuator, gate copies           global route  +140.6     0           +10.1      9         .      .           2026-12-23-spine
+dpd_actuator, word fences           global route  +44.8      0           +10.2      150       .      .           2026-12-23-spine
+dpd_actuator, spine 184 rows        global route  +75.1      0           +10.6      1         .      .           2026-12-23-spine
+dpd_actuator, density 0.25          global route  +55.7      0           +10.2      1         .      .           2026-12-23-spine
+dpd_actuator, SRAM gates            finish        +187.9     0           +8.3       1         0      39,807      2026-12-23-spine
+dpd_actuator, whole run at SS       sign-off      +197.9     0           +8.3       1         0      39,807      2026-12-23-freeze-limits
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

@@ -2,20 +2,20 @@ name,figure,value
 dpd_actuator,bench_samples_per_cycle,8
 dpd_actuator,bench_steady_end_ns,9394.1
 dpd_actuator,bench_steady_start_ns,2225.2
-dpd_actuator,cell_area_um2,2596.26
-dpd_actuator,core_area_um2,49297.4
-dpd_actuator,die_area_um2,69172.6
+dpd_actuator,cell_area_um2,2553.31
+dpd_actuator,core_area_um2,55247.1
+dpd_actuator,die_area_um2,75187.6
 dpd_actuator,excepted_endpoints,325
 dpd_actuator,exceptions,17
-dpd_actuator,hold_slack_ns,0.008866
+dpd_actuator,hold_slack_ns,0.008337
 dpd_actuator,max_delays_ns,10.8888
 dpd_actuator,period_ns,0.8888
-dpd_actuator,power_mw,115.023
-dpd_actuator,setup_slack_ns,0.158512
+dpd_actuator,power_mw,104.826
+dpd_actuator,setup_slack_ns,0.197903
 dpd_actuator,synth_cells,6653
 dpd_actuator,throughput_gsps,9.0009
-dpd_actuator,timed_endpoints,18818
-dpd_actuator,wire_length_um,395850
+dpd_actuator,timed_endpoints,18928
+dpd_actuator,wire_length_um,443180
 dpd_lane,bench_samples_per_cycle,8
 dpd_lane,bench_steady_end_ns,9394.1
 dpd_lane,bench_steady_start_ns,2225.2

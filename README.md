@@ -12,18 +12,26 @@ at two levels: the lane tile `dpd_lane`, placed eight times, and the top
 
 ![Top level after routing](runs/img/dpd_actuator_route.png)
 
-Both levels pass their whole sign-off: the tile `dpd_lane` gives SIGNOFF
-PASS (runs/2026-12-23-lane-signoff) and the top `dpd_actuator` gives
-SIGNOFF PASS on it (runs/2026-12-23-top-scan-eco), and the project's own
-checks pass on the routed top (`make own-checks`). `signoff/pending` is
-empty. The RTL is frozen at commit cdfbf5e with two memory taps
-(specification, section 13). The sign-off figures of paths through the
-tiles and SRAMs rest on the tile's Liberty views and the SRAM's
-typical-only model, so they are estimates there. `make signoff THREADS=8`
-on a clean clone of commit b897218 rebuilt both levels to GDS in 24.5
-minutes, gave SIGNOFF PASS at both levels with their figures within 2% of
-`runs/signoff.csv`, and passed every own check. The clone stood where no
-locked limits lie beside it, so the lock check was not applicable there.
+Release 1.0 is made by `make signoff` on a clean clone of this
+repository. Both levels pass their whole sign-off under
+the limits of the RTL freeze, which judge power and drop at SS and cap each
+outline: the tile `dpd_lane` (runs/2026-12-23-freeze-limits) and the top
+`dpd_actuator` on it (runs/2026-12-23-freeze-limits, layout of
+runs/2026-12-23-spine). The project's own checks pass on the routed levels
+(`make own-checks`), and `signoff/pending` is empty. The RTL is frozen at
+commit cdfbf5e with two memory taps (specification, section 13). Figures
+of paths through the tiles and SRAMs in the top's own sign-off rest on the
+tile's Liberty views and the SRAM's typical-only model, so they are
+estimates there. `make views` builds every hand-off view of both levels
+(integration notes, section 1).
+
+Two targets of the routing work are not met in full. The top's global
+route leaves one track over the adjusted capacity in one gcell beside a
+tile's coefficient pins (every run at the final spine height, with free
+tracks on that edge and 0 router violations), and single gcells beside
+pins reach full use, while the most used gcell column of the spine takes
+74.7% of M4 (runs/2026-12-23-spine). The outline is 2.10:1 against about
+2.4:1, because the spine's height follows the 980 nets that cross it.
 
 ## Targets
 
@@ -33,31 +41,36 @@ under `runs/`, and `runs/runs.rst` holds their table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 samples per clock | 8.000, 9.0009 GS/s | workload run, top sign-off, runs/2026-12-23-top-scan-eco |
+| Throughput | 8 samples per clock | 8.000, 9.0009 GS/s | workload run, top sign-off, runs/2026-12-23-freeze-limits |
 | Latency | at most 18 cycles, equal for every sample | 14 on every sample of an unbroken stream | testbench workload run |
-| Output bit-exact with random gaps and transmit-off slots | bit-exact | 12 of 12 runs pass, RTL and netlists | sign-off bench and gatesim at both levels |
-| clk_dsp setup at SS (tile) | 888.8 ps, 27 ps uncertainty, 5% OCV | +36.2 ps | tile sign-off, runs/2026-12-23-lane-signoff |
+| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | sign-off bench and gatesim at both levels, runs/2026-12-23-freeze-limits |
+| clk_dsp setup at SS (tile) | 888.8 ps, 27 ps uncertainty, 5% OCV | +36.2 ps | tile sign-off, runs/2026-12-23-freeze-limits |
 | Hold at FF (tile) | 8 ps uncertainty | +7.6 ps | same run |
-| Setup at SS (top, tile views) | as above, pclk 10 ns | +158.5 ps | top sign-off, runs/2026-12-23-top-scan-eco |
-| Hold at FF (top, tile views) | 8 ps uncertainty | +8.9 ps | same run |
-| Setup and hold, flat through both levels | as above, SS and FF, both modes | setup +26.8 ps at SS, hold +7.8 ps at FF | `make check-flat`, runs/2026-12-23-top-scan-eco |
-| Clock insertion delay | at most 595 ps through the hierarchy | 442.7 ps, flat at SS with derates | `make check-flat`, same run |
-| Clock skew | at most 100 ps through the hierarchy | 73.1 ps at SS, 46.1 ps at FF, flat with derates | `make check-flat`, same run |
+| Setup at SS (top, tile views) | as above, pclk 10 ns | +197.9 ps | top sign-off, runs/2026-12-23-freeze-limits |
+| Hold at FF (top, tile views) | 8 ps uncertainty | +8.3 ps | same run |
+| Setup and hold, flat through both levels | as above, SS and FF, both modes | setup +26.8 ps at SS, hold +7.8 ps at FF | `make check-flat`, runs/2026-12-23-spine |
+| Clock insertion delay | at most 595 ps through the hierarchy | 446.3 ps, flat at SS with derates | `make check-flat`, same run |
+| Clock skew | at most 100 ps through the hierarchy | 76.5 ps at SS, 43.9 ps at FF, flat with derates | `make check-flat`, same run |
 | Flops behind clock gates | at least 85% | 98.22% through the hierarchy (tile 100%, top 91.69%) | `make check-gated`, same run |
-| SLVT cells | at most 32% | 24.90% through the hierarchy (tile 28.28%) | `make check-slvt`, same run |
-| Static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.281%; top 1.836% (VDD), 1.569% (VSS) at the bump map | tile and top sign-off |
-| Tile utilization at start | 58% | 58.0% at floorplan, 64.6% routed | `make check-utilization` |
-| Top region utilization at start | 52% | 20.7% at floorplan, 24.7% routed (spine set by its wires) | `make check-utilization` |
-| Outline | about 2.4:1 | 397.818 x 173.880 um, 2.29:1 (spine set by 959 nets at its centre) | runs/2026-12-23-top-route |
+| SLVT cells | at most 32% | 25.03% through the hierarchy (tile 28.28%) | `make check-slvt`, same run |
+| Static IR drop at SS | 3% per rail: 1.0% tile, 2.0% top | tile 0.278% (VDD), 0.286% (VSS); top 1.954% (VDD), 1.713% (VSS); sums 2.23% and 2.00% | tile and top sign-off, runs/2026-12-23-freeze-limits |
+| Power at SS | none, reported | tile 9.264 mW, top 104.8 mW with its tiles and SRAMs | same runs |
+| Tile outline | at most 4,050 um2 | 4,042 um2, 58.5% of the core at the floorplan (58% start) | tile sign-off goal, `make check-utilization` |
+| Top outline | at most 76,900 um2 | 75,188 um2, 53.3% of the core at the floorplan (52% start); top region 17.3% | top sign-off goal, `make check-utilization` |
+| Outline | about 2.4:1 | 397.818 x 189.000 um, 2.10:1 (spine set by its 980 nets) | runs/2026-12-23-spine |
+| Spine gcell use | at most 90% in the most used gcell of each horizontal layer | columns: M2 53.4%, M4 74.7%, M6 68.5%; single gcells up to full | `make spine-top`, runs/2026-12-23-spine |
+| Overflow after global route | none | 1 track over the adjusted capacity, 0 edges short of tracks | runs/2026-12-23-spine |
 | Channels | at most 12 um | 9.99 um | runs/2026-12-23-floorplan |
 | Scan | full scan, chains flushed | 9 chains, 12,912 flops, 0 bits wrong on the routed netlists | `make check-scan` |
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds | `make check-reset` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS | runs/signoff.csv |
+| Enable and broadcast | single cycle, no exception | worst setup +253.1 ps, hold +52.6 ps, flat | `make closure-figures`, integration notes section 4 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all built; every view check passes | `make views`, `make check-views` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS | runs/signoff.csv, runs/2026-12-23-freeze-limits |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at two memory taps (8,553 at one tap), and the top's own logic to
 6,653 cells (runs/2026-12-23-synthesis-taps). Routed, the tile has 18,052
-cells and the top 19,919 of its own.
+cells and the top 19,075 of its own.
 
 ## Use
 
@@ -74,10 +87,13 @@ levels, and the floorplan check. CI runs it through `.ci/run`.
 
 The main targets are `make final-lane` and `make views-lane` for the tile,
 `make place-top`, `make cts-top`, `make route-top`, `make eco-top` and
-`make final-top` for the top, `make bump-map` for the top's feed points, `make
-bench` for the testbench in the simulator, `make own-checks` for the
-project's own sign-off scripts, and `make signoff`, which rebuilds every
-level to GDS and runs the sign-off command and those scripts.
+`make final-top` for the top, `make views` for the hand-off views of both
+levels, `make bump-map` for the top's feed points, `make spine-top` for the
+spine's cut and gcell use, `make bench` for the testbench in the simulator,
+`make own-checks` for the project's own sign-off scripts, and `make
+signoff`, which rebuilds every level to GDS with its views, runs the
+sign-off command at each level, those scripts, and the release bars of
+each level (`make release`).
 
 ## Documents
 
