@@ -49,6 +49,7 @@ dpd_actuator, spine 184 rows        global route  +75.1      0           +10.6  
 dpd_actuator, density 0.25          global route  +55.7      0           +10.2      1         .      .           2026-12-23-spine
 dpd_actuator, SRAM gates            finish        +187.9     0           +8.3       1         0      39,807      2026-12-23-spine
 dpd_actuator, whole run at SS       sign-off      +197.9     0           +8.3       1         0      39,807      2026-12-23-freeze-limits
+release 1.0, both levels            sign-off      +197.9     0           +8.3       1         0      39,807      2026-12-23-release
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

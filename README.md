@@ -12,8 +12,11 @@ at two levels: the lane tile `dpd_lane`, placed eight times, and the top
 
 ![Top level after routing](runs/img/dpd_actuator_route.png)
 
-Release 1.0 is made by `make signoff` on a clean clone of this
-repository. Both levels pass their whole sign-off under
+Release 1.0 is commit a5bdff1. `make signoff` on a clean clone of it, with
+an empty HOME, rebuilt both levels to GDS with their views, gave SIGNOFF
+PASS at both levels in their whole runs and in the release runs
+(`--release`), and passed every own check, in 49 minutes
+(runs/2026-12-23-release). Both levels pass their whole sign-off under
 the limits of the RTL freeze, which judge power and drop at SS and cap each
 outline: the tile `dpd_lane` (runs/2026-12-23-freeze-limits) and the top
 `dpd_actuator` on it (runs/2026-12-23-freeze-limits, layout of
@@ -65,7 +68,7 @@ under `runs/`, and `runs/runs.rst` holds their table.
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds | `make check-reset` |
 | Enable and broadcast | single cycle, no exception | worst setup +253.1 ps, hold +52.6 ps, flat | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all built; every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS | runs/signoff.csv, runs/2026-12-23-freeze-limits |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS; both again with --release | runs/signoff.csv, runs/2026-12-23-release |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at two memory taps (8,553 at one tap), and the top's own logic to
