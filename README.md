@@ -21,7 +21,9 @@ the limits of the RTL freeze, which judge power and drop at SS and cap each
 outline: the tile `dpd_lane` (runs/2026-12-23-freeze-limits) and the top
 `dpd_actuator` on it (runs/2026-12-23-freeze-limits, layout of
 runs/2026-12-23-spine). The project's own checks pass on the routed levels
-(`make own-checks`), and `signoff/pending` is empty. The RTL is frozen at
+(`make own-checks`), and the list of open items, `tb/pending` (the
+sign-off command reads this one list once the testbench is locked), is
+empty. The RTL is frozen at
 commit cdfbf5e with two memory taps (specification, section 13). Figures
 of paths through the tiles and SRAMs in the top's own sign-off rest on the
 tile's Liberty views and the SRAM's typical-only model, so they are
