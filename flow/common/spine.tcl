@@ -50,3 +50,25 @@ proc report_spine {spine} {
             $wires $::spine_fill $tracks [expr {$wires / ($::spine_fill * $tracks)}] $height]
     }
 }
+
+# The cut across the spine's centre in the routed top's global route, from
+# the top's spine report (route_global_spine.txt), clock wires and the
+# coefficient banks' read and select logic included. It sizes the top's
+# spine, and through it the tile's outline.
+set spine_measured_cut  1077
+
+# Spine height in um for a number of wires across it, at the planned fill.
+proc spine_wire_height {wires} {
+    global spine_fill spine_adjustment spine_strap_share
+    set tech   [[ord::get_db] getTech]
+    set dbu    [$tech getDbUnitsPerMicron]
+    set m4     [expr {double($dbu) / [[$tech findLayer M4] getPitch]}]
+    set m6     [expr {double($dbu) / [[$tech findLayer M6] getPitch]}]
+    set tracks [expr {($m4 + $m6 * (1.0 - $spine_strap_share)) * (1.0 - $spine_adjustment)}]
+    expr {$wires / ($spine_fill * $tracks)}
+}
+
+# Whole rows that the measured cut needs at the planned fill.
+proc spine_measured_rows {} {
+    expr {int(ceil([spine_wire_height $::spine_measured_cut] / 0.27 - 1e-6))}
+}

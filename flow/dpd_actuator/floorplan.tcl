@@ -113,7 +113,7 @@ set aligned $spine_rows
 # top's global route measured, at the same fill, in whole steps of 8 rows
 # from the aligned height, so that both tile rows stay on the M4 tracks.
 set measured      [spine_wire_height $spine_measured_cut]
-set measured_rows [expr {int(ceil($measured / 0.27 - 1e-6))}]
+set measured_rows [spine_measured_rows]
 set spine_rows    [expr {$aligned + 8 * int(ceil(($measured_rows - $aligned) / 8.0))}]
 set spine_height  [expr {$spine_rows * 0.27}]
 puts [format "spine: %d rows planned, %d aligned, %d wires measured need %.2f um, %d rows, %.2f um" \

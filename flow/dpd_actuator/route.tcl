@@ -100,20 +100,14 @@ write_db     $build_dir/route_global.odb
 write_def    $build_dir/route_global.def
 write_guides $build_dir/route_global.guide
 
-# No repair follows the detailed route, so it starts only with no gcell
-# edge short of tracks, setup met within 1% of the period at SS and hold
-# met at FF. The router leaves a track or two over the adjusted capacity in
-# a gcell beside the tiles' coefficient pins, where a buffer stands in
-# front of each pin, with free tracks on every such edge. Moving those
-# buffers, keeping cells out of the channels' mouths and more rounds of the
-# router each moved that track elsewhere without removing it, so it is
-# counted and reported (reports/route_congestion.rpt and the spine report)
-# but does not stop the route. More than 5 tracks does.
+# No repair follows the detailed route, so it starts only with no track
+# over the adjusted capacity, setup met within 1% of the period at SS and
+# hold met at FF. The nets of any gcell over the capacity are listed by
+# the spine report (make spine-top).
 set setup_floor [expr {-0.01 * [get_property [get_clocks clk_dsp] period]}]
 set setup_slack [sta::worst_slack -max -scene SS]
 set hold_slack  [sta::worst_slack -min -scene FF]
-set overflow_allowed 5
-if {$short_edges || $overflow > $overflow_allowed} {
+if {$short_edges || $overflow} {
     flow_fail "global route leaves an overflow of $overflow tracks and $short_edges edges short of tracks, listed in reports/route_congestion.rpt"
 }
 if {$setup_slack < $setup_floor || $hold_slack < 0.0} {

@@ -6,24 +6,6 @@ namespace eval spine_cut {
     variable buffer_pattern {^(BUF|INV|HB)}
 }
 
-# The cut across the spine's centre in the routed top's global route, from
-# this file's report (route_global_spine.txt), clock wires and the
-# coefficient banks' read and select logic included. It sizes the top's spine. The planned cut of
-# flow/common/spine.tcl still sizes the tile, whose outline was fixed with
-# it.
-set spine_measured_cut  980
-
-# Spine height in um for a number of wires across it, at the planned fill.
-proc spine_wire_height {wires} {
-    global spine_fill spine_adjustment spine_strap_share
-    set tech   [[ord::get_db] getTech]
-    set dbu    [$tech getDbUnitsPerMicron]
-    set m4     [expr {double($dbu) / [[$tech findLayer M4] getPitch]}]
-    set m6     [expr {double($dbu) / [[$tech findLayer M6] getPitch]}]
-    set tracks [expr {($m4 + $m6 * (1.0 - $spine_strap_share)) * (1.0 - $spine_adjustment)}]
-    expr {$wires / ($spine_fill * $tracks)}
-}
-
 # The H-tree root of the clock trunk stands at the mean x of the tiles'
 # clk_dsp pins, between the two middle tile columns. Returns it in um.
 proc spine_centre_x {} {
@@ -401,6 +383,9 @@ proc spine_cut::report {stage reserved_file} {
             $stage $layer [expr {100.0 * $column_use}] [expr {double($column_x) / $dbu}] $wires $tracks \
             [expr {100.0 * $cell_use}] [expr {double($cell_x) / $dbu}] [expr {double($cell_y) / $dbu}] $full $cells]
     }
+    set overflow [overflow_lines $stage [overflow_gcells $::build_dir/reports/route_congestion.rpt \
+        $::build_dir/logs/route.log]]
+    set lines [concat $lines $overflow]
     lappend lines "$stage spine clock nets across the centre:"
     set lines [concat $lines [lsort $clock_lines]]
 
@@ -408,4 +393,114 @@ proc spine_cut::report {stage reserved_file} {
     puts $file [join $lines \n]
     close $file
     puts [join [lrange $lines 0 [expr {[llength $lines] - [llength $clock_lines] - 2}]] \n]
+}
+
+# ---------------------------------------------------------------------------
+# Gcells over the adjusted capacity
+# ---------------------------------------------------------------------------
+
+# The router's congestion report as a list of {layer capacity usage box
+# nets}, box in um. The router writes no report when nothing overflows, so
+# a missing report counts only where the route log states no overflow.
+proc spine_cut::overflow_gcells {report_file route_log} {
+    if {![file exists $report_file]} {
+        set file [open $route_log]
+        set text [read $file]
+        close $file
+        if {![regexp -line {^route_global: overflow 0 tracks over the adjusted capacity, 0 gcell edges short of tracks$} $text]} {
+            flow_fail "$report_file is missing and $route_log states no clean global route"
+        }
+        return {}
+    }
+    set file [open $report_file]
+    set text [read $file]
+    close $file
+    set gcells {}
+    foreach entry [lrange [split $text \n] 0 end] {
+        if {[regexp {^violation type: (\S+)} $entry -> direction]} {
+            set nets {}
+            continue
+        }
+        if {[regexp {^\s*srcs: (.*)$} $entry -> names]} {
+            set nets [lmap name $names { string range $name 4 end }]
+            continue
+        }
+        if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $entry -> capacity usage]} {
+            continue
+        }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x0 y0 x1 y1]} {
+            lappend gcells [list $direction $capacity $usage [list $x0 $y0 $x1 $y1] $nets]
+        }
+    }
+    if {[string length [string trim $text]] && ![llength $gcells]} {
+        flow_fail "$report_file could not be read"
+    }
+    return $gcells
+}
+
+# Each net of a gcell over capacity: its kind, its driver, its sinks, and
+# the pins nearest the gcell, which are those the net turns to there. A
+# pin inside the gcell is marked.
+proc spine_cut::overflow_lines {stage gcells} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set lines [list [format "%s overflow gcells: %d" $stage [llength $gcells]]]
+    foreach gcell $gcells {
+        lassign $gcell direction capacity usage box names
+        lassign $box x0 y0 x1 y1
+        set centre_x [expr {($x0 + $x1) / 2.0}]
+        set centre_y [expr {($y0 + $y1) / 2.0}]
+        set inside 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set pin [$iterm getBBox]
+                if {[$pin xMax] / double($dbu) >= $x0 && [$pin xMin] / double($dbu) <= $x1
+                    && [$pin yMax] / double($dbu) >= $y0 && [$pin yMin] / double($dbu) <= $y1} {
+                    incr inside
+                }
+            }
+        }
+        lappend lines [format "%s overflow gcell (%.2f, %.2f) to (%.2f, %.2f) um, %s, usage %d of %d, %d macro pins inside" \
+            $stage $x0 $y0 $x1 $y1 $direction $usage $capacity $inside]
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                flow_fail "net $name of the congestion report is not in the design"
+            }
+            set driver "?"
+            set pins {}
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set driver "PORT/[$bterm getName]"
+                }
+                set shape [lindex [$bterm getBPins] 0]
+                set pin [$shape getBBox]
+                lappend pins [list PORT/[$bterm getName] [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] \
+                    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+            }
+            foreach iterm [$net getITerms] {
+                set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isOutputSignal]} {
+                    set driver "$label ([[[$iterm getInst] getMaster] getName])"
+                }
+                set pin [$iterm getBBox]
+                lappend pins [list $label [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] \
+                    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+            }
+            set nearest [lsort -real -index 0 [lmap pin $pins {
+                lassign $pin label x y
+                list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $label $x $y
+            }]]
+            set turns [lmap pin [lrange $nearest 0 1] {
+                lassign $pin distance label x y
+                set mark [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 ? " inside" : ""}]
+                format "%s at (%.2f, %.2f) %.1f um%s" $label $x $y $distance $mark
+            }]
+            lappend lines [format "  %-14s %-22s driver %s, %d sinks, nearest %s" \
+                [kind $net] $name $driver [expr {[llength $pins] - 1}] [join $turns "; "]]
+        }
+    }
+    return $lines
 }

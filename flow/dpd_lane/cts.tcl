@@ -63,13 +63,18 @@ report_tree_figures cts_tree SS
 
 # Hold inside a block reads 4 to 6 ps worse in flat timing across the
 # hierarchy than in the block alone, and extraction took about 2 ps more
-# from the estimates at the port registers, so the tile keeps 9 ps in hand.
-set hold_margin 9.0
+# from the estimates at the port registers, so the tile keeps 10 ps in hand.
+# At 9 ps the tile of the 2.4:1 outline kept 7.5 ps at sign-off.
+set hold_margin 10.0
+
+# Setup keeps 30 ps in hand, since the tile is timed again at the top,
+# flat, where every port path of the tile meets the top's wires.
+set setup_margin 30.0
 
 # Setup repair changes only the cells of failing paths. Sizing every cell
 # swapped the threshold of 3,134 of them and took SLVT from 28% to 37% of
 # the cells, over the limit of 32%.
-repair_timing -setup -few_cells
+repair_timing -setup -few_cells -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -26,21 +26,31 @@ scan_swap scan_en
 
 # The core holds the cells at 58%. Its aspect makes the top outline 2.4:1,
 # with two rows of four tiles round the spine and stacks of SRAMs at both
-# ends:
-#   top width  = SRAM stacks + 4 tile widths + 5 channels + margins
-#   top height = 2 tile heights + spine + margins
-# An SRAM (42 um) stands beside a tile row, never in the spine where the
-# sample pins pass, so the number of stacks follows from the tile height and
-# the solution is repeated until it holds.
+# ends, in the top's own terms (flow/dpd_actuator/floorplan.tcl):
+#   top width  = west stacks + 4 tile widths + 5 channels + east stacks + 2 margins
+#   top height = 2 tile heights + spine + 2 margins
+# The spine takes the rows that the measured cut across its centre needs,
+# rounded up to a whole step of 8 rows, as the top grows it from its
+# aligned height. An SRAM (42 um) stands beside a tile row, never in the
+# spine, so a stack holds two SRAMs for every SRAM height that the tile
+# row spans, and the solution is repeated until the stacks hold.
+#
+# The height is solved first and rounded to the nearest pair of rows, and
+# the width then takes the whole sites that hold the core area at 58%, so
+# the start is never denser than planned. The die keeps a margin of 1.08 um
+# (20 sites, 4 rows) round the core.
 
 set utilization   0.58
 set top_aspect    2.4
-set sram_column   21.0
 set sram_height   42.0
 set input_srams   3
 set output_srams  4
-set channel       10.0
 set margin        1.08
+
+# The top's terms: SRAM column and channel in whole sites, and its margin.
+set sram_column   [expr {0.054 * round(21.0 / 0.054)}]
+set channel       [expr {0.054 * round(10.0 / 0.054)}]
+set top_margin    2.16
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -53,26 +63,36 @@ set core_area [expr {$cell_area / $utilization}]
 
 set spine [spine_height [llength [get_ports x_in*]] [llength [get_ports y_out*]] [llength [get_ports coef_in*]]]
 report_spine $spine
-set spine_height [dict get $spine height]
+set spine_rows   [expr {8 * int(ceil([spine_measured_rows] / 8.0))}]
+set spine_height [expr {$spine_rows * 0.27}]
+puts [format "spine: %d wires measured need %d rows, %d in steps of 8 rows, %.2f um" \
+    $spine_measured_cut [spine_measured_rows] $spine_rows $spine_height]
 
 proc stacks_width {stacks} {
     global sram_column channel
-    expr {$stacks * $sram_column + ($stacks - 1) * $channel}
+    expr {$stacks * ($sram_column + $channel) - $channel}
+}
+
+proc top_outline {die_width die_height stacks} {
+    global channel top_margin spine_height
+    lassign $stacks west east
+    set width  [expr {[stacks_width $west] + [stacks_width $east] \
+                      + 4 * $die_width + 5 * $channel + 2 * $top_margin}]
+    set height [expr {2 * $die_height + $spine_height + 2 * $top_margin}]
+    list $width $height
 }
 
 proc top_width_excess {core_height stacks} {
-    global core_area margin channel top_aspect spine_height
-    lassign $stacks west east
-    set width  [expr {[stacks_width $west] + [stacks_width $east] \
-                      + 4 * ($core_area / $core_height + 2 * $margin) + 5 * $channel + 2 * $margin}]
-    set height [expr {2 * ($core_height + 2 * $margin) + $spine_height + 2 * $margin}]
+    global core_area margin top_aspect
+    lassign [top_outline [expr {$core_area / $core_height + 2 * $margin}] \
+                         [expr {$core_height + 2 * $margin}] $stacks] width height
     expr {$width - $top_aspect * $height}
 }
 
 proc solve_core_height {stacks} {
     set low  10.0
     set high 1000.0
-    while {$high - $low > 0.01} {
+    while {$high - $low > 0.001} {
         set middle [expr {($low + $high) / 2}]
         if {[top_width_excess $middle $stacks] > 0} {
             set low $middle
@@ -99,7 +119,7 @@ while 1 {
 set row_height  0.27
 set site_width  0.054
 set core_height [expr {2 * $row_height * round($solved_height / (2 * $row_height))}]
-set core_width  [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set core_width  [expr {$site_width * ceil($core_area / $core_height / $site_width - 1e-9)}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -109,14 +129,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 apply_stage_settings
 
-set top_width  [expr {[stacks_width [lindex $stacks 0]] + [stacks_width [lindex $stacks 1]] \
-                      + 4 * $die_width + 5 * $channel + 2 * $margin}]
-set top_height [expr {2 * $die_height + $spine_height + 2 * $margin}]
+lassign [top_outline $die_width $die_height $stacks] top_width top_height
 puts [format "floorplan: cells %.1f um2 with scan flops, core %.3f x %.3f um, %.1f%%, die %.3f x %.3f um" \
     $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
     $die_width $die_height]
-puts [format "floorplan: top about %.1f x %.1f um, %.2f:1, SRAM stacks %d west and %d east, %d SRAMs each" \
-    $top_width $top_height [expr {$top_width / $top_height}] {*}$stacks $per_stack]
+puts [format "floorplan: die area %.1f um2, top about %.1f x %.1f um, %.3f:1, SRAM stacks %d west and %d east, %d SRAMs each" \
+    [expr {$die_width * $die_height}] $top_width $top_height [expr {$top_width / $top_height}] {*}$stacks $per_stack]
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -154,13 +172,21 @@ foreach {east_port west_port width} $pairs {
 }
 set_io_pin_constraint -mirrored_pins $facing
 
-# The west pins without a partner come from the spine at the top (lane 0's
-# T3 export, and p2(n-2) at TAPS = 2), so they take the half of the west
-# edge nearer the north edge.
-set west [lmap name [port_names {nb_lag_in* nb_lead_out* nb_p2_t3_out*}] {
+# The lag inputs without a partner (p2 of lane n-2 at TAPS = 2) come along
+# the spine from two tiles away, so they stand on the north edge with the
+# other spine pins. On the west edge they turned down into the channel
+# beside the wires that leave it, and that channel mouth was the most used
+# gcell of the top's global route. Lane 0's T3 export keeps the half of
+# the west edge nearer the north edge.
+set unpartnered [lmap name [port_names {nb_lag_in* nb_lead_out* nb_p2_t3_out*}] {
     if {$name in $facing} continue
     set name
 }]
+set spine_lag [lsearch -all -inline -glob $unpartnered nb_lag_in*]
+set west      [lsearch -all -inline -not -glob $unpartnered nb_lag_in*]
+if {[llength $spine_lag]} {
+    set_io_pin_constraint -pin_names $spine_lag -region top:*
+}
 if {[llength $west]} {
     set_io_pin_constraint -pin_names $west -region left:[expr {$die_height / 2}]-$die_height
 }

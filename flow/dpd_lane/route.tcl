@@ -27,11 +27,12 @@ report_corner_slack route_global_first
 # Repair on global routes
 # ---------------------------------------------------------------------------
 
-set hold_margin 9.0
+set hold_margin  10.0
+set setup_margin 30.0
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -few_cells
+repair_timing -setup -few_cells -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
