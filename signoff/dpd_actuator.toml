@@ -180,7 +180,7 @@ gds   = "build/dpd_actuator/final.gds"
 # ---------------------------------------------------------------------------
 
 # Each tile draws the power of its own whole run on the sustained workload
-# at the power corner (9.264 mW at SS, runs/2026-12-23-freeze-limits), at
-# its M6 supply pins.
+# at the power corner (8.995 mW at SS, runs/2026-12-23-reshape), at its M6
+# supply pins.
 [power.macro_mw]
-dpd_lane = 9.264
+dpd_lane = 8.995

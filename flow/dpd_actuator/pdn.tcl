@@ -25,12 +25,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on the routing tracks. Off the tracks, the pads at each M5 strap closed
 # about a third of the M4 tracks there, and every east-west wire of the
 # spine crosses fifty such straps.
+#
+# The M7 straps repeat every 5.4 um, as the tiles' M6 pins do. Sign-off
+# feeds each tile's current at one point of its pins, near its middle, and
+# the drop there was set by the M6 pin between that point and the nearest
+# M7 straps: at a 10.8 um pitch the worst tile read 2.22% of VDD, at twice
+# the width 1.97%, and at 5.4 um 1.66%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe  -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.000
+add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4  -offset 2.000
 add_pdn_stripe  -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
 add_pdn_stripe  -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
 add_pdn_connect -grid top -layers {M1 M2}
