@@ -183,7 +183,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	echo "[dpd_actuator] synthesis done in $$(( $$(date +%s) - start )) s"
 	@$(SYNTH_SUMMARY) $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/spine_cut.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -212,20 +212,20 @@ $(TOP)/groute.odb: $(TOP)/groute.stamp
 # ---------------------------------------------------------------------------
 
 # The placed level against its floorplan: utilization, keep-outs, pin
-# edges, macro orientation, scan chains and routing layers. CI checks the
-# tile, and the top once it is placed.
+# edges, macro orientation, scan chains and routing layers, and at the top
+# the outline and the channels. CI checks both levels.
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 CELL_LEFS       := $(foreach flavour,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TOP_PLAN        := --floorplan $(TOP)/floorplan.def --settings flow/dpd_actuator/setup.tcl $(CELL_LEFS) \
+                   --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/views/dpd_lane.lef
 
 .PHONY: check-floorplan check-floorplan-top
 check-floorplan: $(LANE)/place.odb
 	$(CHECK_FLOORPLAN) --def $(LANE)/place.def --floorplan $(LANE)/floorplan.def \
 	    --settings flow/dpd_lane/setup.tcl $(CELL_LEFS)
 
-check-floorplan-top: $(TOP)/place.odb
-	$(CHECK_FLOORPLAN) --def $(TOP)/place.def --floorplan $(TOP)/floorplan.def \
-	    --settings flow/dpd_actuator/setup.tcl $(CELL_LEFS) \
-	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/views/dpd_lane.lef
+check-floorplan-top: $(TILE_VIEWS) $(TOP)/place.odb
+	$(CHECK_FLOORPLAN) --def $(TOP)/place.def $(TOP_PLAN)
 
 # ---------------------------------------------------------------------------
 # Pictures

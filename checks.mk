@@ -175,7 +175,8 @@ flat-trial-%: $(TRIAL)/wrapper.v
 
 # Flat timing of the adv and coefficient broadcast paths on the final
 # layouts of both levels, with the exceptions of every constraint file.
-# The bad input is the top netlist with the adv_in of u_lane5 left open.
+# The bad inputs are the top netlist with the adv_in of u_lane5 left open,
+# and with the D input of the adv_column[3] copy tied low.
 CLOSURE_RUN    = $(PNR_RUN) scripts/closure_figures.tcl
 CLOSURE_SDCS  := $(wildcard constraints/dpd_actuator/*.sdc constraints/dpd_lane/*.sdc)
 CLOSURE        = $(TOP_FLAT) FLAT_SDC=constraints/dpd_actuator/func.sdc CLOSURE_DEF=$(TOP)/final.def \
@@ -192,6 +193,12 @@ closure-figures-fail:
 	@! cmp -s $(TOP)/final.v $(BAD)/open_adv_in.v
 	$(call expect_fail,closure_figures,$(CLOSURE) FLAT_NETLIST=$(BAD)/open_adv_in.v \
 	    CLOSURE_REPORT=$(BAD)/closure_figures.txt $(CLOSURE_RUN))
+	@sed -E "/u_advance\.adv_column\[3\]/,/;/s/\.D\([^)]*\)/.D(1'b0)/" $(TOP)/final.v > $(BAD)/tied_copy.v
+	@! cmp -s $(TOP)/final.v $(BAD)/tied_copy.v
+	$(call expect_fail,closure_figures_input,$(CLOSURE) FLAT_NETLIST=$(BAD)/tied_copy.v \
+	    CLOSURE_REPORT=$(BAD)/closure_figures_input.txt $(CLOSURE_RUN))
+	@grep -q '^fail: .*no timed path from in_valid' $(BAD)/closure_figures_input.log \
+	    || { echo "closure figures: the tied copy was not reported"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Failure tests
@@ -202,7 +209,19 @@ closure-figures-fail:
 # matches stops the test.
 BAD := $(CHECKS)/bad
 
-check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL) closure-figures-fail
+# The top's placed DEF with its die made taller. The outline must be the
+# only rule that fails on it, to avoid the test passing on another fault.
+.PHONY: check-floorplan-fail
+check-floorplan-fail:
+	@mkdir -p $(BAD)
+	@awk '/^DIEAREA / { $$8 = int($$7 / 2.1) } { print }' $(TOP)/place.def > $(BAD)/tall_outline.def
+	@! cmp -s $(TOP)/place.def $(BAD)/tall_outline.def
+	$(call expect_fail,floorplan_outline,$(CHECK_FLOORPLAN) --def $(BAD)/tall_outline.def $(TOP_PLAN))
+	@grep '^FAIL ' $(BAD)/floorplan_outline.log
+	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_outline.log)" = 1 && grep -q '^FAIL outline:' $(BAD)/floorplan_outline.log \
+	    || { echo "check-floorplan-fail: a check other than the outline failed"; exit 1; }
+
+check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL) closure-figures-fail check-floorplan-fail
 	@mkdir -p $(BAD)
 	@sed -E 's/\.CLK\(clknet_leaf_[0-9]+__[0-9]+_\)/.CLK(clk_dsp)/' $(LANE_NETLIST) > $(BAD)/ungated.v
 	@! cmp -s $(LANE_NETLIST) $(BAD)/ungated.v

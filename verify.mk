@@ -85,9 +85,12 @@ signoff-early: $(LANE)/place.def $(TOP)/synth.v
 # ---------------------------------------------------------------------------
 
 # The README's test command. The flow runs through the tile's placement and
-# the top's synthesis, and the placed tile is checked for equivalence.
+# the top's synthesis, and the placed tile is checked for equivalence. The
+# tile is then routed for its views and the top is placed on them, so that
+# the floorplan check covers both levels and is seen failing on a bad outline.
 .PHONY: check
-check: model-test signoff-function place-lane equiv-lane signoff-early check-floorplan
+check: model-test signoff-function place-lane equiv-lane signoff-early check-floorplan check-floorplan-top \
+       check-floorplan-fail
 	@echo "check: all passed"
 
 # ---------------------------------------------------------------------------

@@ -9,8 +9,8 @@ Design review of the plan
 1 Findings
 ==========
 
-The plan was read against the requirements by reviewers who had no part in
-it. Each finding below was shown with a concrete failing case. The fix is
+Each finding below came from reading the plan against the requirements,
+and each was shown with a concrete failing case. The fix is
 part of the specification, and the last column names the testbench run or
 flow run that covers it. Testbench runs are named by their ``+test`` value
 (see the testbench README), flow runs by their record under ``runs/``.
@@ -48,6 +48,14 @@ DR-12   A vector accepted before a long transmit-off slot      low       Latency
                                                                          burst tail
 DR-13   SWAP_VECTOR taken at the select flip was about four    low       SWAP_VECTOR names the first vector on the new set, V - 4     bench ``swap``
         vectors high                                                     (specification 6.1)
+DR-14   Moving the four adv copies east, towards the middle    medium    The copies stay where the placer balances both sides. The    ``make closure-figures`` (input ports into
+        tile columns, moves the long wire onto the path from             closure figures give the slack from each port to each copy   the copies), runs/2026-12-23-reshape
+        in_valid and tx_on, which has 356 ps of input delay              at SS (integration notes, section 4)
+DR-15   The last gcell over the adjusted capacity (release     medium    The lag inputs from two tiles away stand on the spine edge   route stage log (0 tracks over the adjusted
+        1.0) lies in the mouth of the channel between lanes              of the tile. The spine report lists the nets of every such   capacity), ``make spine-top``,
+        5 and 4, with no tile pin in it: coefficient wires               gcell, and the route stage stops on any track over the       runs/2026-12-23-reshape
+        along the tile row's edge met neighbour nets turning             adjusted capacity (specification 9)
+        down into the channel
 ======  =====================================================  ========  ===========================================================  ===========================================
 
 2 Second review

@@ -16,11 +16,21 @@ START_UTILIZATION = {"dpd_lane": 0.58, "dpd_actuator": 0.52}
 TOP_LAYER = {"dpd_lane": "M6", "dpd_actuator": "M7"}
 SNAP_ALLOWANCE = 0.005
 
+# Top aspect ratio
+TOP_ASPECT = (2.35, 2.45)
+
+# A channel beside an SRAM ends at the SRAM's column, which adds a wiring
+# strip on its pin side to make it 21 um wide.
+CHANNEL_LIMIT = 12.0
+SRAM_COLUMN = 21.0
+
 # Edge of every signal port, by name pattern, first match wins.
 LANE_EDGES = [
     (r"clk_dsp", "north"),
     (r"(x_in|coef_in|y_out)\[\d+\]|adv_in|scan_en|scan_in|scan_out", "north"),
     (r"(nb_t4_out|nb_lead_in)\[\d+\]", "east"),
+    # Lag bits 48 to 59 have no partner in the T4 export and come along the spine.
+    (r"nb_lag_in\[(4[89]|5\d)\]", "north"),
     (r"(nb_lag_in|nb_lead_out|nb_p2_t3_out)\[\d+\]", "west"),
 ]
 TOP_EDGES = [
@@ -168,13 +178,19 @@ def read_def(path):
 # Geometry
 # ---------------------------------------------------------------------------
 
+# Sums of LEF sizes and DEF positions are rounded to 0.1 nm, below the DEF
+# grid, so that edges which meet compare equal.
+def on_grid(value):
+    return round(value, 4)
+
+
 def box_of(component, masters):
     """Placed bounding box of a component; a quarter turn swaps its sides."""
     width, height = masters[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     x, y = component["placed"]
-    return [x, y, x + width, y + height]
+    return [x, y, on_grid(x + width), on_grid(y + height)]
 
 
 def overlaps(a, b):
@@ -187,7 +203,7 @@ def area(box):
 
 def core_of(design, masters):
     """Core area as the rows and macros span it, since rows are cut round macros."""
-    boxes = [[row[0], row[1], row[2], row[1] + 0.27] for row in design["rows"]]
+    boxes = [[row[0], row[1], row[2], on_grid(row[1] + 0.27)] for row in design["rows"]]
     boxes += [box_of(component, masters) for component in design["components"].values()
               if component["placed"] and masters[component["master"]]["class"] == "BLOCK"]
     return [min(box[0] for box in boxes), min(box[1] for box in boxes),
@@ -212,15 +228,21 @@ def is_cell(component, masters):
     return master["class"] == "CORE" and not component["master"].startswith("TAPCELL")
 
 
-def tile_rows(design, masters):
-    """Bounding box of each row of tiles, south row first."""
+def row_tiles(design, masters):
+    """Boxes and names of the tiles in each row, south row first, west to east."""
     rows = defaultdict(list)
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         if component["master"] == "dpd_lane":
             box = box_of(component, masters)
-            rows[box[1]].append(box)
-    return [[min(box[0] for box in boxes), y, max(box[2] for box in boxes), max(box[3] for box in boxes)]
-            for y, boxes in sorted(rows.items())]
+            rows[box[1]].append((box, name))
+    return [sorted(tiles) for _, tiles in sorted(rows.items())]
+
+
+def tile_rows(design, masters):
+    """Bounding box of each row of tiles, south row first."""
+    rows = [[box for box, _ in tiles] for tiles in row_tiles(design, masters)]
+    return [[min(box[0] for box in boxes), boxes[0][1], max(box[2] for box in boxes), max(box[3] for box in boxes)]
+            for boxes in rows]
 
 
 # ---------------------------------------------------------------------------
@@ -255,6 +277,80 @@ def check_utilization(design, floorplan, masters):
     report("utilization", [figures_text] if at_floorplan > start + SNAP_ALLOWANCE else [], figures_text)
 
 
+def check_outline(design):
+    if design["name"] != "dpd_actuator":
+        return
+    die = design["die"]
+    width = on_grid(die[2] - die[0])
+    height = on_grid(die[3] - die[1])
+    ratio = width / height
+    low, high = TOP_ASPECT
+    figures_text = f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1"
+    faults = [f"{figures_text}, outside {low} to {high}"] if not low <= ratio <= high else []
+    report("outline", faults, f"{figures_text}, within {low} to {high}")
+
+
+def sram_column(box, face):
+    """Box of an SRAM widened by the wiring strip on its pin side."""
+    strip = SRAM_COLUMN - (box[2] - box[0])
+    if face == "east":
+        return [box[0], box[1], on_grid(box[2] + strip), box[3]]
+    return [on_grid(box[0] - strip), box[1], box[2], box[3]]
+
+
+def check_channels(design, masters):
+    if design["name"] != "dpd_actuator":
+        return
+    faults = []
+    srams = []
+    for name, component in design["components"].items():
+        if component["master"] == "fakeram_256x64" and component["placed"]:
+            box = box_of(component, masters)
+            srams.append((box, name, sram_column(box, pins_face(component, masters))))
+
+    between_tiles = []
+    to_columns = []
+    for tiles in row_tiles(design, masters):
+        for (west, west_name), (east, east_name) in zip(tiles, tiles[1:]):
+            between_tiles.append((on_grid(east[0] - west[2]), west_name, east_name))
+
+        # Nearest SRAM at each end
+        row_south = min(box[1] for box, _ in tiles)
+        row_north = max(box[3] for box, _ in tiles)
+        beside = [sram for sram in srams if sram[0][1] < row_north and row_south < sram[0][3]]
+        for side, (tile, tile_name) in (("west", tiles[0]), ("east", tiles[-1])):
+            found = []
+            for box, sram_name, column in beside:
+                if side == "west" and box[2] <= tile[0]:
+                    found.append((tile[0] - box[2], tile[0] - column[2], sram_name))
+                elif side == "east" and box[0] >= tile[2]:
+                    found.append((box[0] - tile[2], column[0] - tile[2], sram_name))
+            if not found:
+                faults.append(f"no SRAM beside {tile_name} at the {side} end of its row")
+                continue
+            edge_gap, column_gap, sram_name = min(found)
+            to_columns.append((on_grid(column_gap), tile_name, sram_name, on_grid(edge_gap)))
+
+    for gap, west_name, east_name in between_tiles:
+        if gap < 0:
+            faults.append(f"{west_name} overlaps {east_name} by {-gap:.3f} um")
+        elif gap > CHANNEL_LIMIT:
+            faults.append(f"{gap:.3f} um between {west_name} and {east_name}")
+    for gap, tile_name, sram_name, edge_gap in to_columns:
+        if gap > CHANNEL_LIMIT:
+            faults.append(f"{gap:.3f} um between {tile_name} and the column of {sram_name} "
+                          f"({edge_gap:.3f} um to the SRAM)")
+    if not between_tiles:
+        faults.append("no two tiles side by side")
+
+    widest = max(between_tiles, default=(0.0, "", ""))
+    widest_column = max(to_columns, default=(0.0, "", "", 0.0))
+    figures_text = (f"widest {widest[0]:.3f} um between tiles ({widest[1]} and {widest[2]}), "
+                    f"{widest_column[0]:.3f} um from a tile to an SRAM column ({widest_column[1]} and "
+                    f"{widest_column[2]}, {widest_column[3]:.3f} um to the SRAM), at most {CHANNEL_LIMIT} um")
+    report("channels", faults, figures_text)
+
+
 def check_keepouts(design, masters):
     if design["name"] != "dpd_actuator":
         return
@@ -269,7 +365,8 @@ def check_keepouts(design, masters):
             faults.append(f"{name} has no halo on every side")
             continue
         box = box_of(component, masters)
-        kept = [box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]]
+        kept = [on_grid(box[0] - halo[0]), on_grid(box[1] - halo[1]),
+                on_grid(box[2] + halo[2]), on_grid(box[3] + halo[3])]
         inside = sum(overlaps(cell, kept) for cell in cells)
         if inside:
             faults.append(f"{inside} cells inside the halo of {name}")
@@ -544,9 +641,12 @@ def main():
     masters = read_lefs(arguments.lef)
     design = read_def(arguments.placed)
     floorplan = read_def(arguments.floorplan) if arguments.floorplan else None
-    print(f"{design['name']}: {arguments.placed}")
+    die = design["die"]
+    print(f"{design['name']}: {arguments.placed}, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
 
     check_utilization(design, floorplan, masters)
+    check_outline(design)
+    check_channels(design, masters)
     check_keepouts(design, masters)
     check_pin_sides(design, masters)
     check_macros(design, masters)
@@ -555,8 +655,10 @@ def main():
 
     if failures:
         print(f"{design['name']}: {len(failures)} checks failed: {', '.join(failures)}")
+        print("CHECK FAIL")
         return 1
     print(f"{design['name']}: all checks passed")
+    print("CHECK PASS")
     return 0
 
 

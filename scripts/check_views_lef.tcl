@@ -15,12 +15,15 @@ proc check_fail {message} {
 
 # Pin edges of each level, supply layer and blocked layers. The tile's
 # edges are those of its floorplan, the top's those of the specification.
+# The last pattern that matches gives the edge, so the lag bits without a
+# partner in the T4 export (48 to 59) go north.
 set rules {
     dpd_lane {
         edges {
-            north {x_in* coef_in* adv_in y_out* scan_en scan_in scan_out clk_dsp}
             east  {nb_t4_out* nb_lead_in*}
             west  {nb_lag_in* nb_lead_out* nb_p2_t3_out*}
+            north {x_in* coef_in* adv_in y_out* scan_en scan_in scan_out clk_dsp
+                   {nb_lag_in\[4[89]\]} {nb_lag_in\[5[0-9]\]}}
         }
         supply  M6
         blocked {M1 M2 M3 M4 M5 M6}

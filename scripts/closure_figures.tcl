@@ -280,6 +280,77 @@ foreach tile $tiles {
 }
 
 # ---------------------------------------------------------------------------
+# Input ports into the copies
+# ---------------------------------------------------------------------------
+
+# The copies take their D input from in_valid and tx_on within the ports'
+# input budget. A copy placed away from the west edge moves the long wire
+# from adv_in onto this path, which is why both paths are reported.
+set copy_ports  {in_valid tx_on}
+set copy_inputs {}
+set copies {}
+if {[dict exists $groups adv]} {
+    set copies [lsort -unique [lmap {tile group} [dict get $groups adv] {dict get $group copy}]]
+}
+foreach copy $copies {
+    set data [get_pins -quiet -of_objects [get_cells $copy] -filter "name == D"]
+    foreach name $copy_ports {
+        dict set copy_inputs $copy $name ""
+        set port [get_ports -quiet $name]
+        if {$data eq ""} {
+            fault "$copy has no D pin"
+            continue
+        }
+        if {$port eq ""} {
+            fault "$design has no port $name"
+            continue
+        }
+        set found [find_timing_paths -from $port -to $data -path_delay max -scenes $setup_scene \
+                       -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $found]} {
+            fault "$copy: no timed path from $name to its D pin at $setup_scene"
+            continue
+        }
+        set end   [lindex $found 0]
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack] || abs($slack) >= 1e20} {
+            fault "$copy: the slack from $name cannot be read ($slack)"
+            continue
+        }
+
+        # Launch is the arrival at the port, its input delay included
+        set terms [dict create start $name end [get_full_name $data] slack $slack launch "" \
+            capture [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}] \
+            crpr [expr {[$end crpr] * 1e12}] check_time [expr {[$end margin] * 1e12}] \
+            arrival [get_property $end arrival] top_cells 0.0 top_count 0 top_wire 0.0 chain {} nets {}]
+        foreach point [get_property $end points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set net     [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [get_full_name $net] ni [dict get $terms nets]} {
+                dict lappend terms nets [get_full_name $net]
+            }
+            if {[dict get $terms launch] eq ""} {
+                dict set terms launch $arrival
+            } elseif {[get_property $pin direction] eq "input"} {
+                dict set terms top_wire [expr {[dict get $terms top_wire] + $arrival - $previous}]
+            } else {
+                set cell [get_cells -of_objects $pin]
+                dict set terms top_cells [expr {[dict get $terms top_cells] + $arrival - $previous}]
+                dict incr terms top_count
+                dict lappend terms chain [list [get_full_name $cell] [get_property $cell ref_name] \
+                    [expr {$arrival - $previous}]]
+            }
+            set previous $arrival
+        }
+        dict set terms uncertainty [expr {$period + [dict get $terms capture] + [dict get $terms crpr] \
+            - [dict get $terms check_time] - [get_property $end required]}]
+        dict set copy_inputs $copy $name $terms
+        lappend coverage [list "$copy $name" $setup_scene $port $data]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # adv into the top's own clock gates
 # ---------------------------------------------------------------------------
 
@@ -524,6 +595,27 @@ if {[dict exists $groups top]} {
         dict set top_cells $name 1
     }
 }
+
+# The worse input path of each copy
+dict for {copy ports} $copy_inputs {
+    dict set top_cells $copy 1
+    set worse ""
+    dict for {name terms} $ports {
+        if {$terms ne "" && ($worse eq "" || [dict get $terms slack] < [dict get $worse slack])} {
+            set worse $terms
+        }
+    }
+    if {$worse eq ""} continue
+    lappend worst_paths $worse
+    foreach link [dict get $worse chain] {
+        lassign [tile_of [lindex $link 0]] inside local
+        dict set [expr {$inside eq "" ? "top_cells" : "tile_cells"}] $local 1
+    }
+    foreach net [dict get $worse nets] {
+        lassign [tile_of $net] inside local
+        dict set [expr {$inside eq "" ? "top_nets" : "tile_nets"}] $local 1
+    }
+}
 lassign [read_layout $layout $top_cells $top_nets] top_places top_wires die
 lassign [read_layout $block_layout $tile_cells $tile_nets] tile_places tile_wires tile_die
 
@@ -658,6 +750,27 @@ if {[dict exists $groups adv]} {
         }
     }
     say
+    say "2.3 Input ports into the copies, setup at $setup_scene"
+    say "Launch is the arrival at the port, which holds its input delay, and arrival"
+    say "the time at the copy's D pin. Cells and wire are the delays between them."
+    dict for {copy ports} $copy_inputs {
+        lassign [place_of $copy] x y
+        say [format "%-34s at %9.3f %9.3f" $copy $x $y]
+        say [format "%-10s %8s %8s %6s %3s %6s %8s %8s %6s %6s %6s" \
+            port slack launch cells n wire arrival capture check unc crpr]
+        dict for {name terms} $ports {
+            if {$terms eq ""} {
+                say [format "%-10s %s" $name "no path"]
+                continue
+            }
+            say [format "%-10s %8.1f %8.1f %6.1f %3d %6.1f %8.1f %8.1f %6.1f %6.1f %6.1f" $name \
+                [dict get $terms slack] [dict get $terms launch] [dict get $terms top_cells] \
+                [dict get $terms top_count] [dict get $terms top_wire] [dict get $terms arrival] \
+                [dict get $terms capture] [dict get $terms check_time] [dict get $terms uncertainty] \
+                [dict get $terms crpr]]
+        }
+    }
+    say
 }
 
 say "3 adv into the top's own clock gates"
@@ -761,10 +874,10 @@ foreach exception $exceptions {
 }
 say "[llength $exceptions] exception lines in [llength $scanned] files. Only the lines of $sdc"
 say "are in force in this run. Each of the $timed_ends ends of the groups above, counted"
-say "at both scenes, has its worst path captured one period after launch for setup"
-say "and at the launch edge for hold, in group clk_dsp, with no path delay, so none"
-say "of those lines touches the adv or broadcast paths. The lines of the other files"
-say "are quoted and were not applied here."
+say "at each scene that times it, has its worst path captured one period after launch"
+say "for setup and at the launch edge for hold, in group clk_dsp, with no path delay,"
+say "so none of those lines touches the adv, input or broadcast paths. The lines of"
+say "the other files are quoted and were not applied here."
 say
 
 # Figures and verdict
@@ -783,6 +896,14 @@ if {[dict exists $groups top]} {
     foreach check {setup hold} {
         if {[dict get $groups top $check] ne ""} {
             lappend figures closure_adv_top_${check}_ps [dict get $groups top $check slack]
+        }
+    }
+}
+dict for {copy ports} $copy_inputs {
+    regsub -all {[^A-Za-z0-9_]} [regsub {\$_.*$} [string map [list $advance. ""] $copy] ""] "" label
+    dict for {name terms} $ports {
+        if {$terms ne ""} {
+            lappend figures closure_input_${label}_${name}_setup_ps [dict get $terms slack]
         }
     }
 }
