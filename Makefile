@@ -256,13 +256,16 @@ endef
 
 .PHONY: pictures
 pictures: $(PICTURES)/dpd_lane_place.png $(PICTURES)/dpd_actuator_place.png \
-          $(PICTURES)/dpd_actuator_congestion.png
+          $(PICTURES)/dpd_lane_congestion.png $(PICTURES)/dpd_actuator_congestion.png
 
 $(PICTURES)/dpd_lane_place.png: $(LANE)/place.odb
 	$(call picture,$(KIT_LEFS),$(LANE)/place.def,,800,$(foreach stage,1 2 3 4 5 6 7 8,u_t$(stage).*))
 
 $(PICTURES)/dpd_actuator_place.png: $(TOP)/place.odb
 	$(call picture,$(TOP_LEFS),$(TOP)/place.def,,1400)
+
+$(PICTURES)/dpd_lane_congestion.png: $(LANE)/route.odb
+	$(call picture,$(KIT_LEFS),$(LANE)/route_global.def,$(LANE)/reports/route_congestion.rpt,800)
 
 $(PICTURES)/dpd_actuator_congestion.png: $(TOP)/route.odb
 	$(call picture,$(TOP_LEFS),$(TOP)/route_global.def,$(TOP)/reports/route_congestion.rpt,1400)

@@ -78,17 +78,20 @@ M6, and its supply pins are its M6 straps.
 
 The top's drop analysis assumes the bump map of the specification's
 section 10: a bump column for each pair of M9 straps (21.6 um), four rows
-43.2 um apart, VDD and VSS alternating, 36 bumps a rail. The chip's bump
+43.2 um apart, VDD and VSS alternating, 40 bumps a rail in 20 columns. The chip's bump
 plan must give each rail at least as many bumps at no greater spacing.
 The power and static drop of each level on the sustained workload are
-listed below (runs/2026-12-23-freeze-limits). The top's figures include
-its eight tiles and seven SRAMs at 3 mW each, so they are estimates there.
+listed below (runs/2026-12-23-reshape). The top's figures include its
+eight tiles and seven SRAMs at 3 mW each, so they are estimates there.
+The TT figures come from sign-off's power and ir checks alone, run on a
+copy of each configuration with the power corner at TT, the top's with each
+tile at its TT power.
 
 ==============  ==========  ==========  ===================  ===================
 Level           Power SS    Power TT    Drop SS, VDD / VSS   Drop TT, VDD / VSS
 ==============  ==========  ==========  ===================  ===================
-dpd_lane        9.264 mW    10.351 mW   0.278% / 0.286%      0.279%, worse rail
-dpd_actuator    104.8 mW    115.3 mW    1.954% / 1.713%      1.769% / 1.518%
+dpd_lane        8.995 mW    10.14 mW    0.481% / 0.273%      0.453% / 0.254%
+dpd_actuator    102.8 mW    113.7 mW    1.520% / 1.619%      1.388% / 1.477%
 ==============  ==========  ==========  ===================  ===================
 
 2 Stream
@@ -128,9 +131,9 @@ The advance enable ``adv`` is registered once at the top from in_valid AND
 tx_on. Four more flip-flops with the same D input, one for each tile column,
 drive the adv_in pins of the column's two tiles, and inside each tile adv_in
 reaches all 44 clock-gate enables through one or two buffers. ``adv`` itself
-drives 57 of the top's 151 clock gates. The coefficient broadcast leaves
+drives 56 of the top's 150 clock gates. The coefficient broadcast leaves
 the broadcast register B, whose 280 flip-flops stand across the spine's
-centre (x 141.7 to 255.2 um, y 75.9 to 113.9 um), and reaches the T1
+centre (x 171.6 to 266.4 um, y 67.8 to 111.0 um), and reaches the T1
 coefficient registers of all eight tiles. Both paths are timed as single
 cycle paths. None of the 26 exception lines of the constraint files names
 them: those are the bounds and hold waivers of the reset ports, of the
@@ -139,56 +142,60 @@ with their reasons in the constraint files. In the functional mode every
 end of both paths is captured one period after launch for setup and at the
 launch edge for hold, with no path delay.
 
-The register positions on the routed top are listed below.
+The register positions on the routed top are listed below, with the worst
+setup slack at SS from the two input ports into each copy.
 
-==============================  ====================  ==================
-Register                        Position (um)         Drives
-==============================  ====================  ==================
-u_advance.adv                   (144.6, 75.9)         top clock gates
-u_advance.adv_column[0]         (112.5, 75.6)         u_lane0, u_lane7
-u_advance.adv_column[1]         (143.5, 75.3)         u_lane1, u_lane6
-u_advance.adv_column[2]         (145.6, 76.1)         u_lane2, u_lane5
-u_advance.adv_column[3]         (146.0, 75.9)         u_lane3, u_lane4
-==============================  ====================  ==================
+==============================  ====================  ==================  ======================
+Register                        Position (um)         Drives              in_valid, tx_on (ps)
+==============================  ====================  ==================  ======================
+u_advance.adv                   (178.4, 68.0)         top clock gates     .
+u_advance.adv_column[0]         (99.2, 68.6)          u_lane0, u_lane7    280.1, 278.7
+u_advance.adv_column[1]         (170.1, 68.0)         u_lane1, u_lane6    253.0, 251.7
+u_advance.adv_column[2]         (249.4, 67.5)         u_lane2, u_lane5    209.2, 209.5
+u_advance.adv_column[3]         (248.3, 66.4)         u_lane3, u_lane4    209.3, 209.7
+==============================  ====================  ==================  ======================
 
-The placer keeps the copies near their common D input rather than at their
-columns, so the copies of columns 2 and 3 reach their tiles through 3 or 4
-repeaters over about 90 to 160 um on M2 to M7, mostly M4, where those of
-columns 0 and 1 use 1 or 2. The broadcast is buffered by 2,547 repeaters
-(1 to 8 a bit to each tile), with 129 mm of wire on M2 to M7, most of it
-on M4 (34.9 mm) and M6 (27.3 mm).
+The copies stand where the placer balances their input from the west edge
+against their loads. Each copy's D input comes from in_valid and tx_on
+through 5 or 6 cells inside the ports' 356 ps input budget, and the
+copies of columns 2 and 3 already take 20 ps of wire and about 40 ps more
+of cells on that path than the copy of column 0. A copy moved further east
+would move that wire onto the input path. The copy of column 3 reaches
+lanes 3 and 4 through 4 repeaters, where the others use 2 or 3. The
+broadcast is buffered by 2,943 repeaters (1 to 9 a bit to each tile), with
+140 mm of wire on M2 to M7, most of it on M4 (36.4 mm) and M6 (31.1 mm).
 
 The worst slack of each tile is given below, in flat timing of both routed
 and extracted levels with 5% derates, setup at SS and hold at FF, from
-``make closure-figures`` on the layout of runs/2026-12-23-spine. Each figure
-is followed by the clock arrivals at launch and capture.
+``make closure-figures`` on the layout of runs/2026-12-23-reshape. Each
+figure is followed by the clock arrivals at launch and capture.
 
 =========  =====================  =====================  =====================  =====================
 Tile       adv setup SS (ps)      adv hold FF (ps)       coef setup SS (ps)     coef hold FF (ps)
 =========  =====================  =====================  =====================  =====================
-u_lane0    395.3 (420.5, 328.8)   86.6 (220.0, 243.7)    253.1 (429.4, 373.1)   55.3 (213.6, 255.2)
-u_lane1    381.4 (425.0, 329.8)   90.1 (220.0, 244.1)    309.4 (432.2, 373.3)   57.8 (214.4, 258.3)
-u_lane2    282.4 (425.0, 332.5)   137.7 (220.0, 246.7)   350.0 (422.4, 380.6)   52.6 (219.4, 259.1)
-u_lane3    301.3 (425.0, 331.1)   130.0 (220.0, 245.7)   281.3 (422.4, 379.2)   80.2 (217.9, 261.7)
-u_lane4    305.5 (425.0, 331.3)   126.2 (220.0, 245.8)   327.0 (432.2, 378.0)   67.2 (220.3, 256.9)
-u_lane5    283.8 (425.0, 332.7)   136.4 (220.0, 246.9)   352.3 (441.3, 380.4)   57.1 (217.2, 259.9)
-u_lane6    429.0 (425.0, 330.0)   68.0 (220.0, 244.4)    335.5 (430.7, 379.5)   57.9 (214.6, 256.1)
-u_lane7    397.5 (420.5, 328.9)   84.6 (220.0, 243.8)    272.8 (430.7, 378.4)   75.6 (220.2, 255.8)
-top gates  311.8 (425.0, 303.8)   94.9 (220.0, 239.8)    .                      .
+u_lane0    351.8 (422.8, 304.0)   87.9 (220.9, 229.7)    259.0 (415.5, 348.4)   97.0 (217.2, 237.9)
+u_lane1    353.4 (413.8, 304.5)   84.3 (214.8, 229.6)    308.5 (422.2, 352.0)   67.4 (209.6, 248.8)
+u_lane2    369.4 (419.1, 305.0)   77.5 (217.2, 229.7)    398.5 (421.0, 350.9)   58.7 (208.4, 245.3)
+u_lane3    304.2 (419.3, 302.8)   112.2 (217.3, 228.4)   303.3 (416.2, 353.4)   82.4 (216.1, 241.0)
+u_lane4    309.8 (419.3, 303.0)   107.7 (217.3, 228.6)   264.6 (422.3, 348.5)   81.5 (208.6, 247.6)
+u_lane5    374.9 (419.1, 305.2)   72.7 (217.2, 229.9)    327.5 (422.3, 350.7)   61.2 (211.9, 243.4)
+u_lane6    357.3 (413.8, 304.8)   80.7 (214.8, 229.9)    337.5 (416.7, 355.6)   67.4 (213.3, 244.7)
+u_lane7    356.5 (422.8, 304.2)   83.8 (220.9, 229.9)    270.1 (416.7, 355.1)   81.1 (210.7, 244.7)
+top gates  313.3 (413.7, 289.9)   73.8 (214.7, 219.8)    .                      .
 =========  =====================  =====================  =====================  =====================
 
-The setup of adv into a tile is limited inside the tile: its two buffers
-and their wires take about 155 ps, the clock gate's setup time is 90.5 ps,
-and the gate's clock pin is clocked about 92 ps before the copy, because
+The setup of adv into a tile is limited inside the tile: its buffers and
+their wires take about 170 ps, the clock gate's setup time is about 92 ps,
+and the gate's clock pin is clocked about 115 ps before the copy, because
 the top's registers are balanced into the window of the tile's registers,
-which lie behind the tile's own tree. The worst margin is 282.4 ps. The
-broadcast's setup is limited by the top's repeater chain (6 to 8 cells,
-250 to 363 ps), and its worst margin is 253.1 ps at u_lane0, at the west
-end. Hold is held on both paths by the same skew, the capture clock 24 to
-44 ps after launch, against the repeaters and the tile's input buffers. Its
-worst margins are 68.0 ps for adv and 52.6 ps for the broadcast. Figures of
-the top rest on flat timing of both netlists. The SRAM's typical-only model
-plays no part in these paths.
+which lie behind the tile's own tree. The worst margin is 304.2 ps, at
+u_lane3 at the east end. The broadcast's setup is limited by the top's
+repeater chain (5 to 8 cells, 220 to 352 ps), and its worst margin is
+259.0 ps at u_lane0, at the west end. Hold is held on both paths by the
+skew, the capture clock 5 to 39 ps after launch, against the repeaters and
+the tile's input buffers. Its worst margins are 72.7 ps for adv and 58.7 ps
+for the broadcast. Figures of the top rest on flat timing of both
+netlists. The SRAM's typical-only model plays no part in these paths.
 5 Clocks and resets
 ===================
 

@@ -89,6 +89,8 @@ lag input has the layout of x_in (I in the low 12 bits).
 
 nb_t4_out and nb_lead_out carry the same T4 p2 register to the east and
 west edges, so that each neighbour link runs straight across its channel.
+The lag input's p2(n-2) bits [59:48] come along the spine from two tiles
+away and stand on the north edge with the other spine pins.
 
 The tile is instantiated at the top without a parameter override, as a
 hardened block is. TAPS is therefore set in both ``dpd_lane`` and

@@ -325,7 +325,8 @@ row, and lanes 7 to 4 from west to east in the south row, so every neighbor
 pair shares a channel, lanes 3 and 4 meet across the east end, and lanes 7
 and 0 meet across the west end beside the feeders. The tile has its spine
 pins on its north edge, its lane+1 pins on its east edge and its lane-1 pins
-on its west edge. South-row tiles are placed FN and north-row tiles FS.
+on its west edge, but for the lag inputs from two tiles away, which are
+spine pins. South-row tiles are placed FN and north-row tiles FS.
 
 The three input SRAMs stand in the west column with their pins facing east,
 beside the feeders. The four output SRAMs stand in the east column with their
@@ -361,6 +362,26 @@ after straps and the global-route adjustment. The die stays at least 4 x 42
 um plus the output pin window tall, or the output SRAMs stand as two stacks
 of two. The sizes from the first synthesis are given in section 12.
 
+The tile's outline follows from its area and the die. For a tile die of W x
+H, the die is 4W + E wide, where E holds the two SRAM stacks at each end
+(21.0 um columns in whole sites), five 9.99 um channels and the 2.16 um
+ring, and 2H + S high, where S is the spine and the ring. The tile's core
+holds its cells at 58%, so H is solved for a die of 2.4:1, rounded to a
+pair of rows, and W then takes the whole sites that hold the core area.
+The spine's rows in that solution are those of the measured cut rounded up
+to a step of 8 rows. The floorplan check holds the die at 2.35:1 to 2.45:1
+and every channel at 12 um at most.
+
+The tile has its spine pins, among them the 12 lag inputs that come from
+two tiles away, spread over its north edge. Those lag inputs once stood on
+the west edge, where their wires turned down into the channel from the
+spine beside the coefficient wires that run along the tile row to the
+tiles' pins, and that channel mouth was the gcell left over the adjusted
+capacity. The global route that the detailed route starts from must leave
+no track over the adjusted capacity and no edge short of tracks. The spine
+report lists the nets of any gcell over the capacity by kind, driver, sinks
+and the pins nearest to it.
+
 10 Clock structure and power grid
 =================================
 
@@ -384,9 +405,14 @@ on the stem that all of them share. Clock-gate clock pins are not sinks and
 do not count.
 
 Each tile has M1 rails, M2 followers and M5 and M6 straps, and its supply
-pins are its M6 straps. The top adds M5 and M6 straps over its own rows and
-over each SRAM, and an M8 and M9 mesh over the whole block, joined to the
-tiles through M7. The static drop limit of 3% per rail is shared as 1.0%
+pins are its M6 straps, 0.288 um wide every 5.4 um. The top adds M5 and M6
+straps over its own rows and over each SRAM, M7 straps across the whole
+core every 5.4 um (0.544 um wide), and an M8 and M9 mesh every 21.6 um
+(1.6 um wide) over the whole block. The drop analysis feeds each tile's
+current at one point of its pins near its middle, so the tile's drop at the
+top is set by the M6 pin between that point and the nearest M7 straps. At
+an M7 pitch of 10.8 um the worst tile of the 2.4:1 die read 2.22% of VDD,
+with M7 straps of twice the width 1.97%, and at 5.4 um 1.66%. The static drop limit of 3% per rail is shared as 1.0%
 inside a tile and 2.0% from the bumps to the tile pins and top cells. Each
 capture SRAM counts as 3 mW. Power and drop are judged at SS (0.63 V,
 100 C), where leakage is several times the typical figure. At the top the
@@ -405,22 +431,22 @@ Item                Value
 columns             one for each pair of M9 straps, 21.6 um apart
 rows                four, 43.2 um apart, centred on the die
 rails               VDD and VSS alternating along each row and each column
-bumps               36 for VDD and 36 for VSS
+bumps               40 for VDD and 40 for VSS (20 columns)
 pads                16 um, each over its rail's M9 strap
 feed points         on the strap under each pad, 1 um apart
 ==================  ==============================================================
 
 The power and drop of each level on the sustained workload are listed
-below, from the whole runs of the routed levels (runs/2026-12-23-freeze-limits).
-The top's power holds its eight tiles and seven SRAMs. The two levels' drops
-add to 2.23% on VDD and 2.00% on VSS at SS, against 3%.
+below, from the whole runs of the routed levels (runs/2026-12-23-reshape).
+The top's power holds its eight tiles and seven SRAMs. The two levels'
+drops add to 2.00% on VDD and 1.89% on VSS at SS, against 3%.
 
-==============  ==========  ==========  ===============  ===============
-Level           Power SS    Power TT    Drop SS, VDD     Drop SS, VSS
-==============  ==========  ==========  ===============  ===============
-dpd_lane        9.264 mW    10.351 mW   0.278% of 1.0%   0.286% of 1.0%
-dpd_actuator    104.8 mW    115.3 mW    1.954% of 2.0%   1.713% of 2.0%
-==============  ==========  ==========  ===============  ===============
+==============  ==========  ===============  ===============
+Level           Power SS    Drop SS, VDD     Drop SS, VSS
+==============  ==========  ===============  ===============
+dpd_lane        8.995 mW    0.481% of 1.0%   0.273% of 1.0%
+dpd_actuator    102.8 mW    1.520% of 2.0%   1.619% of 2.0%
+==============  ==========  ===============  ===============
 
 11 Budgets
 ==========
@@ -453,14 +479,14 @@ sizes that follow from the tile are given below.
 ==================  ==============================================================
 Item                Size
 ==================  ==============================================================
-tile core           57.726 x 65.340 um, 2,186 um^2 of cells with scan flops at 58.0%
-tile die            59.886 x 67.500 um
-spine               49.68 um (184 rows), from the measured cut
-channels            9.99 um
+tile core           65.232 x 57.780 um, 2,186 um^2 of cells with scan flops at 58.0%
+tile die            67.392 x 59.940 um, 4,039.5 um^2
+spine               54.00 um (200 rows), from the measured cut
+channels            9.99 um between tiles, 10.2 um from a tile to an SRAM column
 SRAM columns        21.0 um, two stacks at each end
-die                 397.818 x 189.000 um, 2.10:1, 75,188 um^2
-utilization         53.3% of the core at the floorplan (all instances)
-top region          36,301 um^2, 17.3% at the floorplan
+die                 427.842 x 178.200 um, 2.40:1, 76,241 um^2
+utilization         52.5% of the core at the floorplan (all instances)
+top region          37,753 um^2, 16.6% at the floorplan
 ==================  ==============================================================
 
 The widest cut of the spine is beside the broadcast register at its centre:
@@ -478,30 +504,35 @@ of 2.16 um is a whole number of sites, rows and M4 and M5 pitches for the
 same reason.
 
 The routed top showed that the cut carries more than the estimate. On the
-global route that the detailed route starts from, 980 nets cross the line
-through the clock trunk's H-tree root: 95 sample, 40 neighbour, 115 result,
-638 coefficient, 72 APB and SRAM, 3 advance, 10 scan and 7 clock nets. The
-coefficient count holds the 280 broadcast wires and the nets between the
-banks and their two multiplexers, since the register-read multiplexer takes
-words of both taps in its first gates. Each clock gate drives flops of one
-tile column only, and each SRAM has its own clock gate, so the only clock
-nets across the centre are the trunk's and leaves with one flop on the
-line. At 80% of the adjusted M4 and M6 tracks the cut needs 980 / (0.8 x
-25.7) = 47.7 um, which is 184 rows (49.68 um) in steps of 8 rows from the
-aligned 112. The most used gcell column then takes 53.4% of the adjusted M2
-tracks, 74.7% of M4 and 68.5% of M6. The outline is 2.10:1, against the
-plan's 2.4:1, because the spine's height is set by its wires and the width
-by the tiles and SRAMs. The tile keeps the outline that the planned cut
-gave it.
+global route that the detailed route starts from, the line through the
+clock trunk's H-tree root is crossed by the 96 sample and 114 result nets,
+about 50 neighbour nets, 600 to 710 coefficient nets, 57 to 78 APB and SRAM
+nets, and a few advance, scan and clock nets. The coefficient count holds
+the 280 broadcast wires and the nets between the banks and their two
+multiplexers, since the register-read multiplexer takes words of both taps
+in its first gates. Each clock gate drives flops of one tile column only,
+and each SRAM has its own clock gate, so the clock nets across the centre
+are the trunk's and leaves with a flop on the line. The count moves with
+placement: three layouts of the 2.4:1 outline gave 949, 960 and 1,077 nets,
+most of the change in the coefficient banks' logic. The spine takes the
+largest. At 80% of the adjusted M4 and M6 tracks it needs 1,077 / (0.8 x
+25.7) = 52.4 um, which is 200 rows (54.00 um) in steps of 8 rows from the
+aligned 112. On the final layout 967 nets cross, and the most used gcell
+column takes 47.9% of the adjusted M2 tracks, 68.5% of M4 and 64.0% of M6
+(runs/2026-12-23-reshape).
 
-The die is lower than four SRAMs and the output pin window (217.7 um), so
+The tile's outline is then solved as in section 9 with the spine's 200
+rows: H = 59.94 um and W = 67.392 um, and the die is 4 x 67.392 + 158.27 =
+427.842 um wide and 2 x 59.94 + 58.32 = 178.2 um high, 2.40:1.
+
+The die is lower than four SRAMs and the output pin window (222.0 um), so
 the output SRAMs stand as two stacks of two and the three input SRAMs as a
 stack of two and one more. Each SRAM sits flush with the north or south edge
 of the core, so that the spine's band stays free for the sample pins. The
 top region, the core less the two tile rows, holds 1,364 um^2 of cells and
-4,916 um^2 of SRAMs at the floorplan. Over its 36,301 um^2 that is 17.3%,
+4,916 um^2 of SRAMs at the floorplan. Over its 37,753 um^2 that is 16.6%,
 because the spine's height is set by its wires and not by its cells. Over
-the whole core, with the tiles, the top starts at 53.3% against its 52%,
+the whole core, with the tiles, the top starts at 52.5% against its 52%,
 and the tile at 58.5% against 58%.
 
 13 RTL freeze

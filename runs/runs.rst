@@ -50,6 +50,15 @@ dpd_actuator, density 0.25          global route  +55.7      0           +10.2  
 dpd_actuator, SRAM gates            finish        +187.9     0           +8.3       1         0      39,807      2026-12-23-spine
 dpd_actuator, whole run at SS       sign-off      +197.9     0           +8.3       1         0      39,807      2026-12-23-freeze-limits
 release 1.0, both levels            sign-off      +197.9     0           +8.3       1         0      39,807      2026-12-23-release
+dpd_lane, solved outline            sign-off      +35.0      0           +7.9       .         0      2,435       2026-12-23-reshape
+dpd_actuator, M7 every 10.8 um      finish        +141.7     0           +8.5       0         0      .           2026-12-23-reshape
+dpd_actuator, M7 every 5.4 um       global route  +144.6     0           +10.2      0         .      .           2026-12-23-reshape
+dpd_actuator, spine 172 rows        finish        +128.0     0           +9.3       0         0      .           2026-12-23-reshape
+dpd_actuator, spine 180 rows        finish        +127.6     0           +4.3       0         0      .           2026-12-23-reshape
+dpd_lane, hold margin 9 ps          sign-off      +50.9      0           +7.5       .         0      2,426       2026-12-23-reshape
+dpd_lane, reshaped                  sign-off      +48.7      0           +8.4       .         0      2,433       2026-12-23-reshape
+dpd_actuator, spine 200 rows        global route  +128.9     0           +10.4      0         .      .           2026-12-23-reshape
+dpd_actuator, reshaped              sign-off      +159.6     0           +7.3       0         0      .           2026-12-23-reshape
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

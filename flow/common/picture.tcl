@@ -42,7 +42,11 @@ proc draw {} {
     }
 
     # Gcells over capacity, from the router's report, as markers
-    if {$::env(PICTURE_MARKERS) ne ""} {
+    # The router writes no congestion report when nothing is over the
+    # capacity, which the route stage's log states on its own.
+    if {$::env(PICTURE_MARKERS) ne "" && ![file exists $::env(PICTURE_MARKERS)]} {
+        puts "picture: no congestion report, so no gcell is marked"
+    } elseif {$::env(PICTURE_MARKERS) ne ""} {
         set markers [odb::dbMarkerCategory_fromTR [$block getChip] "global route overflow" \
             $::env(PICTURE_MARKERS)]
         puts "picture: [$markers getMarkerCount] gcells over capacity"

@@ -54,7 +54,10 @@ proc report_spine {spine} {
 # The cut across the spine's centre in the routed top's global route, from
 # the top's spine report (route_global_spine.txt), clock wires and the
 # coefficient banks' read and select logic included. It sizes the top's
-# spine, and through it the tile's outline.
+# spine, and through it the tile's outline. The cut moves with placement
+# (949, 960 and 1,077 nets on three layouts of the 2.4:1 outline, most of
+# the change in the coefficient banks' logic at the centre), so the spine
+# takes the largest.
 set spine_measured_cut  1077
 
 # Spine height in um for a number of wires across it, at the planned fill.
