@@ -59,6 +59,7 @@ dpd_lane, hold margin 9 ps          sign-off      +50.9      0           +7.5   
 dpd_lane, reshaped                  sign-off      +48.7      0           +8.4       .         0      2,433       2026-12-23-reshape
 dpd_actuator, spine 200 rows        global route  +128.9     0           +10.4      0         .      .           2026-12-23-reshape
 dpd_actuator, reshaped              sign-off      +159.6     0           +7.3       0         0      .           2026-12-23-reshape
+release 1.1, both levels            sign-off      +159.6     0           +7.3       0         0      .           2026-12-24-release-1.1
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

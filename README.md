@@ -12,10 +12,16 @@ at two levels: the lane tile `dpd_lane`, placed eight times, and the top
 
 ![Top level after routing](runs/img/dpd_actuator_route.png)
 
-Both levels pass their whole sign-off, SIGNOFF PASS, on the layout of
-release 1.1: the tile `dpd_lane` reshaped to 67.392 x 59.940 um and the top
-`dpd_actuator` on it at 427.842 x 178.200 um, 2.40:1
-(runs/2026-12-23-reshape). The project's own checks pass on the routed
+Release 1.1 is commit dd5afd0. `make signoff` on a clean clone of it, with
+an empty HOME, beside the locked limits, rebuilt both levels to GDS with
+their views, gave SIGNOFF PASS at both levels in their whole runs and in
+the release runs (`--release`), and passed every own check, in 53 minutes
+(runs/2026-12-24-release-1.1). The drc check of each level passed on two
+more draws of its windows there as well; the three draws cover all 42 of
+the tile's windows and 271 of the top's 774. Both levels pass their whole
+sign-off on the layout of release 1.1: the tile `dpd_lane` reshaped to
+67.392 x 59.940 um and the top `dpd_actuator` on it at 427.842 x 178.200
+um, 2.40:1 (runs/2026-12-23-reshape). The project's own checks pass on the routed
 levels (`make own-checks`), and the list of open items, `tb/pending` (the
 sign-off command reads this one list once the testbench is locked), is
 empty. The RTL is frozen at commit cdfbf5e with two memory taps
@@ -24,8 +30,10 @@ in the top's own sign-off rest on the tile's Liberty views and the SRAM's
 typical-only model, so they are estimates there. `make views` builds every
 hand-off view of both levels (integration notes, section 1).
 
-Release 1.0 is commit a5bdff1, at 397.818 x 189.000 um, 2.10:1
-(runs/2026-12-23-release).
+The earlier release, 1.0, is commit a5bdff1, at 397.818 x 189.000 um, 2.10:1
+(runs/2026-12-23-release). Release 1.1 closes its two open floorplan
+targets: the outline is 2.40:1, and the top's global route leaves no track
+over the adjusted capacity.
 
 Some weak points remain. The tile's own global route leaves 1 track over
 the adjusted capacity on M2 (0 edges short of tracks), and single gcells
@@ -33,6 +41,8 @@ beside pins reach full use in the top's spine, while its most used gcell
 column takes 68.5% of M4. The spine's height rests on the largest of three
 measured cuts (1,077 nets), and the cut moves with placement. The top's
 hold at FF is +7.3 ps, at the APB write data into the pclk hold register.
+The drc check judges sampled windows only, so 503 of the top's 774
+windows have not been run through the deck.
 
 ## Targets
 
@@ -66,7 +76,7 @@ under `runs/`, and `runs/runs.rst` holds their table.
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds | `make check-reset` |
 | Enable and broadcast | single cycle, no exception | worst setup +259.0 ps, hold +58.7 ps, flat; in_valid and tx_on into the adv copies +209.2 ps | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all built; every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS | runs/signoff.csv, runs/2026-12-23-reshape |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS; both again with --release | runs/signoff.csv, runs/2026-12-24-release-1.1 |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at two memory taps (8,553 at one tap), and the top's own logic to
