@@ -72,6 +72,7 @@ endef
 # needs from the RTL folder. An edit elsewhere then reruns synthesis only,
 # as an unchanged netlist leaves the later stages alone.
 FLOW_COMMON    := $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl reports.tcl spine.tcl)
+PLACE_COMMON   := flow/common/spares.tcl flow/common/figures.tcl
 RTL_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
 TAPS_PARAMETER := $(if $(TAPS),TAPS=$(TAPS))
 SIGNOFF_SDC    := /opt/signoff/sdc.tcl
@@ -119,7 +120,7 @@ $(LANE)/pdn.odb: $(LANE)/pdn.stamp
 	$(call run_stage,dpd_lane,pdn)
 
 $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
-	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/place.tcl,$(DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(LANE_SETUP) $(PLACE_COMMON) flow/dpd_lane/place.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call run_stage,dpd_lane,place)
@@ -149,6 +150,11 @@ equiv-lane: $(LANE)/place.odb
 # hold.
 
 TOP        ?= $(BUILD)/dpd_actuator
+
+# The top after its metal-only ECO, and the finished top whose views are
+# handed off and which the own checks read.
+ECO_TOP    ?= $(BUILD)/dpd_actuator_eco
+HANDOFF    ?= $(ECO_TOP)
 TOP_SDC    := constraints/dpd_actuator/flow.sdc
 SRAM_LIB   := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 TILE_SYNTH := $(LANE)/dpd_lane_SS.lib
@@ -184,7 +190,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@$(SYNTH_SUMMARY) $(TOP)/logs/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE_VIEWS) FORCE
-	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/spine_cut.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/spine_cut.tcl flow/common/spares.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_stage,dpd_actuator,floorplan)
@@ -196,7 +202,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run_stage,dpd_actuator,pdn)
 
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/place.tcl,$(DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(TOP_SETUP) $(PLACE_COMMON) flow/dpd_actuator/place.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,dpd_actuator,place)
@@ -222,10 +228,10 @@ TOP_PLAN        := --floorplan $(TOP)/floorplan.def --settings flow/dpd_actuator
 .PHONY: check-floorplan check-floorplan-top
 check-floorplan: $(LANE)/place.odb
 	$(CHECK_FLOORPLAN) --def $(LANE)/place.def --floorplan $(LANE)/floorplan.def \
-	    --settings flow/dpd_lane/setup.tcl $(CELL_LEFS)
+	    --settings flow/dpd_lane/setup.tcl $(CELL_LEFS) --spare-groups 12
 
 check-floorplan-top: $(TILE_VIEWS) $(TOP)/place.odb
-	$(CHECK_FLOORPLAN) --def $(TOP)/place.def $(TOP_PLAN)
+	$(CHECK_FLOORPLAN) --def $(TOP)/place.def $(TOP_PLAN) --spare-groups 21 --spare-window 'u_dsp_regs.*'
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -242,12 +248,14 @@ KIT_LEFS   := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asa
                 $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
 TOP_LEFS   := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/views/dpd_lane.lef
 
-# $(call picture,LEFS,DEF,MARKERS,WIDTH,GROUPS) draws the target, with the
-# instances that match each pattern of GROUPS in a colour of its own.
+# $(call picture,LEFS,DEF,MARKERS,WIDTH,GROUPS,ZOOM) draws the target, with
+# the instances that match each pattern of GROUPS in a colour of its own,
+# over the die or around the instances that match ZOOM.
 define picture
 	@mkdir -p $(@D) $(BUILD)/pictures
 	@echo "[picture] $@"
-	@PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_MARKERS=$(3) PICTURE_WIDTH=$(4) PICTURE_GROUPS="$(5)" PICTURE_OUT=$@ \
+	@PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_MARKERS=$(3) PICTURE_WIDTH=$(4) PICTURE_GROUPS="$(5)" \
+	PICTURE_ZOOM="$(6)" PICTURE_OUT=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl \
 	    > $(BUILD)/pictures/$(notdir $(basename $@)).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/pictures/$(notdir $(basename $@)).log; exit 1; }
@@ -270,6 +278,22 @@ $(PICTURES)/dpd_lane_congestion.png: $(LANE)/route.odb
 $(PICTURES)/dpd_actuator_congestion.png: $(TOP)/route.odb
 	$(call picture,$(TOP_LEFS),$(TOP)/route_global.def,$(TOP)/reports/route_congestion.rpt,1400)
 
+# Spare groups at each level. At the top the register-access cells come in
+# a second colour, and the ECO's picture marks the spare gates that it used
+# in a third.
+pictures: $(PICTURES)/dpd_lane_spares.png $(PICTURES)/dpd_actuator_spares.png $(PICTURES)/dpd_actuator_eco.png
+
+ECO_USED = $(shell awk '/^eco: [a-z_]+ +[a-z0-9]+ +spare_/ { print $$4 }' $(ECO_TOP)/logs/capture_clear.log)
+
+$(PICTURES)/dpd_lane_spares.png: $(LANE)/place.odb
+	$(call picture,$(KIT_LEFS),$(LANE)/place.def,,800,spare_*)
+
+$(PICTURES)/dpd_actuator_spares.png: $(TOP)/place.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/place.def,,1400,spare_* u_dsp_regs.*)
+
+$(PICTURES)/dpd_actuator_eco.png: $(ECO_TOP)/final.odb
+	$(call picture,$(TOP_LEFS),$(ECO_TOP)/final.def,,1000,spare_* u_dsp_regs.* u_capture.done* $(ECO_USED),$(ECO_USED))
+
 # ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
@@ -283,5 +307,6 @@ clean-top:
 
 include verify.mk
 include backend.mk
+include eco.mk
 include checks.mk
 include views.mk

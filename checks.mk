@@ -8,7 +8,7 @@
 
 CHECKS        := $(BUILD)/checks
 LANE_NETLIST  := $(LANE)/final.v
-TOP_NETLIST    = $(firstword $(wildcard $(TOP)/final.v) $(TOP)/place.v)
+TOP_NETLIST    = $(firstword $(wildcard $(HANDOFF)/final.v) $(TOP)/place.v)
 
 # $(call own_check,NAME,COMMAND) runs COMMAND with its output in
 # build/checks/NAME.log. It passes on exit 0 with CHECK PASS as the last
@@ -39,7 +39,15 @@ endef
 .NOTPARALLEL: own-checks check-scripts-fail flat-timing-trial
 
 own-checks: check-gated check-slvt check-utilization check-reset check-scan check-flat check-views closure-figures
-	@echo "own-checks: all passed"
+	@echo "own-checks: all passed on $(HANDOFF)"
+
+# The same checks on the base top before its ECO, with the frozen RTL. Its
+# views are not handed off, so they are not checked.
+.PHONY: own-checks-base
+own-checks-base:
+	$(MAKE) check-gated check-slvt check-utilization check-reset check-scan check-flat closure-figures \
+	    HANDOFF=$(TOP) CHECKS=$(BUILD)/checks/base
+	@echo "own-checks-base: all passed on $(TOP)"
 
 # ---------------------------------------------------------------------------
 # Clock gating and SLVT share
@@ -60,7 +68,8 @@ check-slvt:
 
 SRAM_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 LANE_LAYOUT    = $(firstword $(wildcard $(LANE)/final.def) $(LANE)/place.def)
-TOP_LAYOUT     = $(firstword $(wildcard $(TOP)/final.def) $(TOP)/place.def)
+TOP_LAYOUT     = $(firstword $(wildcard $(HANDOFF)/final.def) $(TOP)/place.def)
+TOP_ROUTE_LOGS = $(TOP)/logs/route.log $(TOP)/logs/eco.log $(if $(filter $(ECO_TOP),$(HANDOFF)),$(ECO_TOP)/logs/capture_clear.log)
 
 .PHONY: check-utilization check-utilization-lane check-utilization-top
 check-utilization: check-utilization-lane check-utilization-top
@@ -72,7 +81,7 @@ check-utilization-lane:
 check-utilization-top:
 	$(call own_check,utilization_top,python3 scripts/utilization.py --floorplan $(TOP)/floorplan.def \
 	    --def $(TOP_LAYOUT) $(CELL_LEFS) --lef $(SRAM_LEF) --lef $(LANE)/views/dpd_lane.lef \
-	    --route-log $(TOP)/logs/route.log --route-log $(TOP)/logs/eco.log)
+	    $(addprefix --route-log ,$(TOP_ROUTE_LOGS)))
 
 # ---------------------------------------------------------------------------
 # Four-state reset check
@@ -89,8 +98,12 @@ define reset_list
 	@printf '%s\n' $(2) $(CELL_MODELS) $(SRAM_MODEL) $(RESET_BENCH) > $(1)
 endef
 
-$(CHECKS)/reset/files.f: design.json $(CELL_MODELS) $(SRAM_MODEL) FORCE
-	$(call reset_list,$@,$(DESIGN_FILES))
+# The ECO'd top is checked with the patched RTL.
+OWN_DESIGN   ?= $(if $(filter $(ECO_TOP),$(HANDOFF)),$(ECO_DESIGN),design.json)
+OWN_FILES     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
+
+$(CHECKS)/reset/files.f: $(OWN_DESIGN) $(CELL_MODELS) $(SRAM_MODEL) FORCE
+	$(call reset_list,$@,$(OWN_FILES))
 
 .PHONY: check-reset
 check-reset: $(foreach seed,$(RESET_SEEDS),check-reset-$(seed))
@@ -135,7 +148,7 @@ check-scan-top: $(SCAN_CELLS) $(SRAM_MODEL)
 FLAT_RUN    = $(PNR_RUN) scripts/flat_timing.tcl
 LANE_SPEF  := $(LANE)/final.spef
 LANE_BLOCK := FLAT_BLOCK=dpd_lane FLAT_BLOCK_NETLIST=$(LANE_NETLIST) FLAT_BLOCK_SPEF=$(LANE_SPEF)
-TOP_FLAT   := FLAT_DESIGN=dpd_actuator FLAT_NETLIST=$(TOP)/final.v FLAT_SPEF=$(TOP)/final.spef $(LANE_BLOCK)
+TOP_FLAT   := FLAT_DESIGN=dpd_actuator FLAT_NETLIST=$(HANDOFF)/final.v FLAT_SPEF=$(HANDOFF)/final.spef $(LANE_BLOCK)
 LANE_FLAT  := FLAT_DESIGN=dpd_lane FLAT_NETLIST=$(LANE_NETLIST) FLAT_SPEF=$(LANE_SPEF) \
               FLAT_SDC=constraints/dpd_lane/func.sdc FLAT_MODE=func
 
@@ -179,22 +192,22 @@ flat-trial-%: $(TRIAL)/wrapper.v
 # and with the D input of the adv_column[3] copy tied low.
 CLOSURE_RUN    = $(PNR_RUN) scripts/closure_figures.tcl
 CLOSURE_SDCS  := $(wildcard constraints/dpd_actuator/*.sdc constraints/dpd_lane/*.sdc)
-CLOSURE        = $(TOP_FLAT) FLAT_SDC=constraints/dpd_actuator/func.sdc CLOSURE_DEF=$(TOP)/final.def \
+CLOSURE        = $(TOP_FLAT) FLAT_SDC=constraints/dpd_actuator/func.sdc CLOSURE_DEF=$(HANDOFF)/final.def \
                  CLOSURE_BLOCK_DEF=$(LANE)/final.def CLOSURE_SDCS="$(CLOSURE_SDCS)"
 
 .PHONY: closure-figures closure-figures-fail
 closure-figures:
-	@mkdir -p $(TOP)/reports
-	$(call own_check,closure_figures,$(CLOSURE) CLOSURE_REPORT=$(TOP)/reports/closure_figures.txt $(CLOSURE_RUN))
+	@mkdir -p $(HANDOFF)/reports
+	$(call own_check,closure_figures,$(CLOSURE) CLOSURE_REPORT=$(HANDOFF)/reports/closure_figures.txt $(CLOSURE_RUN))
 
 closure-figures-fail:
 	@mkdir -p $(BAD)
-	@sed -E '/^ *dpd_lane u_lane5 /s/\.adv_in\([^)]*\)/.adv_in()/' $(TOP)/final.v > $(BAD)/open_adv_in.v
-	@! cmp -s $(TOP)/final.v $(BAD)/open_adv_in.v
+	@sed -E '/^ *dpd_lane u_lane5 /s/\.adv_in\([^)]*\)/.adv_in()/' $(HANDOFF)/final.v > $(BAD)/open_adv_in.v
+	@! cmp -s $(HANDOFF)/final.v $(BAD)/open_adv_in.v
 	$(call expect_fail,closure_figures,$(CLOSURE) FLAT_NETLIST=$(BAD)/open_adv_in.v \
 	    CLOSURE_REPORT=$(BAD)/closure_figures.txt $(CLOSURE_RUN))
-	@sed -E "/u_advance\.adv_column\[3\]/,/;/s/\.D\([^)]*\)/.D(1'b0)/" $(TOP)/final.v > $(BAD)/tied_copy.v
-	@! cmp -s $(TOP)/final.v $(BAD)/tied_copy.v
+	@sed -E "/u_advance\.adv_column\[3\]/,/;/s/\.D\([^)]*\)/.D(1'b0)/" $(HANDOFF)/final.v > $(BAD)/tied_copy.v
+	@! cmp -s $(HANDOFF)/final.v $(BAD)/tied_copy.v
 	$(call expect_fail,closure_figures_input,$(CLOSURE) FLAT_NETLIST=$(BAD)/tied_copy.v \
 	    CLOSURE_REPORT=$(BAD)/closure_figures_input.txt $(CLOSURE_RUN))
 	@grep -q '^fail: .*no timed path from in_valid' $(BAD)/closure_figures_input.log \
@@ -209,17 +222,27 @@ closure-figures-fail:
 # matches stops the test.
 BAD := $(CHECKS)/bad
 
-# The top's placed DEF with its die made taller. The outline must be the
-# only rule that fails on it, to avoid the test passing on another fault.
+# The top's placed DEF with its die made taller, and the tile's with one
+# spare input taken off its tie net. Each must fail on its own rule alone,
+# to avoid the test passing on another fault.
 .PHONY: check-floorplan-fail
 check-floorplan-fail:
 	@mkdir -p $(BAD)
 	@awk '/^DIEAREA / { $$8 = int($$7 / 2.1) } { print }' $(TOP)/place.def > $(BAD)/tall_outline.def
 	@! cmp -s $(TOP)/place.def $(BAD)/tall_outline.def
-	$(call expect_fail,floorplan_outline,$(CHECK_FLOORPLAN) --def $(BAD)/tall_outline.def $(TOP_PLAN))
+	$(call expect_fail,floorplan_outline,$(CHECK_FLOORPLAN) --def $(BAD)/tall_outline.def $(TOP_PLAN) \
+	    --spare-groups 21 --spare-window 'u_dsp_regs.*')
 	@grep '^FAIL ' $(BAD)/floorplan_outline.log
 	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_outline.log)" = 1 && grep -q '^FAIL outline:' $(BAD)/floorplan_outline.log \
 	    || { echo "check-floorplan-fail: a check other than the outline failed"; exit 1; }
+	@sed -E 's/ \( spare_05_nand2_1 B \)//' $(LANE)/place.def > $(BAD)/open_spare.def
+	@! cmp -s $(LANE)/place.def $(BAD)/open_spare.def
+	$(call expect_fail,floorplan_spares,$(CHECK_FLOORPLAN) --def $(BAD)/open_spare.def --floorplan $(LANE)/floorplan.def \
+	    --settings flow/dpd_lane/setup.tcl $(CELL_LEFS) --spare-groups 12)
+	@grep '^FAIL ' $(BAD)/floorplan_spares.log
+	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_spares.log)" = 1 \
+	    && grep -qx 'FAIL spares: spare_05_nand2_1 B is open, not on spare_05_low' $(BAD)/floorplan_spares.log \
+	    || { echo "check-floorplan-fail: the open spare input was not the only fault"; exit 1; }
 
 check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL) closure-figures-fail check-floorplan-fail
 	@mkdir -p $(BAD)

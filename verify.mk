@@ -23,7 +23,11 @@ cases:
 # ---------------------------------------------------------------------------
 
 # The SRAM's simulation model ORs each write into the old word, so the
-# testbench runs on a copy that writes plainly.
+# testbench runs on a copy that writes plainly. The C++ is split and built
+# with the options of the sign-off command's build, so that a construct
+# that its build rejects fails here as well.
+BENCH_SPLIT  := --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
 SIM_DIR      := $(BUILD)/sim
 SRAM_MODEL   := $(SIM_DIR)/fakeram_256x64.v
 DESIGN_FILES  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -37,7 +41,7 @@ $(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 
 $(SIM_DIR)/bench/dpd_tb: $(SRAM_MODEL) design.json $(CELL_MODELS) FORCE
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(BENCH_SPLIT) \
 	    -j $(THREADS) --top-module dpd_tb -Mdir $(@D) -o dpd_tb \
 	    $(DESIGN_FILES) $(CELL_MODELS) $(SRAM_MODEL) $(BENCH_FILES) > $(SIM_DIR)/bench.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/bench.log; exit 1; }
@@ -50,7 +54,7 @@ bench: $(SIM_DIR)/bench/dpd_tb
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    if $(SIM_DIR)/bench/dpd_tb $$args +period_ns=0.8888 > $(SIM_DIR)/run.log 2>&1 \
-	        && tail -n 1 $(SIM_DIR)/run.log | grep -qx 'BENCH PASS'; then \
+	        && grep -qx 'BENCH PASS' $(SIM_DIR)/run.log; then \
 	        echo "pass  $$args"; \
 	    else \
 	        echo "FAIL  $$args"; tail -n 5 $(SIM_DIR)/run.log; failed=1; \
@@ -74,6 +78,15 @@ signoff-function:
 	        --out $(BUILD)/signoff/$$name.function || exit 1; \
 	done
 
+# The ECO's configuration on the patched copy: its lock, design files and
+# testbench.
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-function-eco
+signoff-function-eco: eco-source
+	$(SIGNOFF) run signoff/dpd_actuator_eco.toml -j $(SIGNOFF_JOBS) --only $(ECO_FUNCTION_CHECKS) \
+	    --out $(BUILD)/signoff/dpd_actuator_eco.function
+
 # Constraints and taps before routing: the placed tile, and the top's
 # synthesized netlist.
 signoff-early: $(LANE)/place.def $(TOP)/synth.v
@@ -89,28 +102,33 @@ signoff-early: $(LANE)/place.def $(TOP)/synth.v
 # tile is then routed for its views and the top is placed on them, so that
 # the floorplan check covers both levels and is seen failing on a bad outline.
 .PHONY: check
-check: model-test signoff-function place-lane equiv-lane signoff-early check-floorplan check-floorplan-top \
-       check-floorplan-fail
+check: model-test signoff-function signoff-function-eco place-lane equiv-lane signoff-early check-floorplan \
+       check-floorplan-top check-floorplan-fail
 	@echo "check: all passed"
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS with its views, the sign-off command judges
-# the tile and then the top, which needs the tile's verdict, the project's
-# own checks follow, and last the release bars of each level, each in a
-# folder of its own. It runs outside CI.
+# Every level is rebuilt to GDS, the top's ECO is made on the finished
+# base, and the views are written. The sign-off command judges the tile,
+# the base top, which needs the tile's verdict, and the ECO'd top. The
+# project's own checks follow on the ECO'd top and on the base, and last
+# the release bars of each configuration, each in a folder of its own. It
+# runs outside CI.
 .PHONY: signoff release
-signoff: final-lane views-lane final-top check-bumps views
+signoff: final-lane views-lane final-top eco-layout eco-synth check-bumps views
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dpd_actuator_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+	$(MAKE) own-checks-base
 	$(MAKE) release
 
 release:
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_lane_release
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_actuator_release
+	$(SIGNOFF) run signoff/dpd_actuator_eco.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_actuator_eco_release
 
 # ---------------------------------------------------------------------------
 # Bump map

@@ -9,7 +9,7 @@
 
 VIEW_CORNERS    := SS TT FF
 VIEW_MODES      := func shift
-TOP_VIEWS       := $(TOP)/views
+TOP_VIEWS       := $(HANDOFF)/views
 
 LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/dpd_lane,.gds .lef .v _sim.v \
                      $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -54,26 +54,26 @@ $(LANE_VIEWS)/dpd_lane_%.spef: $(LANE)/final.spef
 # dpd_actuator
 # ---------------------------------------------------------------------------
 
-TOP_VIEW_SETUP := $(TOP)/final.odb flow/dpd_actuator/views.tcl $(TOP_SETUP)
+TOP_VIEW_SETUP := $(HANDOFF)/final.odb flow/dpd_actuator/views.tcl $(TOP_SETUP)
 
 # The SS session also writes the abstract, with its supply pins at the bump
 # map, and the netlists.
 $(TOP_VIEWS)/dpd_actuator_%.lib: $(TOP_VIEW_SETUP) constraints/dpd_actuator/func.sdc $(LANE_VIEWS)/dpd_lane_%.lib
-	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/views.tcl,views_$*,FLOW_CORNER=$*)
+	$(call run_session,dpd_actuator,$(HANDOFF),flow/dpd_actuator/views.tcl,views_$*,FLOW_CORNER=$*)
 
 $(addprefix $(TOP_VIEWS)/dpd_actuator,_SS.lib .lef .v _sim.v) &: $(TOP_VIEW_SETUP) constraints/dpd_actuator/func.sdc \
         $(LANE_VIEWS)/dpd_lane_SS.lib scripts/bump_map.py
-	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/views.tcl,views_SS,FLOW_CORNER=SS)
+	$(call run_session,dpd_actuator,$(HANDOFF),flow/dpd_actuator/views.tcl,views_SS,FLOW_CORNER=SS)
 
 $(TOP_VIEWS)/dpd_actuator_%.sdc: $(TOP_VIEW_SETUP) constraints/dpd_actuator/%.sdc
-	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/views.tcl,views_$*_SS,FLOW_MODE=$* FLOW_CORNER=SS)
-	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/views.tcl,views_$*_FF,FLOW_MODE=$* FLOW_CORNER=FF)
+	$(call run_session,dpd_actuator,$(HANDOFF),flow/dpd_actuator/views.tcl,views_$*_SS,FLOW_MODE=$* FLOW_CORNER=SS)
+	$(call run_session,dpd_actuator,$(HANDOFF),flow/dpd_actuator/views.tcl,views_$*_FF,FLOW_MODE=$* FLOW_CORNER=FF)
 
-$(TOP_VIEWS)/dpd_actuator.gds: $(TOP)/final.gds
+$(TOP_VIEWS)/dpd_actuator.gds: $(HANDOFF)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/dpd_actuator_%.spef: $(TOP)/final.spef
+$(TOP_VIEWS)/dpd_actuator_%.spef: $(HANDOFF)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -86,7 +86,7 @@ $(TOP_VIEWS)/dpd_actuator_%.spef: $(TOP)/final.spef
 # which check-bumps holds to the top's M9 straps.
 VIEWS_BUMP_MAP ?= signoff/dpd_actuator_bumps.toml
 VIEWS_CHECK  = python3 scripts/check_views.py --pnr "$(PNR_RUN)"
-VIEWS_TIMING = --design dpd_actuator --netlist $(TOP)/final.v --spef $(TOP)/final.spef --block dpd_lane \
+VIEWS_TIMING = --design dpd_actuator --netlist $(HANDOFF)/final.v --spef $(HANDOFF)/final.spef --block dpd_lane \
                --block-netlist $(LANE)/final.v --block-spef $(LANE)/final.spef \
                --lef $(TOP_VIEWS)/dpd_actuator.lef --sdc $(TOP_VIEWS)/dpd_actuator_func.sdc
 LANE_LIBS   := $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/dpd_lane_$(corner).lib)
@@ -123,7 +123,7 @@ check-views-sdc-lane-%:
 
 check-views-sdc-top-%:
 	$(call own_check,views_sdc_top_$*,$(VIEWS_CHECK) --work $(CHECKS)/views/sdc_top_$* sdc --level dpd_actuator \
-	    --build $(TOP) --tile $(LANE_VIEWS) --mode $* --reference constraints/dpd_actuator/$*.sdc \
+	    --build $(HANDOFF) --tile $(LANE_VIEWS) --mode $* --reference constraints/dpd_actuator/$*.sdc \
 	    --written $(TOP_VIEWS)/dpd_actuator_$*.sdc)
 
 # ---------------------------------------------------------------------------

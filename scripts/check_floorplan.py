@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_floorplan.py : floorplan and scan rules on a placed DEF
+# check_floorplan.py : floorplan, scan and spare rules on a placed DEF
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -40,6 +41,26 @@ TOP_EDGES = [
     (r"clk_dsp|rst_dsp_n", "south"),
     (r"scan_\w+(\[\d+\])?", "south"),
 ]
+
+# Spare group, in the order of the flow's spare script: role and master.
+# Each group is named spare_NN with NN from 00, and its tie cell drives
+# spare_NN_low, which every input of the other cells is on.
+SPARE_GROUP = [
+    ("tie", "TIELOx1"),
+    ("nand2_0", "NAND2x1"),
+    ("nand2_1", "NAND2x1"),
+    ("nor2_0", "NOR2x1"),
+    ("nor2_1", "NOR2x1"),
+    ("inv_0", "INVx1"),
+    ("inv_1", "INVx1"),
+    ("aoi21", "AOI21x1"),
+    ("oai21", "OAI21x1"),
+    ("xor2", "XOR2x1"),
+    ("buf", "BUFx2"),
+]
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"spare_(\d{2,})_(\w+)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # Chain links pass through buffers and inverters that repair puts in.
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -109,7 +130,7 @@ def unescape(name):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "duplicates": []}
     design["name"] = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
     scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     design["scale"] = scale
@@ -130,15 +151,21 @@ def read_def(path):
         words = statement.split()
         if len(words) < 3 or words[0] != "-":
             continue
-        component = {"master": words[2], "placed": None, "orient": None, "halo": None}
+        component = {"master": words[2], "placed": None, "orient": None, "halo": None, "status": None}
         if "+" in words:
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
                     component["placed"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
                     component["orient"] = words[index + 5]
+                    component["status"] = word
+                elif word == "UNPLACED":
+                    component["status"] = word
                 elif word == "HALO":
                     component["halo"] = [int(value) / scale for value in words[index + 1:index + 5]]
-        design["components"][unescape(words[1])] = component
+        name = unescape(words[1])
+        if name in design["components"]:
+            design["duplicates"].append(name)
+        design["components"][name] = component
 
     for statement in section("PINS").split(";"):
         words = statement.split()
@@ -514,28 +541,42 @@ def check_scan(design, masters):
         return None
 
     def next_links(net):
-        """Scan inputs, tile scan inputs and scan output ports that a net reaches through buffers."""
+        """Scan inputs, tile scan inputs and scan output ports that a net
+        reaches through buffers, each with the nets of its path."""
         found = []
+        paths = []
         pending = [net]
+        before = {net: None}
         seen = set()
         while pending:
             current = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
+            links = []
             for component, pin in sinks[current]:
                 if component == "PIN":
                     if pin.startswith("scan_out"):
-                        found.append(("port", pin))
+                        links.append(("port", pin))
                     continue
                 master = components[component]["master"]
                 if pin == "SI" and SCAN_FLOP.match(master):
-                    found.append(("flop", component))
+                    links.append(("flop", component))
                 elif master == "dpd_lane" and pin == "scan_in":
-                    found.append(("tile", component))
+                    links.append(("tile", component))
                 elif PASS_THROUGH.match(master) and output_of(component):
-                    pending.append(output_of(component))
-        return found
+                    following = output_of(component)
+                    before.setdefault(following, current)
+                    pending.append(following)
+            for link in links:
+                path = []
+                step = current
+                while step is not None:
+                    path.append(step)
+                    step = before[step]
+                found.append(link)
+                paths.append(path)
+        return found, paths
 
     flops = {name for name, component in components.items() if FLOP.match(component["master"])}
     faults = [f"{name} ({components[name]['master']}) is no scan flop"
@@ -561,6 +602,7 @@ def check_scan(design, masters):
             faults.append(f"{name} SE is not driven from scan_en")
 
     on_chain = set()
+    chain_nets = set()
     chains = []
     for port in sorted(pin for pin in design["pins"] if re.fullmatch(r"scan_in(\[\d+\])?", pin)):
         net = design["pins"][port]["net"]
@@ -568,7 +610,7 @@ def check_scan(design, masters):
         last = None
         first = True
         while True:
-            links = next_links(net)
+            links, paths = next_links(net)
             lane = re.fullmatch(r"scan_in\[([0-7])\]", port)
             if first and lane and design["name"] == "dpd_actuator":
                 if links != [("tile", f"u_lane{lane.group(1)}")]:
@@ -579,6 +621,7 @@ def check_scan(design, masters):
                               f"({len(links)} links from net {net})")
                 break
             kind, target = links[0]
+            chain_nets.update(paths[0])
             if kind == "port":
                 chains.append((port, target, length))
                 if last and SYNCHRONIZER_FIRST.search(last):
@@ -600,6 +643,138 @@ def check_scan(design, masters):
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     summary = ", ".join(f"{start} to {end} {length}" for start, end, length in chains)
     report("scan chains", faults, f"{len(on_chain)} flops on {len(chains)} chains: {summary}")
+    return chain_nets
+
+
+def check_spares(design, masters, expected, window, chain_nets):
+    components = design["components"]
+    net_of = {}
+    for net, record in design["nets"].items():
+        for term in record["terms"]:
+            net_of[term] = net
+    planned = {role: master + SPARE_FLAVOUR for role, master in SPARE_GROUP}
+    faults = [f"{name} stands twice in the DEF" for name in design["duplicates"] if name.startswith("spare_")]
+
+    # Groups by number
+    groups = defaultdict(dict)
+    for name in sorted(components):
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(2) not in planned:
+            faults.append(f"{name} belongs to no group")
+            continue
+        groups[int(match.group(1))][match.group(2)] = name
+    numbers = sorted(groups)
+    if len(numbers) != expected:
+        faults.append(f"{len(numbers)} groups, {expected} expected")
+    elif numbers != list(range(expected)):
+        faults.append(f"groups numbered {', '.join(f'{number:02d}' for number in numbers)}, "
+                      f"not 00 to {expected - 1:02d}")
+
+    def pins_of(name, direction):
+        master = masters.get(components[name]["master"])
+        if master is None:
+            return []
+        return [pin for pin, record in master["pins"].items()
+                if record["direction"] == direction and record["use"] not in ("POWER", "GROUND")]
+
+    complete = []
+    for number in numbers:
+        prefix = f"spare_{number:02d}"
+        members = groups[number]
+        whole = True
+        for role, master in planned.items():
+            name = members.get(role)
+            if name is None:
+                faults.append(f"{prefix} has no {role}")
+                whole = False
+            elif components[name]["master"] != master:
+                faults.append(f"{name} is a {components[name]['master']}, planned {master}")
+                whole = False
+        if whole:
+            complete.append(number)
+
+        # Tie net and open outputs
+        low = f"{prefix}_low"
+        wanted = set()
+        if "tie" in members:
+            wanted.add((members["tie"], "L"))
+            if net_of.get((members["tie"], "L")) != low:
+                faults.append(f"{members['tie']} L does not drive {low}")
+        for role, name in members.items():
+            if role == "tie":
+                continue
+            for pin in pins_of(name, "INPUT"):
+                wanted.add((name, pin))
+                net = net_of.get((name, pin))
+                if net != low:
+                    faults.append(f"{name} {pin} is {'on ' + net if net else 'open'}, not on {low}")
+            for pin in pins_of(name, "OUTPUT"):
+                net = net_of.get((name, pin))
+                others = len(design["nets"][net]["terms"]) - 1 if net else 0
+                if others:
+                    faults.append(f"{name} {pin} drives {net}, which has {others} other pins")
+        if low not in design["nets"]:
+            faults.append(f"{prefix} has no net {low}")
+        else:
+            extra = [f"{component} {pin}" for component, pin in design["nets"][low]["terms"]
+                     if (component, pin) not in wanted]
+            if extra:
+                faults.append(f"{low} also reaches {', '.join(extra)}")
+
+    # Placement, flip-flops and scan
+    spares = [name for number in numbers for name in groups[number].values()]
+    for name in spares:
+        component = components[name]
+        if component["status"] != "FIXED":
+            faults.append(f"{name} is {component['status'] or 'not placed'}, not FIXED")
+        if FLOP.match(component["master"]):
+            faults.append(f"{name} is a flip-flop ({component['master']})")
+        master = masters.get(component["master"])
+        for pin in master["pins"] if master else []:
+            net = net_of.get((name, pin))
+            if net in chain_nets:
+                faults.append(f"{name} {pin} is on the scan chain net {net}")
+
+    # Register-access window
+    window_text = ""
+    if window:
+        inside = [name for name, component in components.items()
+                  if component["status"] == "FIXED" and fnmatch.fnmatchcase(name, window)]
+        if not inside:
+            faults.append(f"no FIXED instance matches {window}")
+        else:
+            boxes = [box_of(components[name], masters) for name in inside]
+            box = [min(b[0] for b in boxes), min(b[1] for b in boxes),
+                   max(b[2] for b in boxes), max(b[3] for b in boxes)]
+            held = []
+            for number in complete:
+                if any(components[name]["placed"] is None for name in groups[number].values()):
+                    continue
+                cells = [box_of(components[name], masters) for name in groups[number].values()]
+                if (min(b[0] for b in cells) >= box[0] and min(b[1] for b in cells) >= box[1]
+                        and max(b[2] for b in cells) <= box[2] and max(b[3] for b in cells) <= box[3]):
+                    held.append(f"{number:02d}")
+            where = (f"the window of {len(inside)} instances {window} ({box[0]:.3f} {box[1]:.3f} "
+                     f"{box[2]:.3f} {box[3]:.3f} um)")
+            if not held:
+                faults.append(f"no group lies wholly inside {where}")
+            window_text = f", group {' and '.join(held)} inside {where}"
+
+    # Figures
+    def size(component):
+        width, height = masters[component["master"]]["size"]
+        return width * height
+    spare_area = sum(size(components[name]) for name in spares if components[name]["master"] in masters)
+    cell_area = sum(size(component) for name, component in components.items()
+                    if is_cell(component, masters) and not PHYSICAL.match(component["master"])
+                    and not name.startswith("spare_"))
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    figures_text = (f"{len(numbers)} groups of {len(SPARE_GROUP)}, {len(spares)} cells, {spare_area:.1f} um2, "
+                    f"{share:.2f}% of the standard-cell area without them ({cell_area:.1f} um2)")
+    report("spares", faults, f"{figures_text}, each complete, tied low, with open outputs, FIXED "
+                             f"and off the scan chains{window_text}")
 
 
 def check_layers(design, settings):
@@ -636,6 +811,8 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--settings", required=True, help="the level's setup.tcl")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
+    parser.add_argument("--spare-groups", type=int, required=True, help="number of spare groups")
+    parser.add_argument("--spare-window", help="instance pattern whose FIXED cells frame one spare group")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -650,7 +827,8 @@ def main():
     check_keepouts(design, masters)
     check_pin_sides(design, masters)
     check_macros(design, masters)
-    check_scan(design, masters)
+    chain_nets = check_scan(design, masters)
+    check_spares(design, masters, arguments.spare_groups, arguments.spare_window, chain_nets)
     check_layers(design, arguments.settings)
 
     if failures:
@@ -663,4 +841,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, AttributeError, ValueError, IndexError) as error:
+        print(f"error: {type(error).__name__} {error}")
+        print("CHECK FAIL")
+        sys.exit(1)

@@ -66,7 +66,7 @@ def read_def(path):
         if not match:
             raise LayoutError(f"{path}: unread component {statement.strip()[:80]}")
         where = (int(match.group(3)) / scale, int(match.group(4)) / scale) if match.group(3) else None
-        placed.append((match.group(2), where, match.group(5)))
+        placed.append((match.group(1).replace("\\", ""), match.group(2), where, match.group(5)))
     if len(placed) != int(components.group(1)):
         raise LayoutError(f"{path}: {len(placed)} components read of {components.group(1)}")
     if not rows:
@@ -101,15 +101,20 @@ def utilization(path):
     region's own: cell and SRAM area and the region's area. Cells leave out
     taps, fill and decap there, and the region is the core less the
     bounding box of each row of tiles, so in the tile it is the whole
-    core."""
+    core. Spare cells are left out of every figure and summed apart."""
     design, rows, placed = read_def(path)
     boxes = [(x, y, right, y + ROW_HEIGHT) for x, y, right in rows]
-    instances = cells = macros = 0.0
+    instances = cells = macros = spares = 0.0
+    spare_count = 0
     tiles = defaultdict(list)
-    for master, where, orient in placed:
+    for name, master, where, orient in placed:
         kind = masters.get(master, {"class": ""})["class"]
         width, height = size_of(master)
         if kind.startswith("CORE") and kind.endswith("SPACER"):
+            continue
+        if name.startswith("spare_") and kind.startswith("CORE"):
+            spares += width * height
+            spare_count += 1
             continue
         instances += width * height
         if kind.startswith("CORE") and not kind.endswith("WELLTAP"):
@@ -131,7 +136,14 @@ def utilization(path):
     region = area(core) - sum(area(row) for row in tile_rows)
     return {"design": design, "instances": instances, "core": area(core),
             "flow": 100.0 * instances / area(core), "cells": cells, "macros": macros,
-            "region": region, "own": 100.0 * (cells + macros) / region}
+            "region": region, "own": 100.0 * (cells + macros) / region,
+            "spares": spares, "spare_count": spare_count}
+
+
+def with_spares(figures, spares):
+    """The flow's figure and the region's with a spare area added."""
+    return (100.0 * (figures["instances"] + spares) / figures["core"],
+            100.0 * (figures["cells"] + figures["macros"] + spares) / figures["region"])
 
 
 def routed_clean(paths):
@@ -174,22 +186,36 @@ except (LayoutError, OSError) as error:
 # core. A sparser start means a larger outline than planned and fails. A
 # denser one stands once the level has routed with no violation and no
 # gcell edge short of tracks.
+# Spare cells are placed after the floorplan, so the start is judged
+# without them. Their area in the later DEF is added to the floorplan's
+# figures for the start with spares, which is reported only.
 planned = START[design]
+spares = later["spares"]
+figures_with_spares = {"floorplan": with_spares(start, spares), "later": with_spares(later, spares)}
 print(f"{design}: core {start['core']:.1f} um2, planned start {planned:.1f}% of the core")
+print(f"  spares     {later['spare_count']} cells of {spares:.1f} um2 in the later DEF, "
+      f"{start['spare_count']} in the floorplan")
 for stage, figures in (("floorplan", start), ("later", later)):
-    print(f"  {stage:10s} instances {figures['instances']:9.1f} um2  {figures['flow']:5.1f}% of the core")
+    print(f"  {stage:10s} instances {figures['instances']:9.1f} um2  {figures['flow']:5.1f}% of the core, "
+          f"{figures_with_spares[stage][0]:5.1f}% with the spares")
 if design != BLOCK:
     for stage, figures in (("floorplan", start), ("later", later)):
         print(f"  {stage:10s} top region {figures['region']:.1f} um2, cells {figures['cells']:.1f} um2, "
-              f"SRAMs {figures['macros']:.1f} um2, {figures['own']:5.1f}% of the region")
+              f"SRAMs {figures['macros']:.1f} um2, {figures['own']:5.1f}% of the region, "
+              f"{figures_with_spares[stage][1]:5.1f}% with the spares")
 for line in route_lines:
     print(f"  {line}")
 print(f"FIGURE utilization_start_{design} {planned:.1f}")
 print(f"FIGURE utilization_floorplan_{design} {start['flow']:.2f}")
+print(f"FIGURE utilization_floorplan_with_spares_{design} {figures_with_spares['floorplan'][0]:.2f}")
 print(f"FIGURE utilization_{design} {later['flow']:.2f}")
+print(f"FIGURE utilization_with_spares_{design} {figures_with_spares['later'][0]:.2f}")
+print(f"FIGURE spare_cells_{design} {later['spare_count']}")
+print(f"FIGURE spare_area_{design} {spares:.1f}")
 if design != BLOCK:
     print(f"FIGURE utilization_region_floorplan_{design} {start['own']:.2f}")
     print(f"FIGURE utilization_region_{design} {later['own']:.2f}")
+    print(f"FIGURE utilization_region_with_spares_{design} {figures_with_spares['later'][1]:.2f}")
 
 failed = False
 if start["flow"] < planned - ALLOWANCE:

@@ -26,7 +26,8 @@ proc draw {} {
     gui::set_display_controls "Blockages/Placement"      visible false
 
     # Instances whose names match the patterns of PICTURE_GROUPS, one
-    # highlight colour for each pattern. The other cells are then left out.
+    # highlight colour for each pattern. The other cells and the wires are
+    # then left out.
     set group 0
     foreach pattern $::env(PICTURE_GROUPS) {
         foreach inst [$block getInsts] {
@@ -39,6 +40,7 @@ proc draw {} {
     if {$group} {
         gui::set_display_controls "Instances/StdCells/*" visible false
         gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Nets/*"               visible false
     }
 
     # Gcells over capacity, from the router's report, as markers
@@ -53,8 +55,27 @@ proc draw {} {
         gui::select_marker_category $markers
     }
 
-    save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-        -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
+    # The whole die, or the instances of PICTURE_ZOOM with 10 um around them
+    set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    if {[info exists ::env(PICTURE_ZOOM)] && $::env(PICTURE_ZOOM) ne ""} {
+        set boxes {}
+        foreach inst [$block getInsts] {
+            foreach pattern $::env(PICTURE_ZOOM) {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend boxes [$inst getBBox]
+                    break
+                }
+            }
+        }
+        if {![llength $boxes]} {
+            error "no instance matches $::env(PICTURE_ZOOM)"
+        }
+        set area [list [expr {double([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]) / $dbu - 10.0}] \
+                       [expr {double([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]) / $dbu - 10.0}] \
+                       [expr {double([tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / $dbu + 10.0}] \
+                       [expr {double([tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / $dbu + 10.0}]]
+    }
+    save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
 }
 
 if {[catch draw message]} {

@@ -6,6 +6,7 @@ set corners {SS}
 source flow/dpd_actuator/setup.tcl
 source flow/common/spine.tcl
 source flow/dpd_actuator/spine_cut.tcl
+source flow/common/spares.tcl
 
 read_physical_views
 read_verilog $build_dir/synth.v
@@ -325,6 +326,31 @@ foreach inst [concat $input_srams $output_srams] {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+# The spine's rows at the mouth of each channel carry the wires that pass
+# on to the farther tiles and those that turn to the pins at the tile
+# ends, and its global route came within a track of full there. Cells in
+# those rows add pins of their own, so the rows within 3 um of a tile row
+# are kept free from 3 um inside one tile to 3 um inside the next.
+set mouth_depth 3.0
+set mouth_reach 3.0
+foreach row [list [lrange $lanes 0 3] [lrange $lanes 4 7]] {
+    set boxes [lsort -real -index 0 [lmap inst $row {
+        set box [$inst getBBox]
+        list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+    }]]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+        lassign [lindex $boxes [expr {$index - 1}]] x0 y0 x1 y1
+        lassign [lindex $boxes $index] next_x0
+        if {$y0 > $spine_south} {
+            set band [list [expr {$spine_north - $mouth_depth}] $spine_north]
+        } else {
+            set band [list $spine_south [expr {$spine_south + $mouth_depth}]]
+        }
+        create_blockage -region [list [expr {$x1 - $mouth_reach}] [lindex $band 0] \
+                                      [expr {$next_x0 + $mouth_reach}] [lindex $band 1]]
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
@@ -394,7 +420,10 @@ set access_left  [expr {$access_right - round(20.0 * $dbu)}]
 set access_y     [expr {($spine_south + $spine_north) / 2 * $dbu}]
 
 # Rows across the 20 um window, nearest the spine's middle first. The cells
-# go side by side, clear of the taps already there.
+# go side by side, clear of the taps already there. The west end of the
+# middle row is kept free for a group of spare gates, which a change of
+# the register block can then reach.
+set spare_room [spare_width]
 set access_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -413,6 +442,10 @@ foreach entry [lsort -real -index 0 $access_rows] {
         list [$other xMin] [$other xMax]
     }]
     set x [expr {[$box xMin] + $site * int(ceil(double($access_left - [$box xMin]) / $site))}]
+    if {$spare_room} {
+        lappend taken [list $x [expr {$x + $spare_room}]]
+        set spare_room 0
+    }
     while {[llength $access]} {
         set inst       [lindex $access 0]
         set cell_width [[$inst getMaster] getWidth]

@@ -4,6 +4,8 @@
 
 set corners {SS}
 source flow/dpd_actuator/setup.tcl
+source flow/common/spares.tcl
+source flow/common/figures.tcl
 
 read_db $build_dir/pdn.odb
 apply_stage_settings
@@ -25,6 +27,16 @@ read_constraints $flow_sdc
 set density 0.25
 
 global_placement -timing_driven -routability_driven -density $density
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# A group about every 40 um over the spine and the end columns, and one
+# within the register-access window, where a change of the register block
+# finds its gates close by.
+set spare_groups [insert_spare_grid 40.0]
+insert_spare_near u_dsp_regs.* $spare_groups
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -155,6 +167,7 @@ check_supplies
 estimate_parasitics -placement
 report_stage_timing place
 report_region_utilization place dpd_lane 0.52
+report_cell_figures place
 
 # ---------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -4,6 +4,8 @@
 
 set corners {SS}
 source flow/dpd_lane/setup.tcl
+source flow/common/spares.tcl
+source flow/common/figures.tcl
 
 read_db $build_dir/pdn.odb
 apply_stage_settings
@@ -13,9 +15,19 @@ read_constraints $flow_sdc
 # Global placement
 # ---------------------------------------------------------------------------
 
+# Release 1.1 left one M2 gcell edge over the adjusted capacity, where 11
+# nets met in the middle of the tile. The placer now also looks at global
+# routes and spreads cells out of the gcells that they fill.
 set density 0.68
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# A group about every 20 um, placed while the cells can still make room.
+insert_spare_grid 20.0
 
 # ---------------------------------------------------------------------------
 # Scan chain
@@ -64,12 +76,14 @@ set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match TAPCELL* $master]} continue
+    if {[string match spare_* [$inst getName]]} continue
     incr cells
     if {[string match *_SL $master]} {
         incr slvt
     }
 }
-puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "SLVT cells: %d of %d, %.1f%%, spares apart" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_cell_figures place
 
 # ---------------------------------------------------------------------------
 # Views for the top

@@ -16,9 +16,14 @@ read_constraints $flow_sdc
 # Global route
 # ---------------------------------------------------------------------------
 
-# Without -allow_congestion a route with overflow ends the stage here.
+# Without -allow_congestion a route with edges short of tracks ends the
+# stage here. One whose overflow finds free tracks passes the router, and
+# is counted from its congestion report.
+set congestion_report $build_dir/reports/route_congestion.rpt
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -verbose -congestion_report_file $build_dir/reports/route_congestion.rpt
+file delete $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
+puts "route_global_first: overflow [route_overflow $congestion_report] tracks over the adjusted capacity"
 
 estimate_parasitics -global_routing
 report_corner_slack route_global_first
@@ -35,7 +40,17 @@ repair_design
 repair_timing -setup -few_cells -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete $congestion_report
+utl::teeStringBegin
 global_route -end_incremental
+set route_log [utl::teeStringEnd]
+set overflow [route_overflow $congestion_report]
+# The incremental route prints no count of edges short of tracks. Without
+# -allow_congestion it ends in an error on any, so reaching this line
+# means none.
+set short_edges 0
+regexp {.*Overflow: [0-9]+ tracks on [0-9]+ gcell edges, ([0-9]+) edges short of tracks} $route_log -> short_edges
+puts "route_global: overflow $overflow tracks over the adjusted capacity, $short_edges gcell edges short of tracks"
 global_connect
 check_placement
 
@@ -45,8 +60,12 @@ report_stage_timing route_global
 report_corner_slack route_global
 report_cell_figures route_global
 
-# No repair follows the detailed route, so it starts only on setup met
-# within 1% of the period at SS and on hold met at FF.
+# No repair follows the detailed route, so it starts only with no track
+# over the adjusted capacity, setup met within 1% of the period at SS and
+# hold met at FF.
+if {$overflow || $short_edges} {
+    flow_fail "global route leaves an overflow of $overflow tracks and $short_edges edges short of tracks, listed in reports/route_congestion.rpt"
+}
 set setup_floor [expr {-0.01 * [get_property [get_clocks clk_dsp] period]}]
 set setup_slack [sta::worst_slack -max -scene SS]
 set hold_slack  [sta::worst_slack -min -scene FF]
