@@ -33,12 +33,12 @@ route-lane: $(LANE)/route.odb
 final-lane: $(LANE)/final.odb $(foreach mode,$(LANE_MODES),$(LANE)/reports/final_$(mode)_ends.txt)
 views-lane: $(LANE_VIEWS)/dpd_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dpd_lane_$(corner).lib)
 
-# The router's results depend on its thread count, so these stages run on
-# eight threads whatever THREADS is set to.
+# The router's results may depend on its thread count, so these stages run
+# on eight threads whatever THREADS is set to, on the command line too.
 LANE_PINNED     := $(foreach stage,cts route final,$(LANE)/$(stage).stamp $(LANE)/$(stage).odb) \
                    $(foreach mode,$(LANE_MODES),$(LANE)/reports/final_$(mode)_ends.txt) \
                    $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dpd_lane_$(corner).lib)
-$(LANE_PINNED): private THREADS := 8
+$(LANE_PINNED): private override THREADS := 8
 
 $(LANE)/cts.stamp: $(LANE)/place.odb FORCE
 	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
@@ -102,7 +102,7 @@ final-top: $(TOP)/final.odb
 
 TOP_FIGURES     := $(LANE_FIGURES) flow/dpd_actuator/trunk.tcl
 TOP_PINNED      := $(foreach stage,cts route eco final,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb)
-$(TOP_PINNED): private THREADS := 8
+$(TOP_PINNED): private override THREADS := 8
 
 # The clock stage balances the top's registers into the window of the
 # tile's own registers, which it reads from the tile's final timing.

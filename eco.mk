@@ -87,7 +87,7 @@ $(ECO_TOP)/final.stamp: $(ECO_TOP)/eco_nets.tcl FORCE
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.stamp
 	$(call run_stage,dpd_actuator,capture_clear)
 
-$(ECO_TOP)/final.stamp $(ECO_TOP)/final.odb: private THREADS := 8
+$(ECO_TOP)/final.stamp $(ECO_TOP)/final.odb: private override THREADS := 8
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb
 
