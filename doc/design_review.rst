@@ -14,6 +14,8 @@ and each was shown with a concrete failing case. The fix is
 part of the specification, and the last column names the testbench run or
 flow run that covers it. Testbench runs are named by their ``+test`` value
 (see the testbench README), flow runs by their record under ``runs/``.
+The spare cells and the metal-only ECO had the same kind of review, which
+gave findings DR-16 to DR-22.
 
 ======  =====================================================  ========  ===========================================================  ===========================================
 Id      Failing case                                           Severity  Fix                                                          Covered by
@@ -36,7 +38,7 @@ DR-07   presetn cut a write after the clk_dsp half had done    medium    The out
         it, so the write landed while the master saw no                  the request (interface, section 6)                           in each cycle of a write, read and swap)
         completion
 DR-08   Accesses near reset edges could hang or complete       medium    Windows stated in pclk cycles, apb_pready resets low, an     bench ``reset_dsp``, ``reset_apb`` (access in
-        without effect                                                   access phase is decoded without its setup phase        the   first cycle after each reset)
+        without effect                                                   access phase is decoded without its setup phase              the first cycle after each reset)
 DR-09   With scan_en held in every SDC, no flow stage timed    medium    The flow SDC leaves scan_en and scan_mode free. The func     sign-off in the shift mode at the fast corner;
         or repaired scan chain hold                                      and shift SDCs serve sign-off                                scan shift simulation
 DR-10   A tile of 3,000 um^2 gives a die too short for four    medium    The die stays at least 4 x 42 um plus the pin window tall,   floorplan check in CI
@@ -56,6 +58,36 @@ DR-15   The last gcell over the adjusted capacity (release     medium    The lag
         5 and 4, with no tile pin in it: coefficient wires               gcell, and the route stage stops on any track over the       runs/2026-12-23-reshape
         along the tile row's edge met neighbour nets turning             adjusted capacity (specification 9)
         down into the channel
+DR-16   A spare flop kept by dont_touch stops the clock tree   high      Spare groups hold combinational cells only, and the ECO      clock tree stage and ``make check-scan`` on
+        builder. A free one with its clock tied fails the                needs no register (specification 9.1)                        the base with spares
+        scan checks (no scan flop, on no chain), one made a
+        scan flop before the stitch breaks its chain with a
+        dead clock, and a register used later adds a sink to
+        the clock tree that the ECO must keep
+DR-17   Every sign-off configuration includes the locked       high      The ECO's limits file is locked with the same limits as the  lock check of the ECO's sign-off run
+        limits file of its own name, and only the tile's and             top's (specification 14.4)
+        the top's were locked, so ``dpd_actuator_eco`` failed
+        its lock check and the hand-off top could never be
+        signed off
+DR-18   A 20 um grid over the top region gives about 77        low       40 um at the top with one more group in the register-access  ``make check-utilization``; spare count in
+        groups, 3.6% of the top's own cell area                          window, 20 um in the tile. The utilization start is judged   runs/2026-12-24-spares
+                                                                         at the floorplan, before spares, and the figure with spares
+                                                                         is reported beside it (specification 9.1)
+DR-19   A STATE clear executed after the capture ends, or      low       The interface states that outcome, and that CAPTURE_BUSY     ECO testbench, clear after the end (``make
+        again after presetn cut its transfer, clears that                low marks the end (interface, section 5)                     eco-bench``)
+        completion, so CAPTURE_BUSY and CAPTURE_DONE both
+        read 0. The end-wins rule covers only the same edge
+DR-20   The router's database cannot be read by the open       low       The start is the base's routed top DEF, written after fill,  frozen check of the ECO's sign-off run
+        tools that sign-off runs, which take DEF, so a frozen            so that fill is compared as well (specification 14.4)
+        start given as the database fails the frozen check
+DR-21   With the register change only in a patch in eco/, the  low       The interface describes STATE after the ECO and states that  reading of the interface document against
+        repository would still describe STATE as read-only               the base refuses the write. Only RTL and testbench changes   the ECO testbench
+        and refused on a write, while the hand-off top                   are patches
+        accepts the write
+DR-22   The change lies in the clk_dsp register block and the  low       One spare group inside the register-access window. The       wire lengths in the ECO's run record and
+        capture state. On a 20 um grid a cell can be 14.1 um             capture flops are served by the grid (specification 9.1)     its sign-off timing
+        from every group, so a reach of 10 um cannot be
+        promised
 ======  =====================================================  ========  ===========================================================  ===========================================
 
 2 Second review

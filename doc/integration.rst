@@ -10,12 +10,16 @@ Cretonne-DPD actuator integration
 ==========
 
 The actuator is delivered as a hardened top, ``dpd_actuator``, over eight
-instances of the hardened tile ``dpd_lane``. ``make views`` builds every
-view of both levels from the repository and the installed tools, into
-build/dpd_lane/views and build/dpd_actuator/views, and ``make check-views``
-checks them (``views-lane-all`` and ``views-top`` build one level each).
-The views are listed below, with LEVEL for the level's name. The checks
-are described in the Own sign-off checks notes, section 2.
+instances of the hardened tile ``dpd_lane``. The top that is handed off is
+the top after its metal-only ECO, in which a write to STATE clears
+CAPTURE_DONE (specification, section 14). ``make views`` builds every view
+of both levels from the repository and the installed tools, the tile's from
+its own finished run into build/dpd_lane/views and the top's from the
+ECO's routed database, DEF, GDS and SPEF into build/dpd_actuator_eco/views.
+``make check-views`` checks them (``views-lane-all`` and ``views-top``
+build one level each). The views are listed below, with LEVEL for the
+level's name. The checks are described in the Own sign-off checks notes,
+section 2.
 
 ==================  =======================  ==============  ============================  ============================================
 View                File                     Target          Checked by                    Leaves out
@@ -39,6 +43,12 @@ constraints         LEVEL_func.sdc,          ``views``       ``check-views-sdc``
 bump map            signoff/                 ``bump-map``,   ``check-bumps``,              the chip's bump plan (see below)
                     dpd_actuator_bumps.toml  committed       ``check-views-lef``
 ==================  =======================  ==============  ============================  ============================================
+
+Both levels hold groups of spare cells for later metal-only changes, 12
+groups of 11 cells in each tile and 21 at the top (specification, section
+9.1). The ECO uses nine spare gates of the top. The rest stand in the
+layouts and routed netlists with their inputs tied low and their outputs
+open.
 
 Each timing model is written in a session that loads its corner alone,
 from the functional SDC without set_driving_cell. The fast model then
@@ -122,7 +132,10 @@ repeats it must expect PSLVERR for a repeated SWAP or CAPTURE.
 
 A capture is armed by a write to CAPTURE and ends when STATE.CAPTURE_DONE is
 set, which needs 269 accepted vectors after the arm. Capture memory can be
-read while the stream is frozen.
+read while the stream is frozen. Software clears CAPTURE_DONE without
+arming a capture by a write to STATE with bit 6 set. The outcome where
+that clear meets a capture end or a reset is given in the interface
+document, sections 5 and 6.
 
 4 Enable and broadcast closure
 ==============================

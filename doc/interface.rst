@@ -131,6 +131,11 @@ A transfer ends with PSLVERR, and has no effect, in each of these cases:
   pending set, swap while one is pending or to the active set, arm or
   capture read while a capture is busy).
 
+STATE is not read-only, and while the clk_dsp domain is ready a write to
+it ends with OKAY whatever its data (section 4). The base design, before
+the metal-only ECO of the specification's section 14, refuses every write
+to STATE with PSLVERR.
+
 4 Register map
 ==============
 
@@ -141,8 +146,8 @@ read as zero and are ignored on writes.
 Address                         Register        Domain     Acc   Fields
 ==============================  ==============  =========  ====  =============================================================
 0x0000                          STATUS          pclk       RO    [0] DSP_READY
-0x0004                          STATE           clk_dsp    RO    [1:0] ACTIVE_SET, [2] SWAP_PENDING, [4:3] PENDING_SET,
-                                                                 [5] CAPTURE_BUSY, [6] CAPTURE_DONE
+0x0004                          STATE           clk_dsp    RW    [1:0] ACTIVE_SET, [2] SWAP_PENDING, [4:3] PENDING_SET,
+                                                                 [5] CAPTURE_BUSY, [6] CAPTURE_DONE (write 1 to clear)
 0x0008                          SWAP            clk_dsp    WO    [1:0] target set
 0x000C                          SWAP_VECTOR     clk_dsp    RO    [15:0] first vector on the new set
 0x0010                          CAPTURE         clk_dsp    WO    any write arms a capture
@@ -155,8 +160,12 @@ Coefficient index j is 0 for c0, 1 for c2, 2 for c4, 3 for cg and 4 for cd.
 Indices j of 5 to 7, and taps l at or above TAPS, are not mapped. Sample
 index i is 8 r + k for row r and lane k. Coefficient reads return the fields
 without sign extension. STATE.PENDING_SET reads 0 while no swap is pending.
-A transfer that ends with PSLVERR returns zero read data. STATE.CAPTURE_DONE is set when a capture ends and
-cleared by the next accepted arm or by the clk_dsp reset.
+A transfer that ends with PSLVERR returns zero read data.
+
+STATE.CAPTURE_DONE is set when a capture ends. It is cleared by a write to
+STATE with bit 6 set (a clear), by the next accepted CAPTURE write and by
+the clk_dsp reset. A write to STATE ignores every other bit, so a write
+with bit 6 clear changes nothing. A clear arms no capture.
 
 5 Requests that meet
 ====================
@@ -180,6 +189,12 @@ SWAP while the stream is frozen               Pending until the next advance. SW
 CAPTURE while a capture is busy               Refused with PSLVERR. The running capture is unchanged.
 CAPTURE_IN or CAPTURE_OUT read while busy     Refused with PSLVERR, so an SRAM never sees a read and a
                                               write together.
+STATE clear and capture end at one edge       CAPTURE_DONE is set after that clk_dsp edge. The end
+                                              wins.
+STATE clear after a capture end               CAPTURE_DONE is cleared, and CAPTURE_BUSY and CAPTURE_DONE
+                                              both read 0. CAPTURE_BUSY low shows that the capture has
+                                              ended.
+STATE clear while a capture is busy           No effect. CAPTURE_DONE is already 0, and the end sets it.
 Capture read while the stream is frozen       Served. The SRAM clock gates follow the read, not adv.
 Swap during a capture                         Both proceed. Captured outputs show the swap at SWAP_VECTOR.
 STATE read at a select flip or capture end    Returns the state at the edge at which the clk_dsp side
@@ -189,7 +204,10 @@ rst_dsp_n during a transfer                   See section 6. The transfer ends w
 presetn during a transfer                     See section 6. The transfer has taken effect if the slave had
                                               taken it. A held access phase is decoded again afterwards,
                                               so a write can take effect twice (a repeated SWAP or
-                                              CAPTURE is then refused, and STATE shows the first).
+                                              CAPTURE is then refused, and STATE shows the first). A
+                                              repeated STATE clear ends with OKAY and clears
+                                              CAPTURE_DONE again, which also clears a capture end that
+                                              fell between the two.
 Both resets together                          Each domain resets. The block is ready when STATUS.DSP_READY
                                               reads 1.
 ============================================  ==============================================================
@@ -235,6 +253,10 @@ that is when apb_psel was high at a pclk edge before the third edge after
 presetn fell. The request then stays high for at least one pclk cycle, and
 the clk_dsp side samples it within 3 clk_dsp cycles. Software reads
 STATUS after a reset and repeats what it needs.
+
+CAPTURE_DONE is a clk_dsp register, so rst_dsp_n clears it and presetn
+leaves it. Software that repeats a clear after presetn reads CAPTURE_BUSY
+to learn whether a capture has ended.
 
 6.1 Reset lengths and windows
 -----------------------------

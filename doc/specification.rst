@@ -382,6 +382,106 @@ no track over the adjusted capacity and no edge short of tracks. The spine
 report lists the nets of any gcell over the capacity by kind, driver, sinks
 and the pins nearest to it.
 
+With spares in the spine the top's global route came within a track of
+full at the mouths of the channels between tile columns 0 and 1, where the
+coefficient wires to the west tiles pass along the tile rows while the
+wires of the tile ends turn to their pins, and one to three gcell edges
+there ended a track over the adjusted capacity. The spine's rows within 3
+um of each tile row are therefore kept free of cells at every channel
+mouth, from 3 um inside one tile to 3 um inside the next, so that cells
+there add no pins of their own. The tightest area then fell from 98% to 93%
+of what detailed routing can fill, with no track over the adjusted
+capacity (runs/2026-12-24-spares).
+
+In release 1.1 the tile's own global route left one M2 track over the
+adjusted capacity, where 11 nets met in the middle of the tile. The tile is
+now placed with routability-driven global placement, and its route stage
+stops on any track over the adjusted capacity after repair, as the top's
+does. Both the first global route and the one after repair now leave no
+track over it (runs/2026-12-24-spares).
+
+9.1 Spare cells
+---------------
+
+Both levels hold groups of spare cells, so that a later change of logic can
+be made in metal alone. A group holds the combinational cells listed below,
+all of the main threshold voltage (the kit's LVT cells). Every input is tied
+to the group's own tie-low cell and every output is left open.
+
+==========  =======  =====  ===========
+Cell        Role     Count  Width (um)
+==========  =======  =====  ===========
+TIELOx1     tie      1      0.162
+NAND2x1     nand2    2      0.324
+NOR2x1      nor2     2      0.324
+INVx1       inv      2      0.162
+AOI21x1     aoi21    1      0.432
+OAI21x1     oai21    1      0.432
+XOR2x1      xor2     1      0.648
+BUFx2       buf      1      0.270
+==========  =======  =====  ===========
+
+The eleven cells stand side by side in one row, 3.564 um wide with the tie
+cell (0.962 um^2), and are named ``spare_NN_`` with their role and index
+(``spare_05_nand2_1``). The tie net is ``spare_NN_low``. A group holds no
+flip-flop. A spare flop kept by dont_touch stops the clock tree builder, a
+free one with its clock tied breaks full scan, and a register connected
+later would add a sink to the clock tree that an ECO must keep.
+
+The place stage of each level inserts the groups right after the first
+global placement, while the cells can still make room, and before the scan
+chains are stitched. Every spare cell is FIRM (FIXED in the DEF) and
+dont_touch, so repair and cell removal leave it in place.
+
+The groups stand on a grid found from the core and the rows, not on fixed
+coordinates. For a pitch p the core is cut into ceil(core width / p)
+columns and ceil(core height / p) rows of equal grid cells, so that no grid
+cell is wider or taller than p. A group is placed at the middle of each
+grid cell that falls on a placement row, in the nearest free span of that
+row, and a span more than p / 4 from the middle is not taken. A point on a
+macro, a halo or a blockage gets no group, so the groups follow the
+standard-cell area. The grid of each level is derived in the table below.
+
+=========================  ========================  ========================
+Item                       dpd_lane                  dpd_actuator
+=========================  ========================  ========================
+core                       65.232 x 57.780 um        423.522 x 173.880 um
+pitch                      20 um                     40 um
+grid                       4 x 3                     11 x 5
+grid cell                  16.3 x 19.3 um            38.5 x 34.8 um
+grid points on rows        12                        20 of 55
+groups in the window       0                         1
+groups                     12                        21
+spare cells                132                       231
+spare area                 11.5 um^2                 20.2 um^2
+=========================  ========================  ========================
+
+In the tile no point is more than 8.2 um along the rows and 9.7 um across
+them from a grid point, and each group stands within 5 um of its point. At
+the top the 35 points that get no group fall on the tiles, the SRAMs, their
+halos and the channels. A 20 um grid at the top would have given about 77
+groups, 3.6% of the top's own cell area, so the top takes 40 um and adds
+one group inside the register-access window of ``u_dsp_regs``. A change of
+the register block then finds its gates beside it, while the capture flops
+and the rest of the spine are served by the grid. The top's floorplan keeps
+the west end of the window's middle row free for that group.
+
+At placement the tile's spares are 0.51% of its standard-cell area (2,257.7
+um^2), and the top's 0.84% of its own standard-cell area
+(runs/2026-12-24-spares). The utilization start of
+section 11 (58% in the tile, 52% at the top) is judged at the floorplan,
+before spares exist, and the figure with spares is reported beside it. Over
+the cores of the table above, the spares add 0.3 points of utilization in
+the tile and less than 0.1 point at the top. Spare cells serve only ECOs.
+Every figure of the project's own checks that counts cells, gated flops or
+the SLVT share counts the spares apart and reports both figures.
+
+The floorplan check in CI holds the spares of each placed level: 12 groups
+in the tile and 21 at the top, each group complete, every input on its tie
+net, every output open, every cell FIXED, no spare on a scan chain, and at
+the top one group inside the register-access window. A tile DEF with one
+spare input taken off its tie net is seen to fail it in every CI run.
+
 10 Clock structure and power grid
 =================================
 
@@ -541,7 +641,8 @@ and the tile at 58.5% against 58%.
 The RTL is frozen at commit cdfbf5e, the last commit that changed rtl/,
 with TAPS = 2. The frozen design's sizes and outlines are listed below.
 Later RTL changes need a reason from a report, a review or a failing test,
-given in the commit message.
+given in the commit message. A change of function after the freeze is made
+as a metal-only ECO on the routed base (section 14).
 
 ========================  ==========================================================
 Item                      Value
@@ -555,3 +656,153 @@ top outline               397.818 x 189.000 um (75,188 um^2), 2.10:1, spine 49.6
 top utilization           53.3% of the core at the floorplan, top region 17.3%
 ========================  ==========================================================
 
+14 Metal-only ECO
+=================
+
+14.1 Change
+-----------
+
+The adaptation processor polls STATE.CAPTURE_DONE and must clear it without
+arming a new capture. The change makes STATE writable: a write with bit 6
+set clears CAPTURE_DONE, and a write to STATE is no longer refused. The
+register and the outcome of every request that meets a clear are given in
+the Cretonne-DPD actuator interface document, sections 3 to 6. The change
+is made as a metal-only ECO on the routed top of the base, which is release
+1.1 with spare cells added (section 9.1). The tile is not changed.
+
+14.2 Frozen base and patches
+----------------------------
+
+The RTL, the testbench and the layout scripts of the base stay as they are,
+so that make rebuilds the base layout. The RTL and testbench changes are
+patches in eco/. ``make eco-source`` applies them to a copy in
+build/eco/source, with a design file that names the patched sources.
+``make eco-bench`` runs the testbench on the patched RTL, and ``make
+eco-synth`` synthesizes the patched RTL as the top is synthesized, for the
+equivalence check of the ECO's netlist.
+
+In the patched RTL a clear is an executed write to STATE with bit 6 of its
+data set. The done flop takes its next value as::
+
+    done_next = ~reset & ~arm & (capture_end | (done & ~clear))
+
+so a capture end at the same clk_dsp edge wins over the clear.
+
+14.3 ECO stage
+--------------
+
+``make eco-layout`` runs the ECO stage on the base's finished top, after fill,
+and writes its results to build/dpd_actuator_eco. It adds, removes, moves
+and resizes no cell, and changes only connections, wires and vias.
+
+The nets that the change needs are found by their logic function in the
+base's routed netlist, not by name, because synthesis and repair rename and
+buffer them. The netlist is simulated with 8,192 random patterns from the
+register outputs, with the command address drawn so that every decode of
+its high bits sees both values, and each wanted function is matched against
+every net. Where several nets match, the gate's own output is taken ahead
+of the repair buffers behind it. The nets are listed below.
+
+===================  ============================================================
+Net                  Function
+===================  ============================================================
+address_high_zero    command address [13:3] == 0
+address_state_low    command address [2:0] == 1
+sequence0            state[0] of the register sequence
+sequence1            state[1] of the register sequence
+command_write        write bit of the command register
+data_clear_n         inverted output of command data bit 6
+done_n               input of the done flop's AOI21 that holds the flop (~done)
+error_before         D input of the response error flop
+===================  ============================================================
+
+A write to STATE executes with the sequence in EXECUTE (state 1) and the
+command address 1. The ECO builds the logic below from nine spare gates,
+and then moves two pins: the response error flop's D input onto
+eco_error_next and the done flop's AOI21 input onto eco_done_first.
+
+===========  =====  =========================================================  ================
+Gate         Spare  Inputs                                                     Output
+===========  =====  =========================================================  ================
+not_state    NAND2  address_high_zero, address_state_low                       eco_not_state
+state        INV    eco_not_state                                              eco_state
+error_keep   NAND2  error_before, eco_not_state                                eco_error_keep_n
+error        INV    eco_error_keep_n                                           eco_error_next
+data_idle    NOR2   data_clear_n, sequence1                                    eco_data_idle
+clear_low    NAND2  eco_data_idle, eco_state                                   eco_clear_low_n
+clear_high   NAND2  sequence0, command_write                                   eco_clear_high_n
+done         INV    done_n                                                     eco_done
+done_first   OAI21  eco_clear_high_n (A1), eco_clear_low_n (A2), eco_done (B)  eco_done_first
+===========  =====  =========================================================  ================
+
+With is_state = (address[13:3] == 0) & (address[2:0] == 1), the error
+flop's next value becomes its old next value AND NOT is_state, so the
+clk_dsp side no longer refuses a STATE access. The clear is state[0] &
+~state[1] & write & data[6] & is_state, and the first input of the done
+flop's AOI21 becomes (~done | clear), which gives done_next above.
+
+Each gate is the nearest free spare of its kind to the middle of its pins,
+measured from the drivers of its input nets (for a new net, the spare that
+drives it) and, for the two gates that drive a moved pin, from that pin.
+The gates in use and their tie nets lose dont_touch for the edits, and the
+tie nets get it back. Every net whose pins changed loses its wires and is
+routed again, by an incremental global route and a detailed route. No
+other net is touched.
+
+The stage then stops on any of the following:
+
+* a router violation after the detailed route;
+* any instance added or removed, or changed in master, location or
+  orientation;
+* a placement, supply or routed-wiring fault;
+* a design-rule violation of the whole top in the router's check.
+
+It writes the routed database, DEF, netlist, GDS and SPEF, the wire length
+of every changed net, and the setup and hold slack at SS and FF through
+eco_error_next and eco_done_first.
+
+On the base of release 1.2 the stage took four gates from the group in the
+register-access window (group 20) and five from the nearest grid groups
+(four from group 09 east of the window and one from group 08 west of it).
+The longest new net is 23.2 um (eco_done_first), and the longest net of the
+change 31.8 um (the done flop's inverted output, which now also reaches
+group 08). Through eco_error_next and eco_done_first the worst setup slack
+is +363.7 ps at SS and the worst hold slack +60.8 ps at FF
+(runs/2026-12-24-eco).
+
+14.4 Sign-off configuration
+---------------------------
+
+The ECO'd top has its own sign-off configuration, ``dpd_actuator_eco``. Its
+locked limits are equal to the top's, and it shares every other setting of
+the top (modes, port budgets, crossings, macros, scan, tile power and bump
+map). Its RTL and testbench are the patched copy, so the rtl and bench
+checks run on the patched RTL, and equivalence is proven against the
+patched RTL resynthesized (``make eco-synth``).
+
+Its frozen table starts from the base's finished top DEF, written after
+fill, so that fill is compared as well. It keeps the ports, pins, pin
+order, outline, placement, base layers and clock tree, and compares the
+wires and vias of V6 to M9, which the ECO leaves alone. The ECO changes
+wires and vias of M1 to M6 (V1 to V5), which the table's reason names. Its goals are
+the four listed below.
+
+=================  =====
+Figure             Max
+=================  =====
+cells_added        0
+cells_removed      0
+cells_moved        0
+cells_resized      0
+=================  =====
+
+14.5 Release
+------------
+
+Release 1.2 is the base with spare cells and its ECO. ``make signoff``
+rebuilds both levels to GDS, makes the ECO on the finished base top and
+synthesizes the patched RTL, and writes the views. The sign-off command
+then judges ``dpd_lane``, ``dpd_actuator`` and ``dpd_actuator_eco`` in that
+order, and the project's own checks run on the ECO'd top, with the patched
+RTL, and on the base. The hand-off views of the top are those of the ECO'd
+top.

@@ -60,6 +60,11 @@ dpd_lane, reshaped                  sign-off      +48.7      0           +8.4   
 dpd_actuator, spine 200 rows        global route  +128.9     0           +10.4      0         .      .           2026-12-23-reshape
 dpd_actuator, reshaped              sign-off      +159.6     0           +7.3       0         0      .           2026-12-23-reshape
 release 1.1, both levels            sign-off      +159.6     0           +7.3       0         0      .           2026-12-24-release-1.1
+dpd_lane, spares, routability       sign-off      +48.0      0           +8.5       0         0      2,450       2026-12-24-spares
+dpd_actuator, spares                global route  +97.3      0           +10.4      1         .      .           2026-12-24-spares
+dpd_actuator, window room           global route  .          .           .          3         .      .           2026-12-24-spares
+dpd_actuator, mouth keep-outs       sign-off      +140.6     0           +12.8      0         0      .           2026-12-24-spares
+dpd_actuator_eco, nine spare gates  sign-off      +140.4     0           +12.8      0         0      .           2026-12-24-eco
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

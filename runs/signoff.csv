@@ -2,32 +2,49 @@ name,figure,value
 dpd_actuator,bench_samples_per_cycle,8
 dpd_actuator,bench_steady_end_ns,9394.1
 dpd_actuator,bench_steady_start_ns,2225.2
-dpd_actuator,cell_area_um2,2649.26
+dpd_actuator,cell_area_um2,2726.62
 dpd_actuator,core_area_um2,54888.5
 dpd_actuator,die_area_um2,76241.4
 dpd_actuator,excepted_endpoints,325
 dpd_actuator,exceptions,17
-dpd_actuator,hold_slack_ns,0.007276
+dpd_actuator,hold_slack_ns,0.012819
 dpd_actuator,max_delays_ns,10.8888
 dpd_actuator,period_ns,0.8888
-dpd_actuator,power_mw,102.769
-dpd_actuator,setup_slack_ns,0.159562
+dpd_actuator,power_mw,101.786
+dpd_actuator,setup_slack_ns,0.140547
 dpd_actuator,synth_cells,6640
 dpd_actuator,throughput_gsps,9.0009
-dpd_actuator,timed_endpoints,18926
-dpd_actuator,wire_length_um,451174
+dpd_actuator,timed_endpoints,18928
+dpd_actuator,wire_length_um,455391
+dpd_actuator_eco,bench_samples_per_cycle,8
+dpd_actuator_eco,bench_steady_end_ns,9394.1
+dpd_actuator_eco,bench_steady_start_ns,2225.2
+dpd_actuator_eco,cell_area_um2,2726.62
+dpd_actuator_eco,core_area_um2,54888.5
+dpd_actuator_eco,die_area_um2,76241.4
+dpd_actuator_eco,excepted_endpoints,325
+dpd_actuator_eco,exceptions,17
+dpd_actuator_eco,hold_slack_ns,0.012819
+dpd_actuator_eco,max_delays_ns,10.8888
+dpd_actuator_eco,period_ns,0.8888
+dpd_actuator_eco,power_mw,101.786
+dpd_actuator_eco,setup_slack_ns,0.1404
+dpd_actuator_eco,synth_cells,6688
+dpd_actuator_eco,throughput_gsps,9.0009
+dpd_actuator_eco,timed_endpoints,18928
+dpd_actuator_eco,wire_length_um,455577
 dpd_lane,bench_samples_per_cycle,8
 dpd_lane,bench_steady_end_ns,9394.1
 dpd_lane,bench_steady_start_ns,2225.2
-dpd_lane,cell_area_um2,2432.59
+dpd_lane,cell_area_um2,2449.92
 dpd_lane,core_area_um2,3769.1
 dpd_lane,die_area_um2,4039.48
 dpd_lane,excepted_endpoints,0
 dpd_lane,exceptions,2
-dpd_lane,hold_slack_ns,0.008444
+dpd_lane,hold_slack_ns,0.008468
 dpd_lane,period_ns,0.8888
-dpd_lane,power_mw,8.99508
-dpd_lane,setup_slack_ns,0.048701
+dpd_lane,power_mw,8.85684
+dpd_lane,setup_slack_ns,0.04799
 dpd_lane,synth_cells,15538
 dpd_lane,timed_endpoints,5362
-dpd_lane,wire_length_um,91600
+dpd_lane,wire_length_um,92557.2
