@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 diff --git a/tb/README.rst b/tb/README.rst
-index a56569b..595f938 100644
+index a56569b..1ca6673 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -52,6 +52,17 @@ first checks the reference against every line of the case's four output
@@ -24,7 +24,7 @@ index a56569b..595f938 100644
  The workload run prints FIGURE samples_per_cycle over a window of the
  unbroken stream that leaves out 64 vectors at each end, and the times of the
  window's first and last outputs as FIGURE steady_start_ns and steady_end_ns,
-@@ -61,9 +72,12 @@ which can serve as the window for power.
+@@ -61,9 +72,13 @@ which can serve as the window for power.
  ======
  
  The runs are listed below. Each ends with BENCH PASS or BENCH FAIL and stops
@@ -32,15 +32,16 @@ index a56569b..595f938 100644
 -twelve runs took 4.1 s together in Verilator 5.046 on the build machine, and
 -each passed there and in the four-state simulator.
 +at a watchdog of 200 us of simulated time. Against the RTL at TAPS = 2 with
-+the CAPTURE_DONE clear, the twelve runs took 2.9 s together in Verilator
-+5.046 on the build machine, and each passed there and in the four-state
-+simulator. The apb run, which holds the clear cases, took 1.1 s, and 4.3 s
-+in the split build of the sign-off command. The frozen RTL refuses a write
-+to STATE with PSLVERR, so the apb run fails on it.
++the CAPTURE_DONE clear, the twelve runs took 9.0 s together, one after the
++other, in the split build that the sign-off command makes with Verilator
++5.046 on the build machine. Each passed there and in the four-state
++simulator. The apb run, which holds the clear cases, took 3.7 s of its 10 s
++limit. The frozen RTL refuses a write to STATE with PSLVERR, so the apb run
++fails on it.
  
  ==========================  ==================================================================  ======================
  Run                         Checks                                                              Covers
-@@ -96,11 +110,23 @@ Run                         Checks
+@@ -96,11 +111,23 @@ Run                         Checks
                              an access in the first cycle after it.
  +test=reset_both            Both resets together and in either order at their minimum           Resets together
                              lengths, in mid-traffic and during a read.
@@ -68,7 +69,7 @@ index a56569b..595f938 100644
  +test=gaps +seed=2          As seed 1 with other gaps and sets.                                 Bit-exact with gaps
  +test=random +seed=3        Gaps with random register traffic, swaps and resets of either       Random mix
                              domain.
-@@ -128,8 +154,39 @@ Transfer cut by presetn         Takes effect when the slave took it at an edge b
+@@ -128,8 +155,39 @@ Transfer cut by presetn         Takes effect when the slave took it at an edge b
  apb_pready after presetn falls  May still complete a transfer in the first 3 pclk edges.
  STATUS wait states              No wait state is required only once the slave is idle, so the check
                                  follows idle cycles.

@@ -65,6 +65,7 @@ dpd_actuator, spares                global route  +97.3      0           +10.4  
 dpd_actuator, window room           global route  .          .           .          3         .      .           2026-12-24-spares
 dpd_actuator, mouth keep-outs       sign-off      +140.6     0           +12.8      0         0      .           2026-12-24-spares
 dpd_actuator_eco, nine spare gates  sign-off      +140.4     0           +12.8      0         0      .           2026-12-24-eco
+release 1.2, three configurations   sign-off      +140.4     0           +12.8      0         0      .           2026-12-24-release-1.2
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

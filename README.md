@@ -12,6 +12,15 @@ at two levels: the lane tile `dpd_lane`, placed eight times, and the top
 
 ![Top level after routing](runs/img/dpd_actuator_route.png)
 
+Release 1.2 is commit 17438d9. `make signoff` on a clean clone of it, with
+an empty HOME, beside the locked limits, rebuilt both levels to GDS, made
+the ECO and the views, gave SIGNOFF PASS under `dpd_lane`, `dpd_actuator`
+and `dpd_actuator_eco` in their whole runs and in the release runs
+(`--release`), and passed every own check, in 96 minutes
+(runs/2026-12-24-release-1.2). The drc check of the tile and of the ECO'd
+top passed on two more draws of its windows there, which with the default
+draw cover all 42 of the tile's windows and 269 of the top's 774.
+
 Both levels now hold spare gates, 12 groups in each tile and 21 at the
 top, and the top carries a metal-only ECO made from them: a write to STATE
 with bit 6 set clears CAPTURE_DONE (interface, sections 3 to 6). The base
@@ -45,7 +54,7 @@ used gcell column takes 71.2% of M4. The spine's height rests on a cut of
 1,077 nets at its centre, and its widest span now cuts 1,143. The ECO's
 nets are found by simulation on random patterns, and only sign-off's
 equivalence checks prove the result. The drc check judges sampled windows
-only.
+only, so 505 of the top's 774 windows have not been run through the deck.
 
 ## Targets
 
@@ -82,7 +91,7 @@ under `runs/`, and `runs/runs.rst` holds their table.
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds, frozen and patched RTL | `make check-reset` |
 | Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps, flat; in_valid and tx_on into the adv copies +226.4 ps | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of the tile and the ECO'd top | all built; every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS under `dpd_lane`, `dpd_actuator` and `dpd_actuator_eco` | SIGNOFF PASS at all three | runs/signoff.csv, runs/2026-12-24-spares, runs/2026-12-24-eco |
+| Sign-off | SIGNOFF PASS under `dpd_lane`, `dpd_actuator` and `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and with --release | runs/signoff.csv, runs/2026-12-24-release-1.2 |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at two memory taps (8,553 at one tap), and the top's own logic to
