@@ -7,6 +7,7 @@
 # so a run restarts from the first stage whose inputs differ.
 
 include tools/tools.mk
+include grades.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -49,7 +50,7 @@ SS_LIBS        := $(foreach vt,LVT SLVT, \
 # to the target, and leaves an unchanged stamp untouched.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@{ md5sum $(1); echo '$(2)'; echo '$(GRADE_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -72,8 +73,9 @@ endef
 # needs from the RTL folder. An edit elsewhere then reruns synthesis only,
 # as an unchanged netlist leaves the later stages alone.
 FLOW_COMMON    := $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl reports.tcl spine.tcl)
-PLACE_COMMON   := flow/common/spares.tcl flow/common/figures.tcl
+PLACE_COMMON   := flow/common/spares.tcl flow/common/figures.tcl flow/common/threshold.tcl
 RTL_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
+TOP_RTL_FILES   = $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 TAPS_PARAMETER := $(if $(TAPS),TAPS=$(TAPS))
 SIGNOFF_SDC    := /opt/signoff/sdc.tcl
 
@@ -81,7 +83,7 @@ SIGNOFF_SDC    := /opt/signoff/sdc.tcl
 # dpd_lane
 # ---------------------------------------------------------------------------
 
-LANE       ?= $(BUILD)/dpd_lane
+LANE       ?= $(BUILD)/dpd_lane$(GRADE_SUFFIX)
 LANE_SDC   := constraints/dpd_lane/flow.sdc
 LANE_SETUP := $(FLOW_COMMON) flow/dpd_lane/setup.tcl $(LANE_SDC) $(SIGNOFF_SDC)
 
@@ -107,8 +109,8 @@ $(LANE)/synth.v: $(LANE)/synth.stamp
 	echo "[dpd_lane] synthesis done in $$(( $$(date +%s) - start )) s"
 	@$(SYNTH_SUMMARY) $(LANE)/logs/synth.log
 
-$(LANE)/floorplan.stamp: $(LANE)/synth.v FORCE
-	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+$(LANE)/floorplan.stamp: $(LANE)/synth.v $(LANE_REFERENCE) FORCE
+	$(call stamp,$< $(LANE_SETUP) $(LANE_REFERENCE) flow/common/reference.tcl flow/dpd_lane/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
 	$(call run_stage,dpd_lane,floorplan)
@@ -149,12 +151,12 @@ equiv-lane: $(LANE)/place.odb
 # The layout stages read the routed tile's views, SS for setup and FF for
 # hold.
 
-TOP        ?= $(BUILD)/dpd_actuator
+TOP        ?= $(BUILD)/dpd_actuator$(GRADE_SUFFIX)
 
 # The top after its metal-only ECO, and the finished top whose views are
 # handed off and which the own checks read.
 ECO_TOP    ?= $(BUILD)/dpd_actuator_eco
-HANDOFF    ?= $(ECO_TOP)
+HANDOFF    ?= $(TOP_HANDOFF)
 TOP_SDC    := constraints/dpd_actuator/flow.sdc
 SRAM_LIB   := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 TILE_SYNTH := $(LANE)/dpd_lane_SS.lib
@@ -173,14 +175,14 @@ export FLOW_TILE := $(LANE)/views
 
 $(TILE_SYNTH): $(LANE)/place.odb
 
-$(TOP)/synth.stamp: $(TILE_SYNTH) FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) $(SIGNOFF_SDC) $(TILE_SYNTH),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SRAM_LIB) $(SYNTH_VERSION))
+$(TOP)/synth.stamp: $(TILE_SYNTH) $(TOP_RTL_INPUTS) FORCE
+	$(call stamp,$(TOP_RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) $(SIGNOFF_SDC) $(TILE_SYNTH),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SRAM_LIB) $(SYNTH_VERSION))
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/logs
 	@echo "[dpd_actuator] synthesis $(TAPS_PARAMETER)"
 	@start=$$(date +%s); \
-	SYNTH_TOP=dpd_actuator SYNTH_RTL=$(RTL_DIR)/dpd_actuator.sv SYNTH_RTL_DIR=$(RTL_DIR) \
+	SYNTH_TOP=dpd_actuator SYNTH_RTL=$(TOP_RTL_DIR)/dpd_actuator.sv SYNTH_RTL_DIR=$(TOP_RTL_DIR) \
 	SYNTH_PARAMETERS="$(TAPS_PARAMETER)" SYNTH_BLACKBOXES=dpd_lane \
 	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(TILE_SYNTH) $(SRAM_LIB)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP)/reports \
@@ -189,8 +191,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	echo "[dpd_actuator] synthesis done in $$(( $$(date +%s) - start )) s"
 	@$(SYNTH_SUMMARY) $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE_VIEWS) FORCE
-	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/spine_cut.tcl flow/common/spares.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE_VIEWS) $(TOP_REFERENCE) FORCE
+	$(call stamp,$< $(TOP_SETUP) $(TOP_REFERENCE) flow/common/reference.tcl flow/dpd_actuator/spine_cut.tcl flow/common/spares.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_stage,dpd_actuator,floorplan)
@@ -212,6 +214,18 @@ $(TOP)/groute.stamp: $(TOP)/place.odb FORCE
 
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(call run_stage,dpd_actuator,groute)
+
+# The 1.2 GHz grade reads its die, rows, tracks and pins from the 1.125 GHz
+# part's floorplans (grades.mk), which a make call of that grade brings up
+# to date.
+ifneq ($(LANE_REFERENCE),)
+$(LANE_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE=1125 floorplan-lane
+endif
+ifneq ($(TOP_REFERENCE),)
+$(TOP_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory GRADE=1125 floorplan-top
+endif
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules

@@ -6,7 +6,7 @@
 # netlist, DEF or parasitics file fails its check. The top is read from its
 # final files once they exist, and from its placed ones before that.
 
-CHECKS        := $(BUILD)/checks
+CHECKS        := $(BUILD)/checks$(GRADE_SUFFIX)
 LANE_NETLIST  := $(LANE)/final.v
 TOP_NETLIST    = $(firstword $(wildcard $(HANDOFF)/final.v) $(TOP)/place.v)
 
@@ -69,6 +69,8 @@ check-slvt:
 SRAM_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 LANE_LAYOUT    = $(firstword $(wildcard $(LANE)/final.def) $(LANE)/place.def)
 TOP_LAYOUT     = $(firstword $(wildcard $(HANDOFF)/final.def) $(TOP)/place.def)
+# A grade whose outline is fixed holds its start to a band (grades.mk).
+UTILIZATION_BAND = $(if $(START_BAND),--band $(START_BAND))
 TOP_ROUTE_LOGS = $(TOP)/logs/route.log $(TOP)/logs/eco.log $(if $(filter $(ECO_TOP),$(HANDOFF)),$(ECO_TOP)/logs/capture_clear.log)
 
 .PHONY: check-utilization check-utilization-lane check-utilization-top
@@ -76,12 +78,56 @@ check-utilization: check-utilization-lane check-utilization-top
 
 check-utilization-lane:
 	$(call own_check,utilization_lane,python3 scripts/utilization.py --floorplan $(LANE)/floorplan.def \
-	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(LANE)/logs/route.log)
+	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(LANE)/logs/route.log $(UTILIZATION_BAND))
 
 check-utilization-top:
 	$(call own_check,utilization_top,python3 scripts/utilization.py --floorplan $(TOP)/floorplan.def \
 	    --def $(TOP_LAYOUT) $(CELL_LEFS) --lef $(SRAM_LEF) --lef $(LANE)/views/dpd_lane.lef \
-	    $(addprefix --route-log ,$(TOP_ROUTE_LOGS)))
+	    $(addprefix --route-log ,$(TOP_ROUTE_LOGS)) $(UTILIZATION_BAND))
+
+# ---------------------------------------------------------------------------
+# Drop-in
+# ---------------------------------------------------------------------------
+
+# A speed grade that drops in for the 1.125 GHz part (make GRADE=1200
+# check-dropin) must match it where the chip sees it: the tile's and the
+# top's die, rows, tracks and pins (pin nets aside), the top's tile and
+# SRAM places and orientations, its supply grid wire by wire, and both
+# abstracts' size and pins. The 1.125 GHz files are those of the same
+# build, whose finished DEFs are held to release 1.2's checksums in the run
+# records. The bump map is the committed one, which check-bumps holds to
+# each top's M9 straps.
+DROPIN       := python3 scripts/compare_dropin.py
+DROPIN_LANE  := $(BUILD)/dpd_lane
+DROPIN_TOP   := $(BUILD)/dpd_actuator_eco
+
+.PHONY: check-dropin check-dropin-lane-floorplan check-dropin-fail
+check-dropin: check-dropin-lane-floorplan
+	@test -n "$(GRADE_SUFFIX)" || { echo "check-dropin: run it with GRADE=1200"; exit 1; }
+	$(call own_check,dropin_lane_def,$(DROPIN) def $(DROPIN_LANE)/final.def $(LANE)/final.def)
+	$(call own_check,dropin_lane_lef,$(DROPIN) lef $(DROPIN_LANE)/views/dpd_lane.lef $(LANE)/views/dpd_lane.lef --macro dpd_lane)
+	$(call own_check,dropin_top_def,$(DROPIN) def $(DROPIN_TOP)/final.def $(HANDOFF)/final.def \
+	    --macro dpd_lane --macro fakeram_256x64)
+	$(call own_check,dropin_top_grid,$(DROPIN) grid $(DROPIN_TOP)/final.def $(HANDOFF)/final.def)
+	$(call own_check,dropin_top_lef,$(DROPIN) lef $(DROPIN_TOP)/views/dpd_actuator.lef $(HANDOFF)/views/dpd_actuator.lef \
+	    --macro dpd_actuator)
+
+check-dropin-lane-floorplan:
+	@test -n "$(GRADE_SUFFIX)" || { echo "check-dropin-lane-floorplan: run it with GRADE=1200"; exit 1; }
+	$(call own_check,dropin_lane_floorplan,$(DROPIN) def $(DROPIN_LANE)/floorplan.def $(LANE)/floorplan.def)
+
+# The 1.125 GHz tile's floorplan against a copy with one pin moved by a
+# track, and against a copy whose die is a site wider.
+check-dropin-fail:
+	@mkdir -p $(BAD)
+	@awk '/^    - adv_in / { moved = 1 } moved && /PLACED|FIXED/ { $$4 = $$4 + 48; moved = 0 } { print }' \
+	    $(DROPIN_LANE)/floorplan.def > $(BAD)/moved_pin.def
+	@! cmp -s $(DROPIN_LANE)/floorplan.def $(BAD)/moved_pin.def
+	$(call expect_fail,dropin_pin,$(DROPIN) def $(DROPIN_LANE)/floorplan.def $(BAD)/moved_pin.def)
+	@grep -q '^fail: PINS:' $(BAD)/dropin_pin.log || { echo "check-dropin-fail: the moved pin was not reported"; exit 1; }
+	@awk '/^DIEAREA / { $$7 = $$7 + 54 } { print }' $(DROPIN_LANE)/floorplan.def > $(BAD)/wide_die.def
+	@! cmp -s $(DROPIN_LANE)/floorplan.def $(BAD)/wide_die.def
+	$(call expect_fail,dropin_die,$(DROPIN) def $(DROPIN_LANE)/floorplan.def $(BAD)/wide_die.def)
 
 # ---------------------------------------------------------------------------
 # Four-state reset check
@@ -160,6 +206,39 @@ check-flat-%: corner = $(word 2,$(subst -, ,$*))
 check-flat-%:
 	$(call own_check,flat_$(mode)_$(corner),FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	    FLAT_SDC=constraints/dpd_actuator/$(mode).sdc $(TOP_FLAT) $(FLAT_RUN))
+
+# The worst setup paths through the hierarchy at SS in each mode, by kind
+# (inside the tiles, from the top's registers into them, out of them, and
+# among the top's), for the run records. FLAT_PATHS_OUT names the folder.
+# Run at another period (CLK_DSP_PERIOD_PS=833.3 on the 1.125 GHz layout),
+# it measures that layout against the other grade. It judges nothing.
+FLAT_PATHS_OUT ?= $(HANDOFF)/reports
+
+.PHONY: flat-paths
+flat-paths: $(foreach mode,func shift,flat-paths-$(mode))
+
+flat-paths-%:
+	@mkdir -p $(FLAT_PATHS_OUT)
+	@echo "[flat paths] $* at SS, clk_dsp $(CLK_DSP_PERIOD_PS) ps, to $(FLAT_PATHS_OUT)/flat_paths_$*_SS.txt"
+	@FLAT_MODE=$* FLAT_CORNER=SS FLAT_SDC=constraints/dpd_actuator/$*.sdc $(TOP_FLAT) FLAT_PATHS=40 \
+	    FLAT_PATHS_REPORT=$(FLAT_PATHS_OUT)/flat_paths_$*_SS.txt $(FLAT_RUN) > $(FLAT_PATHS_OUT)/flat_paths_$*_SS.log 2>&1; \
+	grep "^FIGURE\|^fail\|^CHECK" $(FLAT_PATHS_OUT)/flat_paths_$*_SS.log; \
+	grep -q "^CHECK \(PASS\|FAIL\)$$" $(FLAT_PATHS_OUT)/flat_paths_$*_SS.log && grep -q "^## top_only" $(FLAT_PATHS_OUT)/flat_paths_$*_SS.txt \
+	    || { echo "flat paths: the $* run ended without its figures or paths"; tail -n 20 $(FLAT_PATHS_OUT)/flat_paths_$*_SS.log; exit 1; }
+
+# Flat timing at placement: the tile after its clock stage, placed with its
+# tree but not routed, with the parasitics that placement estimates, inside
+# a routed top (FLAT_PLACED_TOP, by default the 1.125 GHz part's finished
+# top), at SS in func, with the worst paths by kind. A change of the tile is
+# judged here before routing (make GRADE=1200 flat-placed). It judges
+# nothing itself.
+FLAT_PLACED_TOP ?= $(BUILD)/dpd_actuator_eco
+
+.PHONY: flat-placed
+flat-placed: $(LANE)/cts.odb flow/dpd_lane/estimate.tcl
+	$(call run_session,dpd_lane,$(LANE),flow/dpd_lane/estimate.tcl,estimate,)
+	@$(MAKE) --no-print-directory flat-paths-func LANE_NETLIST=$(LANE)/cts.v LANE_SPEF=$(LANE)/cts_estimate.spef \
+	    HANDOFF=$(FLAT_PLACED_TOP) FLAT_PATHS_OUT=$(LANE)/reports/flat_placed
 
 # The tile inside a wrapper whose wires have no length, read under
 # read_spef -path, must pass and give the figures of the tile timed alone.
@@ -263,6 +342,10 @@ check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL) closure-figures-fail check-floor
 	@! cmp -s $(LANE)/logs/route.log $(BAD)/violations_route.log
 	$(call expect_fail,utilization,python3 scripts/utilization.py --floorplan $(BAD)/narrow_floorplan.def \
 	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(BAD)/violations_route.log)
+	$(call expect_fail,utilization_band,python3 scripts/utilization.py --floorplan $(BAD)/narrow_floorplan.def \
+	    --def $(LANE_LAYOUT) $(CELL_LEFS) --route-log $(LANE)/logs/route.log --band 1.0)
+	@grep -q '^fail: .*outside 57.0% to 59.0%' $(BAD)/utilization_band.log \
+	    || { echo "check-scripts-fail: the start outside the band was not reported"; exit 1; }
 	@sed -E "s/if \(rst_dsp\)$$/if (1'b0)/" rtl/top_advance.sv > $(BAD)/top_advance.sv
 	@! cmp -s rtl/top_advance.sv $(BAD)/top_advance.sv
 	$(call reset_list,$(BAD)/reset.f,$(patsubst rtl/top_advance.sv,$(BAD)/top_advance.sv,$(DESIGN_FILES)))

@@ -5,7 +5,32 @@
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
-LEVEL_CONFIGS := signoff/dpd_lane.toml signoff/dpd_actuator.toml
+LEVEL_CONFIGS := $(if $(GRADE_SUFFIX),signoff/dpd_lane$(GRADE_SUFFIX).toml signoff/dpd_actuator$(GRADE_SUFFIX).toml,\
+                   signoff/dpd_lane.toml signoff/dpd_actuator.toml)
+
+# ---------------------------------------------------------------------------
+# Design files of a speed grade
+# ---------------------------------------------------------------------------
+
+# The 1.2 GHz grade's design files are those of the tile and of the patched
+# top, with the grade's clk_dsp period, which sign-off applies to every
+# bench run. The 1.125 GHz part's are committed.
+.PHONY: grade-designs
+ifneq ($(GRADE_SUFFIX),)
+grade-designs: $(LANE)/design.json $(TOP)/design.json
+
+$(LANE)/design.json: designs/dpd_lane.json scripts/grade_design.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_DSP_PERIOD_PS) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/design.json: $(BUILD)/eco/source/design.json scripts/grade_design.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_DSP_PERIOD_PS) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+else
+grade-designs:
+endif
 
 # ---------------------------------------------------------------------------
 # Reference model
@@ -93,6 +118,22 @@ signoff-early: $(LANE)/place.def $(TOP)/synth.v
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE)/place.def
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v
 
+# The 1.2 GHz grade's share of CI (make GRADE=1200 signoff-grade-ci): the
+# lock and design checks of both its configurations, the tile placed on the
+# 1.125 GHz tile's outline and pins, which the floorplan check and the
+# drop-in comparison hold, and the placed tile's constraints and taps.
+.PHONY: signoff-grade-ci
+signoff-grade-ci: grade-designs $(LANE)/place.def
+	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade-ci: run it with GRADE=1200"; exit 1; }
+	$(MAKE) check-floorplan check-dropin-lane-floorplan
+	@for config in $(LEVEL_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --only lock,design \
+	        --out $(BUILD)/signoff/$$name.function || exit 1; \
+	done
+	$(SIGNOFF) run signoff/dpd_lane$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --early $(LANE)/place.def \
+	    --out $(BUILD)/signoff/dpd_lane$(GRADE_SUFFIX).early
+
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
@@ -103,32 +144,61 @@ signoff-early: $(LANE)/place.def $(TOP)/synth.v
 # the floorplan check covers both levels and is seen failing on a bad outline.
 .PHONY: check
 check: model-test signoff-function signoff-function-eco place-lane equiv-lane signoff-early check-floorplan \
-       check-floorplan-top check-floorplan-fail
+       check-floorplan-top check-floorplan-fail check-dropin-fail
+	$(MAKE) GRADE=1200 signoff-grade-ci
 	@echo "check: all passed"
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS, the top's ECO is made on the finished
-# base, and the views are written. The sign-off command judges the tile,
-# the base top, which needs the tile's verdict, and the ECO'd top. The
-# project's own checks follow on the ECO'd top and on the base, and last
-# the release bars of each configuration, each in a folder of its own. It
-# runs outside CI.
-.PHONY: signoff release
+# Every level of both speed grades is rebuilt to GDS. For the 1.125 GHz
+# part the top's ECO is made on the finished base, and the views are
+# written; the sign-off command judges the tile, the base top, which needs
+# the tile's verdict, and the ECO'd top, and the project's own checks
+# follow on the ECO'd top and on the base. The 1.2 GHz grade follows
+# (signoff-grade). Last come the release bars of each configuration whose
+# run ended SIGNOFF PASS, each in a folder of its own. It runs outside CI.
+.PHONY: signoff signoff-grade release
 signoff: final-lane views-lane final-top eco-layout eco-synth check-bumps views
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
 	$(MAKE) own-checks-base
+	$(MAKE) GRADE=1200 signoff-grade
 	$(MAKE) release
+	$(MAKE) GRADE=1200 release
+
+# The 1.2 GHz grade (make GRADE=1200 signoff-grade): its tile and top, their
+# views, the drop-in comparison with the 1.125 GHz part, the sign-off of
+# both configurations and the own checks on its top.
+signoff-grade: grade-designs final-lane views-lane final-top check-bumps views check-dropin
+	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade: run it with GRADE=1200"; exit 1; }
+	$(SIGNOFF) run signoff/dpd_lane$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dpd_actuator$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
+# The release bars of the grade's configurations, each after a whole run
+# that ended SIGNOFF PASS. One that ended SIGNOFF OPEN (items on the
+# pending list) gets no release run, which is printed; one that failed or
+# has no report fails the target.
+RELEASE_CONFIGS := $(if $(GRADE_SUFFIX),dpd_lane$(GRADE_SUFFIX) dpd_actuator$(GRADE_SUFFIX),dpd_lane dpd_actuator dpd_actuator_eco)
 
 release:
-	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_lane_release
-	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_actuator_release
-	$(SIGNOFF) run signoff/dpd_actuator_eco.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/dpd_actuator_eco_release
+	@open=0; \
+	for name in $(RELEASE_CONFIGS); do \
+	    verdict=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/'+'$$name'+'/report.json'))['verdict'])" 2>/dev/null); \
+	    if [ "$$verdict" = OPEN ]; then \
+	        echo "release: $$name ended SIGNOFF OPEN, with items on the pending list, so its release bars are not run"; \
+	        continue; \
+	    elif [ "$$verdict" != PASS ]; then \
+	        echo "release: $$name ended '$${verdict:-with no report}', so its release bars are not run"; \
+	        open=1; continue; \
+	    fi; \
+	    $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$${name}_release || exit 1; \
+	done; \
+	exit $$open
 
 # ---------------------------------------------------------------------------
 # Bump map

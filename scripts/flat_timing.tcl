@@ -216,6 +216,41 @@ if {[llength $warnings]} {
     lappend failures "[llength $warnings] warnings while reading parasitics and constraints"
 }
 
+# Worst paths, on request (FLAT_PATHS, a count, and FLAT_PATHS_REPORT, a
+# file): the worst setup paths inside the blocks, from the top's registers
+# into them, out of them to the top's, and among the top's own, one path to
+# an endpoint, with the full report of the worst of each kind. They are
+# for the run records and judge nothing.
+if {[info exists ::env(FLAT_PATHS)] && $block ne ""} {
+    set inside {}
+    set outside {}
+    foreach register [all_registers] {
+        if {[string match "u_lane*/*" [get_full_name $register]]} {
+            lappend inside $register
+        } else {
+            lappend outside $register
+        }
+    }
+    set report [open $::env(FLAT_PATHS_REPORT) w]
+    puts $report "# worst setup paths at $corner in $mode, clk_dsp period [get_property [get_clocks clk_dsp] period] ps"
+    foreach {kind from to} [list inside_blocks $inside $inside into_blocks $outside $inside \
+                                 out_of_blocks $inside $outside top_only $outside $outside] {
+        set ends [find_timing_paths -path_delay max -from $from -to $to -group_path_count $::env(FLAT_PATHS) \
+                      -endpoint_path_count 1 -sort_by_slack]
+        puts $report "\n## $kind: [llength $ends] paths"
+        foreach end $ends {
+            puts $report [format "%8.1f  %s -> %s" [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+        if {[llength $ends]} {
+            utl::redirectStringBegin
+            report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {fanout cap slew} -digits 1
+            puts $report [utl::redirectStringEnd]
+        }
+    }
+    close $report
+}
+
 # Report
 set label ${design}_${mode}_$corner
 if {$block ne ""} {

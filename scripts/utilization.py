@@ -19,6 +19,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
 parser.add_argument("--def", dest="layout", required=True, help="DEF of a later stage")
 parser.add_argument("--lef", action="append", required=True, help="LEF of cells, macros and blocks")
+parser.add_argument("--band", type=float, default=None,
+                    help="points either side of the planned start outside which the start fails, "
+                         "whatever the routing (a speed grade at a fixed outline)")
 parser.add_argument("--route-log", action="append", default=[],
                     help="log of a routing stage of the level, read for its violations and overflow")
 arguments = parser.parse_args()
@@ -218,6 +221,13 @@ if design != BLOCK:
     print(f"FIGURE utilization_region_with_spares_{design} {figures_with_spares['later'][1]:.2f}")
 
 failed = False
+if arguments.band is not None and abs(start["flow"] - planned) > arguments.band:
+    print(f"fail: {design} starts at {start['flow']:.2f}%, outside {planned - arguments.band:.1f}% to "
+          f"{planned + arguments.band:.1f}%, the band of a netlist that may be taken at this outline")
+    failed = True
+elif arguments.band is not None:
+    print(f"{design} starts at {start['flow']:.2f}%, inside {planned - arguments.band:.1f}% to "
+          f"{planned + arguments.band:.1f}%")
 if start["flow"] < planned - ALLOWANCE:
     print(f"fail: {design} starts at {start['flow']:.2f}%, below {planned - ALLOWANCE:.1f}%, "
           f"so its outline is larger than planned")

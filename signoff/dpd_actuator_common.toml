@@ -1,32 +1,15 @@
 # ---------------------------------------------------------------------------
-# dpd_actuator_common.toml : top-level settings of the base and its ECO
+# dpd_actuator_common.toml : top-level settings of every speed grade
 # ---------------------------------------------------------------------------
 
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/dpd_actuator/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dpd_actuator/shift.sdc"]
+# The modes, the func budget of the scan ports, the tile's views and the
+# tile's power follow the speed grade: signoff/dpd_actuator_grade_1125.toml
+# for the 1.125 GHz part, and signoff/dpd_actuator_1200.toml itself for the
+# 1.2 GHz grade.
 
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
-
-# Scan and test ports take the partition rule, half of the period after the
-# uncertainty on each side.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4309]
-output_ns = [0.0, 0.4309]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4.0
 
 # Clock and reset ports are driven like the others.
 [[timing.port]]
@@ -147,12 +130,6 @@ reason = "the register map ignores the byte offset, and no register field lies i
 [[macro]]
 name = "fakeram_256x64"
 
-[[macro]]
-name = "dpd_lane"
-lef  = "build/dpd_lane/views/dpd_lane.lef"
-gds  = "build/dpd_lane/final.gds"
-lib  = { slow = "build/dpd_lane/views/dpd_lane_SS.lib", typical = "build/dpd_lane/views/dpd_lane_TT.lib", fast = "build/dpd_lane/views/dpd_lane_FF.lib" }
-
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -162,13 +139,3 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# ---------------------------------------------------------------------------
-# Power of the hardened tiles
-# ---------------------------------------------------------------------------
-
-# Each tile draws the power of its own whole run on the sustained workload
-# at the power corner (8.857 mW at SS, runs/2026-12-24-spares), at its M6
-# supply pins.
-[power.macro_mw]
-dpd_lane = 8.857

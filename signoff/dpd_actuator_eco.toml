@@ -5,7 +5,8 @@
 # The top with STATE writes clearing CAPTURE_DONE, made from spare gates on
 # the routed base. Its RTL and testbench are the patched copy that make
 # eco-source writes.
-include = ["signoff/dpd_actuator_eco.limits.toml", "signoff/dpd_actuator_bumps.toml", "signoff/dpd_actuator_common.toml"]
+include = ["signoff/dpd_actuator_eco.limits.toml", "signoff/dpd_actuator_bumps.toml",
+           "signoff/dpd_actuator_grade_1125.toml", "signoff/dpd_actuator_common.toml"]
 design  = "build/eco/source/design.json"
 
 # ---------------------------------------------------------------------------

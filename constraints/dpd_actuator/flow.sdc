@@ -2,7 +2,11 @@
 # flow.sdc : dpd_actuator constraints for implementation, scan free
 # ---------------------------------------------------------------------------
 
-set dsp_period         888.8
+# The period of clk_dsp is the speed grade's: CLK_DSP_PERIOD_PS, which the
+# Makefile's grade settings (grades.mk) give every tool and each sign-off
+# configuration gives its modes. It is 888.8 ps for the 1.125 GHz part,
+# also when the variable is unset, and 833.3 ps for the 1.2 GHz grade.
+set dsp_period         [expr {[info exists ::env(CLK_DSP_PERIOD_PS)] ? $::env(CLK_DSP_PERIOD_PS) : 888.8}]
 set dsp_uncertainty    27.0
 set pclk_period        10000.0
 set pclk_uncertainty   300.0
@@ -120,8 +124,8 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks pclk]
 
 # scan_en and scan_mode change only between scan load and capture, and the
 # tester holds them for a whole shift cycle (10 ns) before the next edge,
-# so their paths get 11 clk_dsp periods (9.78 ns). Hold stays at the
-# launching edge.
+# so their paths get 11 clk_dsp periods (9.78 ns at 1.125 GHz, 9.17 ns at
+# 1.2 GHz). Hold stays at the launching edge.
 set_multicycle_path -setup 11 -from $test_inputs
 set_multicycle_path -hold  10 -from $test_inputs
 

@@ -2,7 +2,11 @@
 # func.sdc : dpd_actuator constraints, functional mode
 # ---------------------------------------------------------------------------
 
-set dsp_period         888.8
+# The period of clk_dsp is the speed grade's: CLK_DSP_PERIOD_PS, which the
+# Makefile's grade settings (grades.mk) give every tool and each sign-off
+# configuration gives its modes. It is 888.8 ps for the 1.125 GHz part,
+# also when the variable is unset, and 833.3 ps for the 1.2 GHz grade.
+set dsp_period         [expr {[info exists ::env(CLK_DSP_PERIOD_PS)] ? $::env(CLK_DSP_PERIOD_PS) : 888.8}]
 set dsp_uncertainty    27.0
 set pclk_period        10000.0
 set pclk_uncertainty   300.0

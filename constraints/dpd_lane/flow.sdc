@@ -2,14 +2,19 @@
 # flow.sdc : dpd_lane constraints for implementation, scan free
 # ---------------------------------------------------------------------------
 
+# The period of clk_dsp is the speed grade's: CLK_DSP_PERIOD_PS, which the
+# Makefile's grade settings (grades.mk) give every tool and each sign-off
+# configuration gives its modes. It is 888.8 ps for the 1.125 GHz part,
+# also when the variable is unset, and 833.3 ps for the 1.2 GHz grade.
+#
 # Every tile port leaves or enters a register, except clk_dsp, adv_in and
 # scan. Each path across the tile edge gets half of what the period leaves
-# after the uncertainty, (888.8 - 27) / 2 = 430.9 ps, on each side. The port
-# delay is the outside half, so the inside half remains for the tile's logic.
-# The same rule holds for adv_in, whose inside half ends at the clock gates'
-# enables.
+# after the uncertainty on each side: (888.8 - 27) / 2 = 430.9 ps at
+# 1.125 GHz, (833.3 - 27) / 2 = 403.15 ps at 1.2 GHz. The port delay is the
+# outside half, so the inside half remains for the tile's logic. The same
+# rule holds for adv_in, whose inside half ends at the clock gates' enables.
 
-set period      888.8
+set period      [expr {[info exists ::env(CLK_DSP_PERIOD_PS)] ? $::env(CLK_DSP_PERIOD_PS) : 888.8}]
 set uncertainty 27.0
 set budget      [expr {($period - $uncertainty) / 2.0}]
 
@@ -51,7 +56,8 @@ set_output_delay {*}$outside -min 0.0     [all_outputs]
 
 # scan_en changes only between scan load and capture, and the tester holds
 # it for a whole shift cycle (10 ns) before the next edge, so its paths get
-# 11 clk_dsp periods (9.78 ns). Hold stays at the launching edge.
+# 11 clk_dsp periods (9.78 ns at 1.125 GHz, 9.17 ns at 1.2 GHz). Hold stays
+# at the launching edge.
 set_multicycle_path -setup 11 -from [get_ports scan_en]
 set_multicycle_path -hold  10 -from [get_ports scan_en]
 

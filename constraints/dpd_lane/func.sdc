@@ -2,14 +2,19 @@
 # func.sdc : dpd_lane constraints, functional mode
 # ---------------------------------------------------------------------------
 
+# The period of clk_dsp is the speed grade's: CLK_DSP_PERIOD_PS, which the
+# Makefile's grade settings (grades.mk) give every tool and each sign-off
+# configuration gives its modes. It is 888.8 ps for the 1.125 GHz part,
+# also when the variable is unset, and 833.3 ps for the 1.2 GHz grade.
+#
 # Every tile port leaves or enters a register, except clk_dsp, adv_in and
 # scan. Each path across the tile edge gets half of what the period leaves
-# after the uncertainty, (888.8 - 27) / 2 = 430.9 ps, on each side. The port
-# delay is the outside half, so the inside half remains for the tile's logic.
-# The same rule holds for adv_in, whose inside half ends at the clock gates'
-# enables.
+# after the uncertainty on each side: (888.8 - 27) / 2 = 430.9 ps at
+# 1.125 GHz, (833.3 - 27) / 2 = 403.15 ps at 1.2 GHz. The port delay is the
+# outside half, so the inside half remains for the tile's logic. The same
+# rule holds for adv_in, whose inside half ends at the clock gates' enables.
 
-set period      888.8
+set period      [expr {[info exists ::env(CLK_DSP_PERIOD_PS)] ? $::env(CLK_DSP_PERIOD_PS) : 888.8}]
 set uncertainty 27.0
 set budget      [expr {($period - $uncertainty) / 2.0}]
 

@@ -7,6 +7,7 @@ source flow/dpd_actuator/setup.tcl
 source flow/common/spine.tcl
 source flow/dpd_actuator/spine_cut.tcl
 source flow/common/spares.tcl
+source flow/common/reference.tcl
 
 read_physical_views
 read_verilog $build_dir/synth.v
@@ -156,6 +157,17 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# A grade that drops in for another must come to that grade's die, since
+# its macros are placed from the same terms (flow/common/reference.tcl).
+set reference [floorplan_reference dpd_actuator]
+if {$reference ne ""} {
+    set solved [lmap value [list $die_width $die_height] { expr {round($value * $dbu)} }]
+    set given  [lmap value [lrange [reference_die $reference] 0 1] { expr {round($value * $dbu)} }]
+    if {$solved ne $given} {
+        flow_fail "the solved die $solved is not the reference die $given"
+    }
+}
 apply_stage_settings
 
 set core_north  [expr {$margin + $core_height}]
@@ -330,8 +342,12 @@ foreach inst [concat $input_srams $output_srams] {
 # on to the farther tiles and those that turn to the pins at the tile
 # ends, and its global route came within a track of full there. Cells in
 # those rows add pins of their own, so the rows within 3 um of a tile row
-# are kept free from 3 um inside one tile to 3 um inside the next.
+# are kept free from 3 um inside one tile to 3 um inside the next. A
+# speed grade may keep them deeper (FLOW_MOUTH_DEPTH, grades.mk).
 set mouth_depth 3.0
+if {[info exists ::env(FLOW_MOUTH_DEPTH)] && $::env(FLOW_MOUTH_DEPTH) ne ""} {
+    set mouth_depth $::env(FLOW_MOUTH_DEPTH)
+}
 set mouth_reach 3.0
 foreach row [list [lrange $lanes 0 3] [lrange $lanes 4 7]] {
     set boxes [lsort -real -index 0 [lmap inst $row {
@@ -369,6 +385,10 @@ proc port_names {patterns} {
 
 set west_channel [expr {$tiles_west - $channel / 2}]
 
+# A grade that drops in for another places its pins as that grade's stand.
+if {$reference ne ""} {
+    read_reference_pins $reference
+} else {
 set_io_pin_constraint -pin_names [port_names {in_data* in_valid tx_on}] \
     -region left:$spine_south-$spine_north
 set_io_pin_constraint -pin_names [port_names {out_data* out_valid}] \
@@ -388,6 +408,7 @@ set_io_pin_constraint -pin_names {scan_en scan_mode scan_in[8] scan_out[8]} \
 place_pin -pin_name clk_dsp   -layer M7 -location [list $west_channel 0] -force_to_die_boundary
 place_pin -pin_name rst_dsp_n -layer M5 -location [list [expr {$west_channel + 2.0}] 0] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+}
 
 # ---------------------------------------------------------------------------
 # Taps

@@ -28,6 +28,52 @@ set density 0.25
 
 global_placement -timing_driven -routability_driven -density $density
 
+# The neighbour nets between tiles (T4 export, lead and lane 0's T3 export)
+# have no budget at the top, since each tile takes half of the period on
+# its side. Timing-driven placement then strings buffers on them, up to six
+# a net, and as the channels hold no cells the chains run down into the
+# spine and back through the channel mouths. With the 1.2 GHz netlist the
+# mouth of columns 0 and 1 came to one track over the adjusted capacity
+# (runs/2026-12-24-grade-1200). Where the speed grade asks for it
+# (FLOW_REBUILD_NEIGHBOURS, grades.mk), those buffers are taken out here,
+# and repair after the incremental placement builds the nets again from
+# the cells' places, for slew, load and length. Other loads of these nets
+# (the top's own logic) stay as they are.
+proc neighbour_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "dpd_lane"} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^nb_(t4_out|lead_out|p2_t3_out)} [[$iterm getMTerm] getName]]} continue
+            set frontier [list [$iterm getNet]]
+            while {[llength $frontier]} {
+                set next {}
+                foreach net $frontier {
+                    if {$net eq "NULL"} continue
+                    foreach load [$net getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        set cell [$load getInst]
+                        if {[[$cell getMaster] getName] eq "dpd_lane"} continue
+                        if {![string match BUF* [[$cell getMaster] getName]] || [string match spare_* [$cell getName]]} continue
+                        lappend found [$cell getName]
+                        lappend next [[$cell findITerm Y] getNet]
+                    }
+                }
+                set frontier $next
+            }
+        }
+    }
+    lsort -unique $found
+}
+if {[info exists ::env(FLOW_REBUILD_NEIGHBOURS)] && $::env(FLOW_REBUILD_NEIGHBOURS) ne ""} {
+    set chained [neighbour_buffers]
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    puts "place: [llength $chained] buffers taken off the neighbour nets, [llength [neighbour_buffers]] left"
+}
+
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 set corners {SS}
 source flow/dpd_lane/setup.tcl
 source flow/common/spine.tcl
+source flow/common/reference.tcl
 
 read_physical_views
 read_verilog $build_dir/synth.v
@@ -123,6 +124,17 @@ set core_width  [expr {$site_width * ceil($core_area / $core_height / $site_widt
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
+# A grade that drops in for another takes that grade's die and core
+# instead (flow/common/reference.tcl); the cells must then fit that core.
+set reference [floorplan_reference dpd_lane]
+if {$reference ne ""} {
+    lassign [reference_die $reference] die_width die_height core_x0 core_y0 core_x1 core_y1
+    if {$core_x0 != $margin || $core_y0 != $margin} {
+        flow_fail "the reference core starts at $core_x0 $core_y0, not at the margin of $margin um"
+    }
+    set core_width  [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -146,6 +158,11 @@ puts [format "floorplan: die area %.1f um2, top about %.1f x %.1f um, %.3f:1, SR
 # lane 7 across the west end. Each bit of an east output faces the same bit
 # of its west partner, so that tiles of one row join straight across the
 # channel.
+
+# A grade that drops in for another places its pins as that grade's stand.
+if {$reference ne ""} {
+    read_reference_pins $reference
+} else {
 
 proc port_names {patterns} {
     lmap port [get_ports -quiet $patterns] { get_full_name $port }
@@ -194,6 +211,8 @@ if {[llength $west]} {
 place_pin -pin_name clk_dsp -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
     -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+}
 
 # ---------------------------------------------------------------------------
 # Taps

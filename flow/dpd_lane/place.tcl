@@ -6,6 +6,7 @@ set corners {SS}
 source flow/dpd_lane/setup.tcl
 source flow/common/spares.tcl
 source flow/common/figures.tcl
+source flow/common/threshold.tcl
 
 read_db $build_dir/pdn.odb
 apply_stage_settings
@@ -54,6 +55,12 @@ check_constraints
 
 estimate_parasitics -placement
 repair_design
+
+# Where the speed grade asks for it (FLOW_SLVT_CONES, grades.mk), SLVT
+# stands only on the cones that need it, for the margin that it gives.
+if {[info exists ::env(FLOW_SLVT_CONES)] && $::env(FLOW_SLVT_CONES) ne ""} {
+    slvt_on_cones $::env(FLOW_SLVT_CONES)
+}
 detailed_placement
 global_connect
 check_placement

@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# grades.mk : settings of each speed grade
+# ---------------------------------------------------------------------------
+
+# The part comes in two speed grades of clk_dsp in func mode, built by the
+# same constraints and stage scripts. Each make call builds one grade,
+# named by GRADE: 'make TARGET' builds the 1.125 GHz part as released, and
+# 'make GRADE=1200 TARGET' the 1.2 GHz grade, in build folders of its own
+# beside it. Every setting that differs between the grades stands here,
+# with its reason, and reaches the tools through the environment.
+
+GRADE ?= 1125
+
+ifeq ($(GRADE),1125)
+
+# The 1.125 GHz part, as released in 1.2: its levels keep their settings
+# and results, and its top is the base that the metal-only ECO starts from.
+CLK_DSP_PERIOD_PS := 888.8
+GRADE_SUFFIX      :=
+# The floorplans are solved from the cells and the measured spine cut
+# (specification, sections 9 and 12).
+LANE_REFERENCE    :=
+TOP_REFERENCE     :=
+# The top's RTL is the frozen RTL. The ECO changes the finished top.
+TOP_RTL_DIR        = $(RTL_DIR)
+TOP_RTL_INPUTS    :=
+TOP_HANDOFF        = $(ECO_TOP)
+# The tile keeps the threshold voltages that synthesis chose.
+LANE_SLVT_CONES   :=
+# The top keeps the buffers that timing-driven placement strings on the
+# tiles' neighbour nets.
+TOP_REBUILD_NEIGHBOURS :=
+# The start utilization follows the release's rule (scripts/utilization.py):
+# no sparser than half a point under the plan, and denser only where the
+# level routes clean.
+START_BAND        :=
+
+else ifeq ($(GRADE),1200)
+
+# The 1.2 GHz grade: 9.6 GS/s at eight samples per clock.
+CLK_DSP_PERIOD_PS := 833.3
+GRADE_SUFFIX      := _1200
+# Drop-in: the die, rows, tracks and pins of each level are those of the
+# 1.125 GHz part's floorplan, read from it rather than solved again, so
+# that outline, pin sides, order and places cannot differ. The top's
+# macros, keep-outs and grid follow from the same die and tile outline.
+LANE_REFERENCE     = $(BUILD)/dpd_lane/floorplan.def
+TOP_REFERENCE      = $(BUILD)/dpd_actuator/floorplan.def
+# The top's RTL is the frozen RTL with the STATE clear folded in (the
+# patched copy that make eco-source writes), since a new layout has no
+# reason to refuse the write. It is built as is, with no ECO after it.
+TOP_RTL_DIR        = $(BUILD)/eco/source/rtl
+TOP_RTL_INPUTS     = $(BUILD)/eco/source/design.json
+TOP_HANDOFF        = $(TOP)
+# Synthesis at 833.3 ps maps 41.5% of the tile's cells to SLVT, against
+# the 32% that the hierarchy may hold. The tile's placement makes them LVT
+# and setup repair gives SLVT back to the cones that need it, for this
+# margin in ps (flow/common/threshold.tcl); the clock stage's repair goes
+# on from there.
+LANE_SLVT_CONES   := 10
+# Timing-driven placement strings buffers on the tiles' neighbour nets,
+# which have no budget at the top, through the spine and back through the
+# channel mouths; with this grade's netlist the mouth of columns 0 and 1
+# came to one track over the adjusted capacity. The top's placement takes
+# those buffers out, and repair builds the nets again
+# (flow/dpd_actuator/place.tcl).
+TOP_REBUILD_NEIGHBOURS := 1
+# The outline is fixed, so a netlist is taken only if its start at the
+# floorplan lies within one point of the plan: 57% to 59% in the tile,
+# 51% to 53% at the top.
+START_BAND        := 1.0
+
+else
+$(error GRADE is 1125 or 1200, not '$(GRADE)')
+endif
+
+GRADE_SETTINGS = GRADE=$(GRADE) CLK_DSP_PERIOD_PS=$(CLK_DSP_PERIOD_PS) SLVT_CONES=$(LANE_SLVT_CONES) REBUILD_NEIGHBOURS=$(TOP_REBUILD_NEIGHBOURS)
+
+export CLK_DSP_PERIOD_PS
+export FLOW_LANE_REFERENCE = $(LANE_REFERENCE)
+export FLOW_TOP_REFERENCE  = $(TOP_REFERENCE)
+export FLOW_SLVT_CONES     = $(LANE_SLVT_CONES)
+export FLOW_REBUILD_NEIGHBOURS = $(TOP_REBUILD_NEIGHBOURS)
