@@ -308,6 +308,17 @@ $(PICTURES)/dpd_actuator_spares.png: $(TOP)/place.odb
 $(PICTURES)/dpd_actuator_eco.png: $(ECO_TOP)/final.odb
 	$(call picture,$(TOP_LEFS),$(ECO_TOP)/final.def,,1000,spare_* u_dsp_regs.* u_capture.done* $(ECO_USED),$(ECO_USED))
 
+# The 1.2 GHz grade's levels after routing, with their SLVT cells marked
+# (make GRADE=1200 pictures-grade).
+.PHONY: pictures-grade
+pictures-grade: $(PICTURES)/dpd_lane$(GRADE_SUFFIX)_slvt.png $(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_slvt.png
+
+$(PICTURES)/dpd_lane$(GRADE_SUFFIX)_slvt.png: $(LANE)/final.odb
+	$(call picture,$(KIT_LEFS),$(LANE)/final.def,,800,master:*_SL)
+
+$(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_slvt.png: $(HANDOFF)/final.odb
+	$(call picture,$(TOP_LEFS),$(HANDOFF)/final.def,,1400,master:*_SL)
+
 # ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------

@@ -144,8 +144,8 @@ define reset_list
 	@printf '%s\n' $(2) $(CELL_MODELS) $(SRAM_MODEL) $(RESET_BENCH) > $(1)
 endef
 
-# The ECO'd top is checked with the patched RTL.
-OWN_DESIGN   ?= $(if $(filter $(ECO_TOP),$(HANDOFF)),$(ECO_DESIGN),design.json)
+# The ECO'd top and the 1.2 GHz top are checked with the patched RTL.
+OWN_DESIGN   ?= $(if $(GRADE_SUFFIX),$(TOP)/design.json,$(if $(filter $(ECO_TOP),$(HANDOFF)),$(ECO_DESIGN),design.json))
 OWN_FILES     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 
 $(CHECKS)/reset/files.f: $(OWN_DESIGN) $(CELL_MODELS) $(SRAM_MODEL) FORCE

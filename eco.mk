@@ -56,7 +56,7 @@ eco-bench: $(ECO)/bench/dpd_tb
 	@failed=0; \
 	for run in $(ECO_BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(ECO)/bench/dpd_tb $$args +period_ns=0.8888 > $(ECO)/run.log 2>&1 \
+	    if $(ECO)/bench/dpd_tb $$args +period_ns=$(CLK_DSP_PERIOD_NS) > $(ECO)/run.log 2>&1 \
 	        && grep -qx 'BENCH PASS' $(ECO)/run.log; then \
 	        echo "pass  $$args"; \
 	    else \

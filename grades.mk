@@ -16,6 +16,7 @@ ifeq ($(GRADE),1125)
 # The 1.125 GHz part, as released in 1.2: its levels keep their settings
 # and results, and its top is the base that the metal-only ECO starts from.
 CLK_DSP_PERIOD_PS := 888.8
+CLK_DSP_PERIOD_NS := 0.8888
 GRADE_SUFFIX      :=
 # The floorplans are solved from the cells and the measured spine cut
 # (specification, sections 9 and 12).
@@ -39,6 +40,7 @@ else ifeq ($(GRADE),1200)
 
 # The 1.2 GHz grade: 9.6 GS/s at eight samples per clock.
 CLK_DSP_PERIOD_PS := 833.3
+CLK_DSP_PERIOD_NS := 0.8333
 GRADE_SUFFIX      := _1200
 # Drop-in: the die, rows, tracks and pins of each level are those of the
 # 1.125 GHz part's floorplan, read from it rather than solved again, so

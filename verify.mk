@@ -71,14 +71,15 @@ $(SIM_DIR)/bench/dpd_tb: $(SRAM_MODEL) design.json $(CELL_MODELS) FORCE
 	    $(DESIGN_FILES) $(CELL_MODELS) $(SRAM_MODEL) $(BENCH_FILES) > $(SIM_DIR)/bench.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/bench.log; exit 1; }
 
-# Every run of design.json, each with the clk_dsp period appended as
-# signoff does it.
+# Every run of design.json, each with the grade's clk_dsp period appended
+# as signoff does it (make GRADE=1200 eco-bench runs the patched bench, the
+# 1.2 GHz top's, at 833.3 ps).
 .PHONY: bench
 bench: $(SIM_DIR)/bench/dpd_tb
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(SIM_DIR)/bench/dpd_tb $$args +period_ns=0.8888 > $(SIM_DIR)/run.log 2>&1 \
+	    if $(SIM_DIR)/bench/dpd_tb $$args +period_ns=$(CLK_DSP_PERIOD_NS) > $(SIM_DIR)/run.log 2>&1 \
 	        && grep -qx 'BENCH PASS' $(SIM_DIR)/run.log; then \
 	        echo "pass  $$args"; \
 	    else \

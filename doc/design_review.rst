@@ -15,7 +15,8 @@ part of the specification, and the last column names the testbench run or
 flow run that covers it. Testbench runs are named by their ``+test`` value
 (see the testbench README), flow runs by their record under ``runs/``.
 The spare cells and the metal-only ECO had the same kind of review, which
-gave findings DR-16 to DR-22.
+gave findings DR-16 to DR-22, and the 1.2 GHz speed grade gave DR-23 to
+DR-25 (section 3).
 
 ======  =====================================================  ========  ===========================================================  ===========================================
 Id      Failing case                                           Severity  Fix                                                          Covered by
@@ -107,4 +108,30 @@ SR-3    A second arm during a capture restarted the row        medium    An arm 
         counters and misaligned input and output rows                    output row is written (specification 6.2)
 SR-4    A swap before the first vector after reset gave        low       SWAP_VECTOR reads 0 when V - 4 points before vector 0        bench ``swap``
         SWAP_VECTOR = 0xFFFC                                             (specification 6.1)
+======  =====================================================  ========  ===========================================================  ===========================================
+
+3 Review of the 1.2 GHz speed grade
+===================================
+
+The plan of the 1.2 GHz grade (specification, section 15) was read against
+the requirements and the locked limits of ``dpd_lane_1200`` and
+``dpd_actuator_1200``. Three findings came of it.
+
+======  =====================================================  ========  ===========================================================  ===========================================
+Id      Failing case                                           Severity  Fix                                                          Covered by
+======  =====================================================  ========  ===========================================================  ===========================================
+DR-23   The period falls by 55.5 ps. The tile alone had        high      Flat timing at SS judges the tile's change. The tile's own   ``make flat-paths`` at 833.3 ps on the
+        +48.0 ps and would miss by 7.5 ps, but flat through              target is at least +20 ps at SS. The worst flat paths at     release layout, ``make GRADE=1200
+        both levels the release had +36.3 ps and would miss              the new period were listed before any change, inside the     flat-placed`` at the tile's clock stage,
+        by 19.2 ps, so a change sized to the tile's own                  tiles and from the top's registers into them                 ``make GRADE=1200 check-flat`` on the
+        report could pass ``dpd_lane_1200`` and fail flat                                                                             routed grade (runs/2026-12-24-grade-1200)
+DR-24   The outline is fixed by the drop-in rule. The tile     medium    The release's synthesis settings with only the period        ``make GRADE=1200 check-utilization``
+        starts at 58.49%, so its cells may grow by 0.87%                 changed; the speed from threshold voltage (SLVT on the       with the start band of one point
+        before the start leaves the 57% to 59% band, and a               cones that need it, same footprint), placement and the       (runs/2026-12-24-grade-1200)
+        synthesis for a shorter period commonly adds more                clock tree. A netlist whose start leaves the band is not
+                                                                         taken
+DR-25   A missed 1.2 GHz grade on the pending list, with one   medium    Pending rows name only the 1.2 GHz configurations, which     the release run of release 1.3 with the
+        ``make signoff`` that stops on it, would leave no                then end SIGNOFF OPEN; the release bars run only for         verdict of each of the five
+        clean verdict, and the README could read as if the               configurations whose run ended SIGNOFF PASS; the README      configurations (runs/2026-12-24-release-1.3)
+        1.125 GHz part were no longer signed off                         gives the verdict of each grade
 ======  =====================================================  ========  ===========================================================  ===========================================

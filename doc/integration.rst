@@ -17,7 +17,9 @@ of both levels from the repository and the installed tools, the tile's from
 its own finished run into build/dpd_lane/views and the top's from the
 ECO's routed database, DEF, GDS and SPEF into build/dpd_actuator_eco/views.
 ``make check-views`` checks them (``views-lane-all`` and ``views-top``
-build one level each). The views are listed below, with LEVEL for the
+build one level each). The 1.2 GHz grade's views come the same way from
+``make GRADE=1200 views`` and ``make GRADE=1200 check-views``, into
+build/dpd_lane_1200/views and build/dpd_actuator_1200/views (section 7). The views are listed below, with LEVEL for the
 level's name. The checks are described in the Own sign-off checks notes,
 section 2.
 
@@ -209,6 +211,26 @@ skew, the capture clock 5 to 39 ps after launch, against the repeaters and
 the tile's input buffers. Its worst margins are 72.7 ps for adv and 58.7 ps
 for the broadcast. Figures of the top rest on flat timing of both
 netlists. The SRAM's typical-only model plays no part in these paths.
+The 1.2 GHz top gives the figures below at 833.3 ps, from ``make GRADE=1200
+closure-figures`` on its routed layout (runs/2026-12-24-grade-1200),
+beside those of release 1.2's ECO'd top at 888.8 ps from the same check
+(runs/2026-12-24-release-1.2). Both paths stay single cycle paths with no
+exception, and their limits are the same: the tiles' own buffers and gate
+setup for adv into the tiles, and the top's repeaters for the broadcast
+and for adv into the top's own gates, where 9 cells take 388.8 ps at 1.2
+GHz against 333.9 ps at 1.125 GHz.
+
+==================================  ==============  ==============
+Worst slack                         1.125 GHz (ps)  1.2 GHz (ps)
+==================================  ==============  ==============
+adv into the tiles, setup           284.0           297.0
+adv into the top's gates, setup     263.4           162.6
+adv, hold                           78.0            69.5
+broadcast, setup                    230.8           186.1
+broadcast, hold                     69.1            49.2
+in_valid and tx_on into the copies  226.4           151.0
+==================================  ==============  ==============
+
 5 Clocks and resets
 ===================
 
@@ -236,3 +258,37 @@ Chain      Path                                   Flip-flops
 0 to 7     scan_in[k], tile k, top share          1,603 or 1,604
 8          scan_in[8], pclk flip-flops            85
 =========  =====================================  ==============
+
+7 Speed grades
+==============
+
+The part comes in two speed grades of clk_dsp, which the chip can take in
+place of each other with no change of its floorplan (specification,
+section 15). The outline, pins, pin order and places, the SRAMs' places,
+the supply grid and the bump map are those of release 1.2 in both, which
+``make GRADE=1200 check-dropin`` holds. The table below gives what
+differs for the chip.
+
+=====================  ==================================  ==================================
+Item                   1.125 GHz part                      1.2 GHz grade
+=====================  ==================================  ==================================
+clk_dsp period         888.8 ps                            833.3 ps
+throughput             9.0 GS/s                            9.6 GS/s
+views                  build/dpd_lane/views,               build/dpd_lane_1200/views,
+                       build/dpd_actuator_eco/views        build/dpd_actuator_1200/views
+constraints            func and shift SDC at 888.8 ps      func SDC at 833.3 ps, shift the same
+power at SS            101.8 mW                            107.2 mW
+drop at SS, VDD / VSS  1.497% / 1.595%                     1.602% / 1.705%
+tile power at SS       8.857 mW                            9.483 mW
+=====================  ==================================  ==================================
+
+Each grade's timing views and written SDCs are its own and must be used
+with its layout. The abstracts are equal in size and pins, but a tile of
+one grade is not a tile of the other, so the two are not mixed in one top.
+Port budgets in ns, pclk, the shift mode, scan chains, resets and the
+register map are the same in both. The 1.2 GHz top accepts the STATE clear
+as the 1.125 GHz top does after its ECO (interface, section 4). Both drops
+are static, on the sustained workload at SS, with the bump map of section
+1, and the top's figures include its eight tiles and seven SRAMs at 3 mW
+each, so they are estimates there. The TT power and drop of section 1 were
+measured for the 1.125 GHz part alone, on an earlier layout.

@@ -806,3 +806,140 @@ then judges ``dpd_lane``, ``dpd_actuator`` and ``dpd_actuator_eco`` in that
 order, and the project's own checks run on the ECO'd top, with the patched
 RTL, and on the base. The hand-off views of the top are those of the ECO'd
 top.
+
+15 Speed grades
+===============
+
+The actuator comes in two speed grades of clk_dsp in the functional mode.
+The 1.2 GHz grade is a layout of its own of both levels that replaces the
+1.125 GHz part without a change of the chip floorplan. The 1.125 GHz part
+stays as released in 1.2.
+
+15.1 The grades
+---------------
+
+Latency is 14 cycles in both grades, and every sample of the testbench
+comes out bit-exact in both. The figures below are sign-off's, at SS on
+the sustained workload, with the run that made them.
+
+==================  ==========================  ==========================
+Item                1.125 GHz part              1.2 GHz grade
+==================  ==========================  ==========================
+clk_dsp period      888.8 ps                    833.3 ps
+throughput          9.0 GS/s, 8 samples/clock   9.6 GS/s, 8 samples/clock
+latency             14 cycles                   14 cycles
+tile power          8.857 mW                    9.483 mW
+top power           101.8 mW                    107.2 mW
+tile drop, VDD/VSS  0.457% / 0.310%             0.452% / 0.390%
+top drop, VDD/VSS   1.497% / 1.595%             1.602% / 1.705%
+configurations      ``dpd_lane``,               ``dpd_lane_1200``,
+                    ``dpd_actuator``,           ``dpd_actuator_1200``
+                    ``dpd_actuator_eco``
+runs                runs/2026-12-24-spares      runs/2026-12-24-grade-1200
+==================  ==========================  ==========================
+
+15.2 What stays
+---------------
+
+Function. The tile is the frozen RTL (section 13). The 1.2 GHz top is the
+frozen RTL with the STATE clear of section 14 folded in, the patched copy
+that ``make eco-source`` writes and that ``dpd_actuator_eco`` signs off,
+built as it is with no ECO after it. The testbench is the locked one with
+the ECO's patch, and sign-off runs it at the grade's period.
+
+Drop-in. The 1.2 GHz levels take the die, the core and every pin of the
+1.125 GHz part's floorplans (flow/common/reference.tcl): the tile reads its
+die and core from that floorplan DEF, the top solves its own from the same
+terms and must come to the same die, and both place their pins as the
+1.125 GHz pins stand. The top then places its tiles and SRAMs, keep-outs,
+taps, grid and spare groups with the scripts of the 1.125 GHz part.
+``make GRADE=1200 check-dropin`` compares the finished levels with the
+1.125 GHz part's: die, rows, tracks and pins of both levels, the tiles' and
+SRAMs' places and orientations, the supply grid wire by wire, and both
+abstracts' size and pins. The bump map is the committed one, which
+``make GRADE=1200 check-bumps`` holds to the 1.2 GHz top's M9 straps.
+
+The 1.125 GHz part. Its settings, scripts and results stay: built from
+the same constraints and scripts with its own grade settings, its finished
+DEFs of the tile, the base top and the ECO'd top come out with the same
+content as release 1.2's (checksums in runs/2026-12-24-release-1.3), so
+that the ECO of section 14 stays metal-only against the released masks.
+
+15.3 What changes
+-----------------
+
+Both grades are built by the same constraints and stage scripts. The
+period of clk_dsp comes from one variable, ``CLK_DSP_PERIOD_PS``, which
+the constraint files read (888.8 ps when it is unset) and which the
+Makefile gives every tool. Each make call builds one grade: ``make
+TARGET`` the 1.125 GHz part, ``make GRADE=1200 TARGET`` the 1.2 GHz grade,
+in build folders of its own (build/dpd_lane_1200, build/dpd_actuator_1200,
+build/checks_1200). Every setting that differs between the grades stands in
+grades.mk with its reason, and they are the ones below.
+
+========================  ===============  ======================================================
+Setting                   1.2 GHz grade    Reason
+========================  ===============  ======================================================
+CLK_DSP_PERIOD_PS         833.3            the grade
+floorplan reference       1.125 GHz DEFs   drop-in: same die, core and pins (15.2)
+top RTL                   patched copy     a new layout has no reason to refuse the STATE write
+SLVT on cones             margin 10 ps     synthesis at 833.3 ps maps 41.5% of the tile's cells
+                                           to SLVT, against 32% for the hierarchy (15.4)
+neighbour buffers         rebuilt          one track over at a channel mouth (15.5)
+start band                one point        the outline is fixed: 57% to 59%, 51% to 53%
+========================  ===============  ======================================================
+
+Synthesis keeps the release's settings, with only the period changed.
+
+15.4 SLVT on the cones that need it
+-----------------------------------
+
+Synthesized for 833.3 ps, the tile grows by 52 cells and 9.3 um^2 of cell
+area (15,590 cells, 2,102.7 um^2), and starts at 58.74% of its core, inside
+the band, but 41.5% of its placed cells are SLVT. An SLVT cell has the
+footprint of its LVT twin, so its threshold can be chosen again after
+placement at no cost in area (flow/common/threshold.tcl). After the
+placement's repair every SLVT cell but the spares becomes LVT, and then,
+round by round, each path that misses a setup margin of 10 ps gets SLVT on
+its slowest cells, the fewest whose gain, taken as a quarter of each cell's
+delay, covers its miss. In the tile this ended after 12 rounds with 10.9%
+of the cells SLVT (runs/img/dpd_lane_1200_slvt.png). The clock stage's
+and the route stage's repairs go on from there as in the 1.125 GHz part,
+and the routed tile has 19.5% SLVT. On its worst path, from a T5 register
+through a NAND2, a buffer, an AND2 and a Booth select AO32 into a column
+of full adders to a T6 register, the AND2 and the seven adders are SLVT,
+and the registers, the NAND2, the buffer and the select LVT
+(runs/2026-12-24-grade-1200).
+
+15.5 Neighbour nets
+-------------------
+
+The tiles' neighbour nets (T4 export, lead and lane 0's T3 export) have
+no budget at the top, since each tile takes half of what the period leaves
+on its side. Timing-driven placement strings up to six buffers on each of
+them, 885 on 576 nets, and since the channels hold no cells the chains run
+down into the spine and back up through the channel mouths. With the 1.2
+GHz top's netlist the mouth between columns 0 and 1 came to one track over
+the adjusted capacity. In the 1.2 GHz grade the top's placement takes those
+buffers out after its first global placement, and repair after the
+incremental placement builds the nets again from the cells' places, for
+slew, load and length. The global route then has no track over the
+adjusted capacity (runs/2026-12-24-grade-1200).
+
+15.6 Sign-off
+-------------
+
+``dpd_lane_1200`` and ``dpd_actuator_1200`` include their locked limits,
+equal to the 1.125 GHz levels' but for the clk_dsp period (0.8333 ns) and a
+throughput goal of at least 9.6 GS/s at the top. Their modes give the
+constraints ``CLK_DSP_PERIOD_PS = 833.3``, their port budgets follow the
+period ((833.3 - 27) / 2 = 403.15 ps across a tile edge), and their design
+files are written by ``make GRADE=1200 grade-designs`` with the grade's
+period. The top's tile entry names the 1.2 GHz tile's views and its own
+sign-off report. ``make signoff`` builds and signs off all five
+configurations, the own checks run on the 1.2 GHz top as on the ECO'd
+1.125 GHz top, and the release bars run for each configuration whose run
+ended SIGNOFF PASS. The verdicts are per grade: an item of the 1.2 GHz
+grade left open stands in tb/pending under its configurations' names
+alone, which then end SIGNOFF OPEN, and the 1.125 GHz part stays signed
+off.

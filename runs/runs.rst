@@ -66,6 +66,14 @@ dpd_actuator, window room           global route  .          .           .      
 dpd_actuator, mouth keep-outs       sign-off      +140.6     0           +12.8      0         0      .           2026-12-24-spares
 dpd_actuator_eco, nine spare gates  sign-off      +140.4     0           +12.8      0         0      .           2026-12-24-eco
 release 1.2, three configurations   sign-off      +140.4     0           +12.8      0         0      .           2026-12-24-release-1.2
+release 1.2 at 833.3 ps, flat       flat timing   -19.2      -5,866.5    .          .         .      .           2026-12-24-grade-1200
+dpd_lane_1200, SLVT as synthesized  placement     +9.3       0           -10.6      .         .      2,277       2026-12-24-grade-1200
+dpd_lane_1200, threshold repair     route         +39.5      0           .          0         .      .           2026-12-24-grade-1200
+dpd_lane_1200, -few_cells swaps     global route  -26.4      .           .          .         .      .           2026-12-24-grade-1200
+dpd_lane_1200, SLVT on cones        sign-off      +45.8      0           +8.5       0         0      2,458       2026-12-24-grade-1200
+dpd_actuator_1200, 1.125 GHz flow   global route  +31.9      0           .          1         .      .           2026-12-24-grade-1200
+dpd_actuator_1200, keep-outs 5 um   global route  +24.5      0           .          1         .      .           2026-12-24-grade-1200
+dpd_actuator_1200, neighbours       sign-off      +35.1      0           +11.5      0         0      .           2026-12-24-grade-1200
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

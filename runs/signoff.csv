@@ -16,6 +16,23 @@ dpd_actuator,synth_cells,6640
 dpd_actuator,throughput_gsps,9.0009
 dpd_actuator,timed_endpoints,18928
 dpd_actuator,wire_length_um,455391
+dpd_actuator_1200,bench_samples_per_cycle,8
+dpd_actuator_1200,bench_steady_end_ns,8938.1
+dpd_actuator_1200,bench_steady_start_ns,2220.8
+dpd_actuator_1200,cell_area_um2,2741.35
+dpd_actuator_1200,core_area_um2,54888.5
+dpd_actuator_1200,die_area_um2,76241.4
+dpd_actuator_1200,excepted_endpoints,325
+dpd_actuator_1200,exceptions,17
+dpd_actuator_1200,hold_slack_ns,0.011462
+dpd_actuator_1200,max_delays_ns,10.8333
+dpd_actuator_1200,period_ns,0.8333
+dpd_actuator_1200,power_mw,107.173
+dpd_actuator_1200,setup_slack_ns,0.035122
+dpd_actuator_1200,synth_cells,6682
+dpd_actuator_1200,throughput_gsps,9.60038
+dpd_actuator_1200,timed_endpoints,18870
+dpd_actuator_1200,wire_length_um,465166
 dpd_actuator_eco,bench_samples_per_cycle,8
 dpd_actuator_eco,bench_steady_end_ns,9394.1
 dpd_actuator_eco,bench_steady_start_ns,2225.2
@@ -48,3 +65,18 @@ dpd_lane,setup_slack_ns,0.04799
 dpd_lane,synth_cells,15538
 dpd_lane,timed_endpoints,5362
 dpd_lane,wire_length_um,92557.2
+dpd_lane_1200,bench_samples_per_cycle,8
+dpd_lane_1200,bench_steady_end_ns,8938.1
+dpd_lane_1200,bench_steady_start_ns,2220.8
+dpd_lane_1200,cell_area_um2,2458.41
+dpd_lane_1200,core_area_um2,3769.1
+dpd_lane_1200,die_area_um2,4039.48
+dpd_lane_1200,excepted_endpoints,0
+dpd_lane_1200,exceptions,2
+dpd_lane_1200,hold_slack_ns,0.008501
+dpd_lane_1200,period_ns,0.8333
+dpd_lane_1200,power_mw,9.48299
+dpd_lane_1200,setup_slack_ns,0.045844
+dpd_lane_1200,synth_cells,15590
+dpd_lane_1200,timed_endpoints,5362
+dpd_lane_1200,wire_length_um,91932.7

@@ -55,10 +55,10 @@ lib    = { slow = "build/dpd_lane_1200/views/dpd_lane_SS.lib", typical = "build/
 report = "build/signoff/dpd_lane_1200/report.json"
 
 # Each tile draws the power of its own whole run on the sustained workload
-# at the power corner, at its M6 supply pins (the 1.2 GHz tile's figure is
-# set once its run has given it).
+# at the power corner (9.483 mW at SS, runs/2026-12-24-grade-1200), at its
+# M6 supply pins.
 [power.macro_mw]
-dpd_lane = 8.857
+dpd_lane = 9.483
 
 # ---------------------------------------------------------------------------
 # Files

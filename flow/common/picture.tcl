@@ -26,12 +26,15 @@ proc draw {} {
     gui::set_display_controls "Blockages/Placement"      visible false
 
     # Instances whose names match the patterns of PICTURE_GROUPS, one
-    # highlight colour for each pattern. The other cells and the wires are
-    # then left out.
+    # highlight colour for each pattern; a pattern given as master:PATTERN
+    # matches the cell's master instead (master:*_SL for the SLVT cells).
+    # The other cells and the wires are then left out.
     set group 0
     foreach pattern $::env(PICTURE_GROUPS) {
+        set by_master [regsub {^master:} $pattern {} pattern]
         foreach inst [$block getInsts] {
-            if {[string match $pattern [$inst getName]]} {
+            set name [expr {$by_master ? [[$inst getMaster] getName] : [$inst getName]}]
+            if {[string match $pattern $name]} {
                 gui::highlight_inst [$inst getName] $group
             }
         }

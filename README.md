@@ -2,101 +2,112 @@
 
 The actuator applies a generalized-memory-polynomial (GMP) predistortion to
 one transmit chain of a direct-RF transmitter. It takes eight complex 12-bit
-samples on every clk_dsp cycle at 1.125 GHz (9 GS/s) and returns eight
-complex 14-bit samples per cycle, 14 cycles later. Coefficients are written
-over APB on their own clock, four sets deep, and a swap lands on one vector
-in all eight lanes. Seven 256x64 SRAMs capture 2,048 matching input and
-output samples for the adaptation processor. The block is hardened on ASAP7
-at two levels: the lane tile `dpd_lane`, placed eight times, and the top
-`dpd_actuator`.
+samples on every clk_dsp cycle and returns eight complex 14-bit samples per
+cycle, 14 cycles later. Coefficients are written over APB on their own
+clock, four sets deep, and a swap lands on one vector in all eight lanes.
+Seven 256x64 SRAMs capture 2,048 matching input and output samples for the
+adaptation processor. The block is hardened on ASAP7 at two levels: the
+lane tile `dpd_lane`, placed eight times, and the top `dpd_actuator`.
+
+It comes in two speed grades with the same outline, pins, SRAM places,
+supply grid and bump map, so that either drops into the chip floorplan
+(specification, section 15):
+
+| Grade | clk_dsp | Throughput | Configurations | Verdict |
+|---|---|---|---|---|
+| 1.125 GHz part | 888.8 ps | 9.0 GS/s | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three (release 1.2, runs/2026-12-24-release-1.2) |
+| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both (runs/2026-12-24-grade-1200) |
+
+`make TARGET` builds the 1.125 GHz part and `make GRADE=1200 TARGET` the
+1.2 GHz grade, from the same constraints and scripts, with the settings that
+differ in `grades.mk`. The 1.125 GHz part's finished DEFs rebuild with
+release 1.2's checksums, so its metal-only ECO stays metal-only against the
+released masks.
 
 ![Top level after routing](runs/img/dpd_actuator_route.png)
 
-Release 1.2 is commit 17438d9. `make signoff` on a clean clone of it, with
-an empty HOME, beside the locked limits, rebuilt both levels to GDS, made
-the ECO and the views, gave SIGNOFF PASS under `dpd_lane`, `dpd_actuator`
-and `dpd_actuator_eco` in their whole runs and in the release runs
-(`--release`), and passed every own check, in 96 minutes
-(runs/2026-12-24-release-1.2). The drc check of the tile and of the ECO'd
-top passed on two more draws of its windows there, which with the default
-draw cover all 42 of the tile's windows and 269 of the top's 774.
-
-Both levels now hold spare gates, 12 groups in each tile and 21 at the
-top, and the top carries a metal-only ECO made from them: a write to STATE
-with bit 6 set clears CAPTURE_DONE (interface, sections 3 to 6). The base
-with spares, the tile `dpd_lane` and the top `dpd_actuator`, and the ECO'd
-top `dpd_actuator_eco` each give SIGNOFF PASS in their whole runs, recorded
-in runs/signoff.csv (runs/2026-12-24-spares, runs/2026-12-24-eco). The ECO
-joins nine spare gates with wires and vias only. Sign-off's frozen check
-finds no cell added, removed, moved or resized, and the ECO'd netlist is
-proven equal to the patched RTL resynthesized. The project's own checks
-pass on the ECO'd top (`make own-checks`) and on the base
-(`make own-checks-base`). The hand-off views are those of the ECO'd top
-and of the tile. The list of open items, `tb/pending` (the sign-off command
-reads this one list once the testbench is locked), is empty.
+The 1.125 GHz part holds spare gates, 12 groups in each tile and 21 at the
+top, and its handed-off top carries a metal-only ECO made from them: a
+write to STATE with bit 6 set clears CAPTURE_DONE (interface, sections 3
+to 6). The ECO joins nine spare gates with wires and vias only, and its
+netlist is proven equal to the patched RTL resynthesized
+(runs/2026-12-24-eco). The 1.2 GHz top is built from that patched RTL and
+behaves as the ECO'd top. Its tile keeps SLVT to the cones that need it, 10.9%
+of its cells after placement and 19.5% routed, and its top takes out the
+buffer chains that placement strings on the tiles' neighbour nets, which
+had filled a channel mouth (runs/2026-12-24-grade-1200). The project's own
+checks pass on the ECO'd top and its base (`make own-checks`, `make
+own-checks-base`) and on the 1.2 GHz top (`make GRADE=1200 own-checks`),
+and `make GRADE=1200 check-dropin` finds both 1.2 GHz levels equal to the
+1.125 GHz part in die, rows, tracks, pins, macro places, supply grid and
+abstracts. The list of open items, `tb/pending` (the sign-off command reads
+this one list once the testbench is locked), is empty.
 
 The RTL of the base is frozen at commit cdfbf5e with two memory taps
 (specification, section 13). The ECO's RTL and testbench changes are
 patches in `eco/`, which `make eco-source` applies to a copy, so that make
 still rebuilds the frozen base. Figures of paths through the tiles and
-SRAMs in the top's own sign-off rest on the tile's Liberty views and the
+SRAMs in a top's own sign-off rest on the tile's Liberty views and the
 SRAM's typical-only model, so they are estimates there.
 
-Release 1.1 is commit dd5afd0 (runs/2026-12-24-release-1.1), the first
-with the 2.40:1 outline, and release 1.0 is commit a5bdff1 at 2.10:1
-(runs/2026-12-23-release). Neither has spare cells.
+Release 1.2 is commit 17438d9 (runs/2026-12-24-release-1.2), release 1.1
+commit dd5afd0 (runs/2026-12-24-release-1.1), the first with the 2.40:1
+outline, and release 1.0 commit a5bdff1 at 2.10:1 (runs/2026-12-23-release).
 
-Some weak points remain. The top's global route leaves no track over the
+Some weak points remain. Both tops' global routes leave no track over the
 adjusted capacity only with the spine's rows kept free at the channel
-mouths, and its tightest area reaches 93% of what detailed routing can
-fill. Single gcells beside pins reach full use in the spine, while its most
-used gcell column takes 71.2% of M4. The spine's height rests on a cut of
-1,077 nets at its centre, and its widest span now cuts 1,143. The ECO's
+mouths, and single gcells beside pins reach full use in the spine. The 1.2
+GHz top's spine is fuller: its centre cut is 1,304 nets against 904 at
+1.125 GHz, its widest span cuts 1,284 against the 1,077 the spine was
+sized from, and its most used gcell column takes 78.3% of M4. The ECO's
 nets are found by simulation on random patterns, and only sign-off's
 equivalence checks prove the result. The drc check judges sampled windows
-only, so 505 of the top's 774 windows have not been run through the deck.
+only.
 
 ## Targets
 
 The targets of the requirements are listed below against the latest
-measured figure, with the run or check that made it. Records of the runs are
-under `runs/`, and `runs/runs.rst` holds their table.
+measured figure of each grade, with the run or check that made it. Records
+of the runs are under `runs/`, and `runs/runs.rst` holds their table. The
+1.125 GHz column is release 1.2's layout, which rebuilds unchanged.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 8 samples per clock | 8.000, 9.0009 GS/s | workload run, top sign-off, runs/2026-12-24-spares |
-| Latency | at most 18 cycles, equal for every sample | 14 on every sample of an unbroken stream | testbench workload run |
-| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | sign-off bench and gatesim at every configuration, runs/2026-12-24-spares and runs/2026-12-24-eco |
-| clk_dsp setup at SS (tile) | 888.8 ps, 27 ps uncertainty, 5% OCV | +48.0 ps | tile sign-off, runs/2026-12-24-spares |
-| Hold at FF (tile) | 8 ps uncertainty | +8.5 ps | same run |
-| Setup at SS (top, tile views) | as above, pclk 10 ns | base +140.6 ps, ECO'd top +140.4 ps | top sign-off, runs/2026-12-24-spares and runs/2026-12-24-eco |
-| Hold at FF (top, tile views) | 8 ps uncertainty | base +12.8 ps, ECO'd top +12.8 ps | same runs |
-| Setup and hold, flat through both levels | as above, SS and FF, both modes | setup +36.3 ps at SS, hold +8.5 ps at FF, on the base and the ECO'd top | `make check-flat`, runs/2026-12-24-eco |
-| Clock insertion delay | at most 595 ps through the hierarchy | 442.9 ps, flat at SS with derates | `make check-flat`, same run |
-| Clock skew | at most 100 ps through the hierarchy | 68.7 ps at SS, 38.4 ps at FF, flat with derates | `make check-flat`, same run |
-| Flops behind clock gates | at least 85% | 98.22% through the hierarchy (tile 100%, top 91.69%), the same with spares | `make check-gated`, same run |
-| SLVT cells | at most 32% | 17.09% through the hierarchy (tile 19.37%), 16.96% with spares | `make check-slvt`, same run |
-| Static IR drop at SS | 3% per rail: 1.0% tile, 2.0% top; top at most 1.80% | tile 0.457% (VDD), 0.310% (VSS); top 1.497% (VDD), 1.595% (VSS), the same after the ECO; sums 1.95% and 1.91% | tile and top sign-off, runs/2026-12-24-spares |
-| Power at SS | none, reported | tile 8.857 mW, top 101.8 mW with its tiles and SRAMs | same runs |
-| Tile outline | at most 4,050 um2 | 4,039.5 um2 (67.392 x 59.940 um), 58.49% of the core at the floorplan (58% start), 58.80% with spares | tile sign-off goal, `make check-utilization` |
-| Top outline | at most 76,900 um2 | 76,241 um2, 52.53% of the core at the floorplan (52% start), 52.56% with spares | top sign-off goal, `make check-utilization` |
-| Outline | 2.35:1 to 2.45:1 | 427.842 x 178.200 um, 2.401:1 | `make check-floorplan-top` (in CI), runs/2026-12-24-spares |
-| Spine gcell use | at most 90% in the most used gcell column of each horizontal layer | M2 48.6%, M4 71.2%, M6 64.9%; single gcells up to full | `make spine-top`, runs/2026-12-24-spares |
-| Overflow after global route | 0 tracks over the adjusted capacity, 0 edges short | top: 0 tracks, 0 edges short; tile: 0 tracks on both global routes, 0 edges short | route stage logs, runs/2026-12-24-spares |
-| Channels | at most 12 um | 9.94 um between tiles, 10.2 um to an SRAM column | `make check-floorplan-top` (in CI) |
-| Spare cells | about 12 groups in the tile; about 20 at the top and one in the register-access window; complete, tied, on no chain | 12 groups (132 cells, 0.51% of the tile's cells); 20 and 1 (231 cells, 0.84% of the top's own cells); every group complete, tied, FIXED, on no chain | `make check-floorplan`, `make check-floorplan-top` (in CI), runs/2026-12-24-spares |
-| ECO cells | 0 added, removed, moved or resized | 0, 0, 0, 0; 9 spare gates joined, 20 nets rerouted | `dpd_actuator_eco` goals and frozen check, runs/2026-12-24-eco |
-| ECO function | every case of the interface's STATE clear | every case passes on the patched RTL and the ECO'd netlist; equivalence with the patched RTL resynthesized | patched testbench, equiv and rtl, runs/2026-12-24-eco |
-| Scan | full scan, chains flushed | 9 chains, 12,912 flops, 0 bits wrong on the routed netlists | `make check-scan` |
-| Four-state reset | no unknown control output | 0 unknown, 3 seeds, frozen and patched RTL | `make check-reset` |
-| Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps, flat; in_valid and tx_on into the adv copies +226.4 ps | `make closure-figures`, integration notes section 4 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of the tile and the ECO'd top | all built; every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS under `dpd_lane`, `dpd_actuator` and `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and with --release | runs/signoff.csv, runs/2026-12-24-release-1.2 |
+| Target | Limit | 1.125 GHz part | 1.2 GHz grade | Source |
+|---|---|---|---|---|
+| clk_dsp period | 888.8 ps and 833.3 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; pclk and shift 100 MHz | 888.8 ps | 833.3 ps | sign-off of each configuration |
+| Throughput | 8 samples per clock; 9.6 GS/s for the 1.2 GHz grade | 8.000, 9.0009 GS/s | 8.000, 9.6004 GS/s | workload run, top sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
+| Latency | at most 18 cycles, equal for every sample | 14 on every sample | 14 on every sample | testbench workload run |
+| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | every run passes on RTL and netlists at 833.3 ps | sign-off bench and gatesim of each configuration |
+| Setup at SS, tile | 0; the 1.2 GHz tile at least +20 ps | +48.0 ps | +45.8 ps | tile sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
+| Hold at FF, tile | 0 | +8.5 ps | +8.5 ps | same runs |
+| Setup at SS, top (tile views) | 0 | base +140.6 ps, ECO'd top +140.4 ps | +35.1 ps | top sign-off, runs/2026-12-24-spares, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
+| Hold at FF, top (tile views) | 0 | +12.8 ps | +11.5 ps | same runs |
+| Setup and hold, flat through both levels | no violation, SS and FF, both modes | setup +36.3 ps at SS, hold +8.5 ps at FF | setup +38.2 ps at SS, hold +9.5 ps at FF | `make check-flat`, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
+| Clock insertion delay | at most 595 ps through the hierarchy | 442.9 ps | 448.8 ps | `make check-flat`, flat at SS with derates |
+| Clock skew | at most 100 ps through the hierarchy | 68.7 ps at SS, 38.4 ps at FF | 65.4 ps at SS, 46.7 ps at FF | `make check-flat` |
+| Port budgets | in 356 ps, out 445 ps, APB 4.5 ns | met | met at 833.3 ps | top sign-off sdc and slack checks |
+| Flops behind clock gates | at least 85% | 98.22% through the hierarchy | 98.22% | `make check-gated` |
+| SLVT cells | at most 32% through the hierarchy, spares apart | 17.09% (tile 19.37%) | 17.47% (tile 19.52%, top 3.05%) | `make check-slvt` |
+| Static IR drop at SS | 3% per rail: 1.0% tile, 2.0% top; top aimed at 1.80% | tile 0.457% / 0.310%, top 1.497% / 1.595% (VDD / VSS) | tile 0.452% / 0.390%, top 1.602% / 1.705% | tile and top sign-off |
+| Power at SS | reported | tile 8.857 mW, top 101.8 mW | tile 9.483 mW, top 107.2 mW | same runs; top with its tiles and SRAMs |
+| Start utilization | tile 58%, top 52%; 57% to 59% and 51% to 53% for the 1.2 GHz grade | tile 58.49%, top 52.53% | tile 58.74%, top 52.54% | `make check-utilization` |
+| Tile outline | at most 4,050 um2 | 4,039.5 um2 (67.392 x 59.940 um) | the same | tile sign-off goal, `make GRADE=1200 check-dropin` |
+| Top outline | at most 76,900 um2, 2.35:1 to 2.45:1 | 76,241 um2, 427.842 x 178.200 um, 2.401:1 | the same | top sign-off goal, `make check-floorplan-top` |
+| Outline, pins, SRAMs, grid, bumps of the 1.2 GHz grade | equal to release 1.2's | . | equal | `make GRADE=1200 check-dropin`, `make GRADE=1200 check-bumps` |
+| Spine gcell use | at most 90% in the most used gcell column of each horizontal layer | M2 48.6%, M4 71.2%, M6 64.9% | M2 57.9%, M4 78.3%, M6 68.9% | `make spine-top` |
+| Overflow after global route | 0 tracks over the adjusted capacity, 0 edges short | 0 at both levels | 0 at both levels, first and final routes | route stage logs |
+| Channels | at most 12 um | 9.94 um between tiles, 10.2 um to an SRAM column | the same | `make check-floorplan-top` (in CI) |
+| Spare cells | about 12 groups in the tile; about 20 at the top and one in the register-access window | 12 and 21 groups, complete, tied, FIXED, on no chain | the same | `make check-floorplan`, `make check-floorplan-top` |
+| ECO cells | 0 added, removed, moved or resized | 0, 0, 0, 0; 9 spare gates joined | . (built from the patched RTL) | `dpd_actuator_eco` goals and frozen check |
+| Scan | full scan, chains flushed | 9 chains, 12,912 flops, 0 bits wrong | the same | `make check-scan` |
+| Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | `make check-reset` |
+| Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | `make closure-figures`, integration notes section 4 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
+| Sign-off | SIGNOFF PASS at every configuration | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | runs/signoff.csv |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
-cells at two memory taps (8,553 at one tap), and the top's own logic to
-6,653 cells (runs/2026-12-23-synthesis-taps). Routed, the tile has 18,158
-cells and the top 19,799 of its own, spares apart (runs/2026-12-24-spares).
+cells at 888.8 ps and 15,590 at 833.3 ps, and the top's own logic to 6,655
+and 6,697 (runs/2026-12-23-synthesis-taps, runs/2026-12-24-grade-1200).
+Routed, the tile has 18,158 cells at 1.125 GHz and 18,217 at 1.2 GHz.
 
 ## Use
 
@@ -115,7 +126,13 @@ builds the tile to its views and places the top for it. The top's check
 holds the outline at 2.35:1 to 2.45:1 and the channels at 12 um, and both
 checks hold the spare groups. Each is seen failing in every run on a bad
 input, a taller outline and a spare input taken off its tie net (`make
-check-floorplan-fail`). CI runs it through `.ci/run`.
+check-floorplan-fail`). For the 1.2 GHz grade it runs the lock and design
+checks of `dpd_lane_1200` and `dpd_actuator_1200`, places the tile on the
+1.125 GHz tile's outline and pins, holds it to its floorplan and to the
+1.125 GHz tile's (`make GRADE=1200 check-dropin-lane-floorplan`, with its
+failure tests in `make check-dropin-fail`), and runs the early constraint
+checks of the placed tile (`make GRADE=1200 signoff-grade-ci`). CI runs it
+through `.ci/run`.
 
 The main targets are `make final-lane` and `make views-lane` for the tile,
 `make place-top`, `make cts-top`, `make route-top`, `make eco-top` (hold
@@ -127,9 +144,16 @@ bump-map` for the top's feed points, `make spine-top` for the spine's cut
 and gcell use, `make bench` for the testbench in the simulator, `make
 own-checks` and `make own-checks-base` for the project's own sign-off
 scripts on the ECO'd top and on the base, and `make signoff`, which
-rebuilds every level to GDS, makes the ECO and the views, runs the sign-off
-command under `dpd_lane`, `dpd_actuator` and `dpd_actuator_eco`, those
-scripts, and the release bars of each configuration (`make release`).
+rebuilds every level of both grades to GDS, makes the ECO and the views,
+runs the sign-off command under `dpd_lane`, `dpd_actuator` and
+`dpd_actuator_eco`, those scripts, then the 1.2 GHz grade (`make
+GRADE=1200 signoff-grade`: its views, the drop-in comparison, sign-off
+under `dpd_lane_1200` and `dpd_actuator_1200`, and the own checks on its
+top), and last the release bars of each configuration whose run ended
+SIGNOFF PASS (`make release`, `make GRADE=1200 release`). With `GRADE=1200`
+the level targets build the 1.2 GHz grade (`make GRADE=1200 final-top`,
+`make GRADE=1200 views`), and `make GRADE=1200 flat-placed` times its tile
+after the clock stage inside the 1.125 GHz top.
 
 ## Documents
 
