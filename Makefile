@@ -127,6 +127,8 @@ $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
 $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call run_stage,dpd_lane,place)
 
+$(LANE)/place.def $(LANE)/place.v: $(LANE)/place.odb
+
 $(LANE)/groute.stamp: $(LANE)/place.odb FORCE
 	$(call stamp,$< $(LANE_SETUP) flow/dpd_lane/groute.tcl,$(PNR_VERSION))
 
