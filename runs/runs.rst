@@ -74,6 +74,7 @@ dpd_lane_1200, SLVT on cones        sign-off      +45.8      0           +8.5   
 dpd_actuator_1200, 1.125 GHz flow   global route  +31.9      0           .          1         .      .           2026-12-24-grade-1200
 dpd_actuator_1200, keep-outs 5 um   global route  +24.5      0           .          1         .      .           2026-12-24-grade-1200
 dpd_actuator_1200, neighbours       sign-off      +35.1      0           +11.5      0         0      .           2026-12-24-grade-1200
+release 1.3, five configurations    sign-off      +35.1      0           +11.5      0         0      .           2026-12-24-release-1.3
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

@@ -15,8 +15,20 @@ supply grid and bump map, so that either drops into the chip floorplan
 
 | Grade | clk_dsp | Throughput | Configurations | Verdict |
 |---|---|---|---|---|
-| 1.125 GHz part | 888.8 ps | 9.0 GS/s | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three (release 1.2, runs/2026-12-24-release-1.2) |
-| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both (runs/2026-12-24-grade-1200) |
+| 1.125 GHz part | 888.8 ps | 9.0 GS/s | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
+| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
+
+Release 1.3 is commit a12f753. `make signoff` on a clean clone of it, with
+an empty HOME, beside the locked limits, rebuilt both levels of both grades
+to GDS, made the 1.125 GHz part's ECO and every view, gave SIGNOFF PASS
+under all five configurations in their whole runs and in their release
+runs (`--release`), and passed every own check on the ECO'd top, the base
+and the 1.2 GHz top, in 130 minutes (runs/2026-12-24-release-1.3). The
+1.125 GHz part's finished DEFs came out with release 1.2's checksums. The
+drc check of the 1.2 GHz tile and top passed on two more draws of its
+windows there, which with the default draw cover all 42 of the tile's
+windows and 276 of the top's 774. Nothing is open: both grades are signed
+off, and `tb/pending` is empty.
 
 `make TARGET` builds the 1.125 GHz part and `make GRADE=1200 TARGET` the
 1.2 GHz grade, from the same constraints and scripts, with the settings that
@@ -50,8 +62,8 @@ still rebuilds the frozen base. Figures of paths through the tiles and
 SRAMs in a top's own sign-off rest on the tile's Liberty views and the
 SRAM's typical-only model, so they are estimates there.
 
-Release 1.2 is commit 17438d9 (runs/2026-12-24-release-1.2), release 1.1
-commit dd5afd0 (runs/2026-12-24-release-1.1), the first with the 2.40:1
+Earlier releases: release 1.2 is commit 17438d9 (runs/2026-12-24-release-1.2),
+the 1.125 GHz part with spares and its ECO, release 1.1 commit dd5afd0 (runs/2026-12-24-release-1.1), the first with the 2.40:1
 outline, and release 1.0 commit a5bdff1 at 2.10:1 (runs/2026-12-23-release).
 
 Some weak points remain. Both tops' global routes leave no track over the
@@ -62,7 +74,8 @@ GHz top's spine is fuller: its centre cut is 1,304 nets against 904 at
 sized from, and its most used gcell column takes 78.3% of M4. The ECO's
 nets are found by simulation on random patterns, and only sign-off's
 equivalence checks prove the result. The drc check judges sampled windows
-only.
+only: 498 of the 1.2 GHz top's 774 windows and 505 of the ECO'd 1.125
+GHz top's have not been run through the deck.
 
 ## Targets
 
@@ -102,7 +115,7 @@ of the runs are under `runs/`, and `runs/runs.rst` holds their table. The
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | `make check-reset` |
 | Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS at every configuration | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | runs/signoff.csv |
+| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | runs/signoff.csv, runs/2026-12-24-release-1.3 |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at 888.8 ps and 15,590 at 833.3 ps, and the top's own logic to 6,655
