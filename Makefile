@@ -27,7 +27,7 @@ export FLOW_HOME
 
 # DFFHQx4 has no scan twin and DFFASRHQN an asynchronous control, which no
 # scan flop has. The weak xp cells are barred as in the platform.
-DONT_USE       := DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+DONT_USE       := $(strip DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* $(VT_DONT_USE))
 
 # Scan flops come in by the swap after the floorplan, never from synthesis.
 SYNTH_DONT_USE := $(DONT_USE) SDF*_ASAP7_75t_*
@@ -85,7 +85,7 @@ SIGNOFF_SDC    := /opt/signoff/sdc.tcl
 
 LANE       ?= $(BUILD)/dpd_lane$(GRADE_SUFFIX)
 LANE_SDC   := constraints/dpd_lane/flow.sdc
-LANE_SETUP := $(FLOW_COMMON) flow/dpd_lane/setup.tcl $(LANE_SDC) $(SIGNOFF_SDC)
+LANE_SETUP := $(FLOW_COMMON) flow/dpd_lane/setup.tcl $(LANE_SDC) $(LANE_PORT_HOLD) $(SIGNOFF_SDC)
 
 .PHONY: synth-lane floorplan-lane pdn-lane place-lane groute-lane
 synth-lane:     $(LANE)/synth.v
@@ -95,7 +95,7 @@ place-lane:     $(LANE)/place.odb
 groute-lane:    $(LANE)/groute.odb
 
 $(LANE)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(LANE_SDC) $(SIGNOFF_SDC),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(LANE_SDC) $(LANE_PORT_HOLD) $(SIGNOFF_SDC),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SYNTH_VERSION))
 
 $(LANE)/synth.v: $(LANE)/synth.stamp
 	@mkdir -p $(LANE)/logs
@@ -237,7 +237,8 @@ endif
 # edges, macro orientation, scan chains and routing layers, and at the top
 # the outline and the channels. CI checks both levels.
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
-CELL_LEFS       := $(foreach flavour,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+LEF_FLAVOURS    := L SL $(if $(VT_RVT),R)
+CELL_LEFS       := $(foreach flavour,$(LEF_FLAVOURS),--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TOP_PLAN        := --floorplan $(TOP)/floorplan.def --settings flow/dpd_actuator/setup.tcl $(CELL_LEFS) \
                    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/views/dpd_lane.lef
 
@@ -260,7 +261,7 @@ check-floorplan-top: $(TILE_VIEWS) $(TOP)/place.odb
 
 OPENROAD   ?= openroad
 PICTURES   := runs/img
-KIT_LEFS   := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a, \
+KIT_LEFS   := $(foreach lef,asap7_tech_1x_201209 $(foreach flavour,$(LEF_FLAVOURS),asap7sc7p5t_28_$(flavour)_1x_220121a), \
                 $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
 TOP_LEFS   := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/views/dpd_lane.lef
 

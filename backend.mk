@@ -41,20 +41,20 @@ LANE_PINNED     := $(foreach stage,cts route final,$(LANE)/$(stage).stamp $(LANE
 $(LANE_PINNED): private override THREADS := 8
 
 $(LANE)/cts.stamp: $(LANE)/place.odb FORCE
-	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/common/threshold.tcl flow/dpd_lane/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
 
 $(LANE)/cts.odb: $(LANE)/cts.stamp
 	$(call run_stage,dpd_lane,cts)
 
 $(LANE)/route.stamp: $(LANE)/cts.odb FORCE
-	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/route.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/common/threshold.tcl flow/dpd_lane/route.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
 
 $(LANE)/route.odb: $(LANE)/route.stamp
 	$(call run_stage,dpd_lane,route)
 
 # finish.tcl writes final.odb first, then the DEF, netlist, GDS and SPEF.
 $(LANE)/final.stamp: $(LANE)/route.odb FORCE
-	$(call stamp,$< $(LANE_SETUP) $(LANE_FIGURES) flow/dpd_lane/finish.tcl flow/common/gds.py tools/routed_checks.tcl,$(PNR_VERSION) THREADS=$(THREADS))
+	$(call stamp,$< $(LANE)/route.spef $(LANE_SETUP) $(LANE_FIGURES) flow/common/threshold.tcl flow/dpd_lane/finish.tcl flow/common/gds.py tools/routed_checks.tcl,$(PNR_VERSION) THREADS=$(THREADS))
 
 $(LANE)/final.odb: $(LANE)/final.stamp
 	$(call run_stage,dpd_lane,finish)

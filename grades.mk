@@ -72,14 +72,85 @@ TOP_REBUILD_NEIGHBOURS := 1
 # 51% to 53% at the top.
 START_BAND        := 1.0
 
+else ifeq ($(GRADE),lp)
+
+# The low-power revision of the 1.125 GHz part: the same clocks, function,
+# outline, pins, SRAM places, bump map, grid and spares, with less power at
+# SS on the sustained workload (specification, section 16).
+CLK_DSP_PERIOD_PS := 888.8
+CLK_DSP_PERIOD_NS := 0.8888
+GRADE_SUFFIX      := _lp
+# Drop-in, as for the 1.2 GHz grade: die, rows, tracks and pins read from
+# the 1.125 GHz part's floorplans.
+LANE_REFERENCE     = $(BUILD)/dpd_lane/floorplan.def
+TOP_REFERENCE      = $(BUILD)/dpd_actuator/floorplan.def
+# The top's RTL is the frozen RTL with the STATE clear folded in, built as
+# is with no ECO after it.
+TOP_RTL_DIR        = $(BUILD)/eco/source/rtl
+TOP_RTL_INPUTS     = $(BUILD)/eco/source/design.json
+TOP_HANDOFF        = $(TOP)
+LANE_SLVT_CONES   :=
+TOP_REBUILD_NEIGHBOURS := 1
+START_BAND        := 1.0
+# RVT cells join LVT and SLVT in every tool session, so that the threshold
+# stage can put them on paths with wide slack.
+VT_RVT            := 1
+# The tile's thresholds are chosen after the clock stage on propagated
+# clocks and global-route parasitics (flow/common/threshold.tcl): LVT
+# first, SLVT on the cones that miss the setup margin below, RVT where the
+# slack is wide. The margin is 15 ps on global-route parasitics: from
+# there the route stage's repair reached +24 ps on global routes and the
+# routed tile +25 ps, so no loss is added.
+LANE_VT_MARGIN    := 15
+# Later repair changes no threshold, and the route stage may then make at
+# most this many cells SLVT, each counted.
+LANE_SLVT_SWAPS   := 300
+# The tile's minimum input delays in both modes come from the launching
+# side, measured flat at FF on the released layouts, less 15 ps
+# (scripts/port_hold_budgets.sh), in place of 0.
+LANE_PORT_HOLD    := constraints/dpd_lane/port_hold_lp.sdc
+# On the routed tile, with extracted parasitics, cells whose slack stays
+# above this margin in ps go one threshold higher (SLVT to LVT, LVT to
+# RVT). The layouts of the thresholds differ only in the implant.
+LANE_VT_RELAX     := 25
+# Sizing down for power after the threshold stage (flow/common/threshold.tcl,
+# size_down) is left off: its changes of drive moved the global-route
+# estimates of neighbouring nets and the route stage gave SLVT back.
+LANE_SIZE_DOWN    :=
+# The tile's clock tree builds its leaf buffers from BUFx2 to BUFx6f.
+LANE_CLOCK_SMALL  := 1
+# The kit's RVT views of XOR2 and XNOR2 lack the A to Y arcs at FF.
+VT_DONT_USE       := XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+
 else
-$(error GRADE is 1125 or 1200, not '$(GRADE)')
+$(error GRADE is 1125, 1200 or lp, not '$(GRADE)')
 endif
 
-GRADE_SETTINGS = GRADE=$(GRADE) CLK_DSP_PERIOD_PS=$(CLK_DSP_PERIOD_PS) SLVT_CONES=$(LANE_SLVT_CONES) REBUILD_NEIGHBOURS=$(TOP_REBUILD_NEIGHBOURS)
+# Settings of the low-power revision, empty in the released parts.
+VT_RVT            ?=
+VT_DONT_USE       ?=
+LANE_CLOCK_SMALL  ?=
+LANE_PORT_HOLD    ?=
+LANE_VT_RELAX     ?=
+LANE_SIZE_DOWN    ?=
+LANE_VT_MARGIN    ?=
+LANE_SLVT_SWAPS   ?=
+LP_SETTINGS        = $(strip $(if $(VT_RVT),RVT=$(VT_RVT)) $(if $(LANE_VT_MARGIN),VT_MARGIN=$(LANE_VT_MARGIN)) \
+                     $(if $(LANE_SLVT_SWAPS),SLVT_SWAPS=$(LANE_SLVT_SWAPS)) $(if $(LANE_CLOCK_SMALL),CLOCK_SMALL=1) \
+                     $(if $(LANE_PORT_HOLD),PORT_HOLD=$(LANE_PORT_HOLD)) $(if $(LANE_VT_RELAX),VT_RELAX=$(LANE_VT_RELAX)) \
+                     $(if $(LANE_SIZE_DOWN),SIZE_DOWN=1))
+
+GRADE_SETTINGS = GRADE=$(GRADE) CLK_DSP_PERIOD_PS=$(CLK_DSP_PERIOD_PS) SLVT_CONES=$(LANE_SLVT_CONES) REBUILD_NEIGHBOURS=$(TOP_REBUILD_NEIGHBOURS)$(if $(LP_SETTINGS), $(LP_SETTINGS))
 
 export CLK_DSP_PERIOD_PS
 export FLOW_LANE_REFERENCE = $(LANE_REFERENCE)
 export FLOW_TOP_REFERENCE  = $(TOP_REFERENCE)
 export FLOW_SLVT_CONES     = $(LANE_SLVT_CONES)
 export FLOW_REBUILD_NEIGHBOURS = $(TOP_REBUILD_NEIGHBOURS)
+export FLOW_VT_RVT         = $(VT_RVT)
+export FLOW_VT_MARGIN      = $(LANE_VT_MARGIN)
+export FLOW_SLVT_SWAPS     = $(LANE_SLVT_SWAPS)
+export FLOW_CLOCK_SMALL    = $(LANE_CLOCK_SMALL)
+export FLOW_PORT_HOLD_BUDGETS = $(LANE_PORT_HOLD)
+export FLOW_VT_RELAX       = $(LANE_VT_RELAX)
+export FLOW_SIZE_DOWN      = $(LANE_SIZE_DOWN)

@@ -50,6 +50,13 @@ set_input_delay  {*}$outside -min 0.0     $data_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0.0     [all_outputs]
 
+# The low-power revision raises the minimum input delays to what the
+# launching side gives (FLOW_PORT_HOLD_BUDGETS, set by make GRADE=lp and by
+# the dpd_lane_lp modes). Without it they stay 0.
+if {[info exists ::env(FLOW_PORT_HOLD_BUDGETS)] && $::env(FLOW_PORT_HOLD_BUDGETS) ne ""} {
+    source $::env(FLOW_PORT_HOLD_BUDGETS)
+}
+
 # ---------------------------------------------------------------------------
 # Scan enable
 # ---------------------------------------------------------------------------

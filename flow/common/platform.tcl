@@ -27,9 +27,18 @@ set lib_groups {
     SEQ    220123
 }
 
+# The low-power revision adds RVT (FLOW_VT_RVT, grades.mk). The released
+# parts read LVT and SLVT alone, so that no repair can pick an RVT cell.
+set flavours {LVT SLVT}
+set lef_flavours {L SL}
+if {[info exists ::env(FLOW_VT_RVT)] && $::env(FLOW_VT_RVT) ne ""} {
+    lappend flavours RVT
+    lappend lef_flavours R
+}
+
 define_corners {*}$corners
 foreach corner $corners {
-    foreach flavour {LVT SLVT} {
+    foreach flavour $flavours {
         foreach {group date} $lib_groups {
             set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
             read_liberty -corner $corner \
@@ -51,8 +60,9 @@ foreach corner $corners {
 # cells from their database.
 proc read_physical_views {} {
     read_lef $::lef_dir/asap7_tech_1x_201209.lef
-    read_lef $::lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
-    read_lef $::lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+    foreach flavour $::lef_flavours {
+        read_lef $::lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
     foreach lef $::extra_lefs {
         read_lef $lef
     }

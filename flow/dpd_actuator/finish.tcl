@@ -21,6 +21,9 @@ apply_stage_settings
 # its neighbors. Decap cells carry metal that can break spacing to the
 # routed wires.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+if {[info exists ::env(FLOW_VT_RVT)] && $::env(FLOW_VT_RVT) ne ""} {
+    lappend fillers FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
 
 filler_placement $fillers
 global_connect
@@ -70,14 +73,14 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build_dir/fin
 # The tiles come in from their own routed GDS. The kit ships no layout for
 # the SRAM, which is an abstract macro, so its cell stays empty and sign-off
 # reads it as a black box.
-set gds_lefs [list $lef_dir/asap7_tech_1x_201209.lef \
-                   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-                   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-                   $sram_lef \
-                   $tile_dir/dpd_lane.lef]
-set gds_cells [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-                    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
-                    [file dirname $tile_dir]/final.gds]
+set gds_lefs  [list $lef_dir/asap7_tech_1x_201209.lef]
+set gds_cells {}
+foreach flavour $lef_flavours {
+    lappend gds_lefs  $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    lappend gds_cells $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+lappend gds_lefs  $sram_lef $tile_dir/dpd_lane.lef
+lappend gds_cells [file dirname $tile_dir]/final.gds
 
 exec $::env(PYTHON_EXE) flow/common/gds.py \
     --def         $build_dir/final.def \

@@ -6,6 +6,7 @@
 set corners {SS FF}
 source flow/dpd_lane/setup.tcl
 source flow/common/figures.tcl
+source flow/common/threshold.tcl
 
 read_db $build_dir/place.odb
 apply_stage_settings
@@ -41,6 +42,12 @@ set_wire_rc -clock -layer M5
 # the 30 ps budget to the derates on the unshared branches.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_buffer   BUFx12_ASAP7_75t_L
+
+# Most leaf buffers drive one clock gate each. The low-power revision
+# builds them from smaller cells, which spend less energy for each edge.
+if {[lp_setting FLOW_CLOCK_SMALL] ne ""} {
+    set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+}
 set tree_skew     20.0
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $tree_skew
@@ -74,7 +81,26 @@ set setup_margin 30.0
 # Setup repair changes only the cells of failing paths. Sizing every cell
 # swapped the threshold of 3,134 of them and took SLVT from 28% to 37% of
 # the cells, over the limit of 32%.
-repair_timing -setup -few_cells -setup_margin $setup_margin
+# In the low-power revision the thresholds are chosen here, on the built
+# tree with global-route parasitics (flow/common/threshold.tcl), and
+# repair then keeps them.
+set vt_margin [lp_setting FLOW_VT_MARGIN]
+set vt_options {}
+if {$vt_margin ne ""} {
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    global_route
+    estimate_parasitics -global_routing
+    report_corner_slack cts_global_route
+    choose_thresholds $vt_margin
+    if {[lp_setting FLOW_SIZE_DOWN] ne ""} {
+        size_down $vt_margin
+    }
+    report_corner_slack cts_thresholds
+    estimate_parasitics -placement
+    set vt_options -skip_vt_swap
+}
+
+repair_timing -setup -few_cells -setup_margin $setup_margin {*}$vt_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -11,6 +11,21 @@ read_db $build_dir/route.odb
 apply_stage_settings
 
 # ---------------------------------------------------------------------------
+# Thresholds
+# ---------------------------------------------------------------------------
+
+# The low-power revision raises thresholds where the extracted slack stays
+# above this margin (FLOW_VT_RELAX), before the fillers follow the implants.
+source flow/common/threshold.tcl
+set relax_margin [lp_setting FLOW_VT_RELAX]
+if {$relax_margin ne ""} {
+    set ::clock_tree_built 1
+    read_constraints $flow_sdc
+    read_spef $build_dir/route.spef
+    vt_relax $relax_margin
+}
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 
@@ -18,6 +33,9 @@ apply_stage_settings
 # its neighbors. Decap cells carry metal that can break spacing to the
 # routed wires.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+if {[info exists ::env(FLOW_VT_RVT)] && $::env(FLOW_VT_RVT) ne ""} {
+    lappend fillers FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
 
 filler_placement $fillers
 global_connect
@@ -64,11 +82,12 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build_dir/fin
 # GDS
 # ---------------------------------------------------------------------------
 
-set gds_lefs [list $lef_dir/asap7_tech_1x_201209.lef \
-                   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-                   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set gds_cells [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-                    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_lefs  [list $lef_dir/asap7_tech_1x_201209.lef]
+set gds_cells {}
+foreach flavour $lef_flavours {
+    lappend gds_lefs  $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    lappend gds_cells $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
 
 exec $::env(PYTHON_EXE) flow/common/gds.py \
     --def   $build_dir/final.def \

@@ -10,6 +10,18 @@ source flow/common/threshold.tcl
 
 read_db $build_dir/pdn.odb
 apply_stage_settings
+
+# In the low-power revision, cells stay at LVT and SLVT until the clock
+# stage chooses thresholds.
+# The clock gates go to LVT before the tree is built on them.
+if {[lp_setting FLOW_VT_MARGIN] ne ""} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_R]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG*_SL [[$inst getMaster] getName]]} {
+            $inst swapMaster [vt_twin [$inst getMaster] SL L]
+        }
+    }
+}
 read_constraints $flow_sdc
 
 # ---------------------------------------------------------------------------

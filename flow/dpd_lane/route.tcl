@@ -5,6 +5,7 @@
 set corners {SS FF}
 source flow/dpd_lane/setup.tcl
 source flow/common/figures.tcl
+source flow/common/threshold.tcl
 
 read_db $build_dir/cts.odb
 apply_stage_settings
@@ -35,9 +36,21 @@ report_corner_slack route_global_first
 set hold_margin  10.0
 set setup_margin 30.0
 
+# The low-power revision keeps the thresholds of the clock stage through
+# repair, and then takes RVT back and gives SLVT to paths still under the
+# margin, up to a counted number of cells (FLOW_SLVT_SWAPS).
+set slvt_swaps [lp_setting FLOW_SLVT_SWAPS]
+set vt_options [expr {$slvt_swaps ne "" ? "-skip_vt_swap" : ""}]
+
 global_route -start_incremental
 repair_design
-repair_timing -setup -few_cells -setup_margin $setup_margin
+repair_timing -setup -few_cells -setup_margin $setup_margin {*}$vt_options
+if {$slvt_swaps ne ""} {
+    set back [rvt_back $setup_margin]
+    set made [slvt_rounds $setup_margin 0.25 60 2000 $slvt_swaps]
+    puts [format "route_global thresholds: %d RVT cells made LVT, %d cells made SLVT (limit %s), setup %.1f ps, %s" \
+        $back $made $slvt_swaps [sta::worst_slack -max -scene SS] [vt_counts]]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $congestion_report
