@@ -311,16 +311,21 @@ $(PICTURES)/dpd_actuator_spares.png: $(TOP)/place.odb
 $(PICTURES)/dpd_actuator_eco.png: $(ECO_TOP)/final.odb
 	$(call picture,$(TOP_LEFS),$(ECO_TOP)/final.def,,1000,spare_* u_dsp_regs.* u_capture.done* $(ECO_USED),$(ECO_USED))
 
-# The 1.2 GHz grade's levels after routing, with their SLVT cells marked
-# (make GRADE=1200 pictures-grade).
+# A grade's or revision's levels after routing, with their cells coloured
+# by threshold, fillers and taps left out: SLVT in the 1.2 GHz grade (make
+# GRADE=1200 pictures-grade), and SLVT, LVT and RVT each in a colour of its
+# own in the low-power revision (make GRADE=lp pictures-grade).
+VT_PICTURE  := $(if $(VT_RVT),vt,slvt)
+VT_GROUPS   := master:*_SL $(if $(VT_RVT),master:*_L master:*_R)
+
 .PHONY: pictures-grade
-pictures-grade: $(PICTURES)/dpd_lane$(GRADE_SUFFIX)_slvt.png $(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_slvt.png
+pictures-grade: $(PICTURES)/dpd_lane$(GRADE_SUFFIX)_$(VT_PICTURE).png $(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_$(VT_PICTURE).png
 
-$(PICTURES)/dpd_lane$(GRADE_SUFFIX)_slvt.png: $(LANE)/final.odb
-	$(call picture,$(KIT_LEFS),$(LANE)/final.def,,800,master:*_SL)
+$(PICTURES)/dpd_lane$(GRADE_SUFFIX)_$(VT_PICTURE).png: $(LANE)/final.odb
+	$(call picture,$(KIT_LEFS),$(LANE)/final.def,,800,$(VT_GROUPS))
 
-$(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_slvt.png: $(HANDOFF)/final.odb
-	$(call picture,$(TOP_LEFS),$(HANDOFF)/final.def,,1400,master:*_SL)
+$(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_$(VT_PICTURE).png: $(HANDOFF)/final.odb
+	$(call picture,$(TOP_LEFS),$(HANDOFF)/final.def,,1400,$(VT_GROUPS))
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -338,3 +343,5 @@ include backend.mk
 include eco.mk
 include checks.mk
 include views.mk
+include power.mk
+include mutant.mk

@@ -107,7 +107,7 @@ $(TOP_PINNED): private override THREADS := 8
 # The clock stage balances the top's registers into the window of the
 # tile's own registers, which it reads from the tile's final timing.
 $(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/reports/final_func_ends.txt FORCE
-	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(LANE)/reports/final_func_clock.txt flow/dpd_actuator/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(LANE)/reports/final_func_clock.txt flow/common/threshold.tcl flow/dpd_actuator/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,dpd_actuator,cts)
@@ -120,7 +120,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # The ECO stage edits the routed database and routes the changes.
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) flow/dpd_actuator/eco.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) flow/common/threshold.tcl flow/dpd_actuator/eco.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,dpd_actuator,eco)

@@ -103,7 +103,7 @@ DROPIN_TOP   := $(BUILD)/dpd_actuator_eco
 
 .PHONY: check-dropin check-dropin-lane-floorplan check-dropin-fail
 check-dropin: check-dropin-lane-floorplan
-	@test -n "$(GRADE_SUFFIX)" || { echo "check-dropin: run it with GRADE=1200"; exit 1; }
+	@test -n "$(GRADE_SUFFIX)" || { echo "check-dropin: run it with GRADE=1200 or GRADE=lp"; exit 1; }
 	$(call own_check,dropin_lane_def,$(DROPIN) def $(DROPIN_LANE)/final.def $(LANE)/final.def)
 	$(call own_check,dropin_lane_lef,$(DROPIN) lef $(DROPIN_LANE)/views/dpd_lane.lef $(LANE)/views/dpd_lane.lef --macro dpd_lane)
 	$(call own_check,dropin_top_def,$(DROPIN) def $(DROPIN_TOP)/final.def $(HANDOFF)/final.def \
@@ -113,7 +113,7 @@ check-dropin: check-dropin-lane-floorplan
 	    --macro dpd_actuator)
 
 check-dropin-lane-floorplan:
-	@test -n "$(GRADE_SUFFIX)" || { echo "check-dropin-lane-floorplan: run it with GRADE=1200"; exit 1; }
+	@test -n "$(GRADE_SUFFIX)" || { echo "check-dropin-lane-floorplan: run it with GRADE=1200 or GRADE=lp"; exit 1; }
 	$(call own_check,dropin_lane_floorplan,$(DROPIN) def $(DROPIN_LANE)/floorplan.def $(LANE)/floorplan.def)
 
 # The 1.125 GHz tile's floorplan against a copy with one pin moved by a

@@ -112,13 +112,21 @@ LANE_PORT_HOLD    := constraints/dpd_lane/port_hold_lp.sdc
 # On the routed tile, with extracted parasitics, cells whose slack stays
 # above this margin in ps go one threshold higher (SLVT to LVT, LVT to
 # RVT). The layouts of the thresholds differ only in the implant.
-LANE_VT_RELAX     := 25
+LANE_VT_RELAX     := 20
 # Sizing down for power after the threshold stage (flow/common/threshold.tcl,
 # size_down) is left off: its changes of drive moved the global-route
 # estimates of neighbouring nets and the route stage gave SLVT back.
 LANE_SIZE_DOWN    :=
 # The tile's clock tree builds its leaf buffers from BUFx2 to BUFx6f.
 LANE_CLOCK_SMALL  := 1
+# The top's registers are balanced into the tiles' window by chains of
+# HB2xp67 delay cells in RVT in place of BUFx2: 210 cells in place of 538.
+# With the LVT cell (312 of them) the global route was one track over.
+TOP_DELAY_CELL    := HB2xp67_ASAP7_75t_R
+# On the routed top, with extracted parasitics, cells whose slack stays
+# above this margin in ps go one threshold higher, ahead of the hold repair
+# on extracted wires.
+TOP_VT_RELAX      := 30
 # The kit's RVT views of XOR2 and XNOR2 lack the A to Y arcs at FF.
 VT_DONT_USE       := XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
 
@@ -133,12 +141,15 @@ LANE_CLOCK_SMALL  ?=
 LANE_PORT_HOLD    ?=
 LANE_VT_RELAX     ?=
 LANE_SIZE_DOWN    ?=
+TOP_DELAY_CELL    ?=
+TOP_VT_RELAX      ?=
 LANE_VT_MARGIN    ?=
 LANE_SLVT_SWAPS   ?=
 LP_SETTINGS        = $(strip $(if $(VT_RVT),RVT=$(VT_RVT)) $(if $(LANE_VT_MARGIN),VT_MARGIN=$(LANE_VT_MARGIN)) \
                      $(if $(LANE_SLVT_SWAPS),SLVT_SWAPS=$(LANE_SLVT_SWAPS)) $(if $(LANE_CLOCK_SMALL),CLOCK_SMALL=1) \
                      $(if $(LANE_PORT_HOLD),PORT_HOLD=$(LANE_PORT_HOLD)) $(if $(LANE_VT_RELAX),VT_RELAX=$(LANE_VT_RELAX)) \
-                     $(if $(LANE_SIZE_DOWN),SIZE_DOWN=1))
+                     $(if $(LANE_SIZE_DOWN),SIZE_DOWN=1) $(if $(TOP_DELAY_CELL),DELAY_CELL=$(TOP_DELAY_CELL)) \
+                     $(if $(TOP_VT_RELAX),TOP_VT_RELAX=$(TOP_VT_RELAX)))
 
 GRADE_SETTINGS = GRADE=$(GRADE) CLK_DSP_PERIOD_PS=$(CLK_DSP_PERIOD_PS) SLVT_CONES=$(LANE_SLVT_CONES) REBUILD_NEIGHBOURS=$(TOP_REBUILD_NEIGHBOURS)$(if $(LP_SETTINGS), $(LP_SETTINGS))
 
@@ -154,3 +165,5 @@ export FLOW_CLOCK_SMALL    = $(LANE_CLOCK_SMALL)
 export FLOW_PORT_HOLD_BUDGETS = $(LANE_PORT_HOLD)
 export FLOW_VT_RELAX       = $(LANE_VT_RELAX)
 export FLOW_SIZE_DOWN      = $(LANE_SIZE_DOWN)
+export FLOW_TOP_DELAY_CELL = $(TOP_DELAY_CELL)
+export FLOW_TOP_VT_RELAX   = $(TOP_VT_RELAX)

@@ -119,13 +119,14 @@ signoff-early: $(LANE)/place.def $(TOP)/synth.v
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE)/place.def
 	$(SIGNOFF) run signoff/dpd_actuator.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v
 
-# The 1.2 GHz grade's share of CI (make GRADE=1200 signoff-grade-ci): the
-# lock and design checks of both its configurations, the tile placed on the
-# 1.125 GHz tile's outline and pins, which the floorplan check and the
-# drop-in comparison hold, and the placed tile's constraints and taps.
+# The share of CI of the 1.2 GHz grade and of the low-power revision (make
+# GRADE=1200 or GRADE=lp signoff-grade-ci): the lock and design checks of
+# both configurations, the tile placed on the 1.125 GHz tile's outline and
+# pins, which the floorplan check and the drop-in comparison hold, and the
+# placed tile's constraints and taps.
 .PHONY: signoff-grade-ci
 signoff-grade-ci: grade-designs $(LANE)/place.def
-	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade-ci: run it with GRADE=1200"; exit 1; }
+	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade-ci: run it with GRADE=1200 or GRADE=lp"; exit 1; }
 	$(MAKE) check-floorplan check-dropin-lane-floorplan
 	@for config in $(LEVEL_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
@@ -147,6 +148,7 @@ signoff-grade-ci: grade-designs $(LANE)/place.def
 check: model-test signoff-function signoff-function-eco place-lane equiv-lane signoff-early check-floorplan \
        check-floorplan-top check-floorplan-fail check-dropin-fail
 	$(MAKE) GRADE=1200 signoff-grade-ci
+	$(MAKE) GRADE=lp signoff-grade-ci
 	@echo "check: all passed"
 
 # ---------------------------------------------------------------------------
@@ -175,7 +177,7 @@ signoff: final-lane views-lane final-top eco-layout eco-synth check-bumps views
 # views, the drop-in comparison with the 1.125 GHz part, the sign-off of
 # both configurations and the own checks on its top.
 signoff-grade: grade-designs final-lane views-lane final-top check-bumps views check-dropin
-	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade: run it with GRADE=1200"; exit 1; }
+	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade: run it with GRADE=1200 or GRADE=lp"; exit 1; }
 	$(SIGNOFF) run signoff/dpd_lane$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/dpd_actuator$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks

@@ -27,13 +27,15 @@ proc draw {} {
 
     # Instances whose names match the patterns of PICTURE_GROUPS, one
     # highlight colour for each pattern; a pattern given as master:PATTERN
-    # matches the cell's master instead (master:*_SL for the SLVT cells).
-    # The other cells and the wires are then left out.
+    # matches the cell's master instead (master:*_SL for the SLVT cells),
+    # and then leaves out fillers, taps and decaps, which carry an implant
+    # but no function. The other cells and the wires are left out.
     set group 0
     foreach pattern $::env(PICTURE_GROUPS) {
         set by_master [regsub {^master:} $pattern {} pattern]
         foreach inst [$block getInsts] {
             set name [expr {$by_master ? [[$inst getMaster] getName] : [$inst getName]}]
+            if {$by_master && [regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
             if {[string match $pattern $name]} {
                 gui::highlight_inst [$inst getName] $group
             }

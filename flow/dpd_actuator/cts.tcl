@@ -372,6 +372,18 @@ report_trunk_figures cts_tree SS
 # mean register latency behind its pin.
 set delay_buffer BUFx2_ASAP7_75t_L
 
+# The low-power revision builds the chains from a delay cell, which gives
+# more delay for less energy per edge (FLOW_TOP_DELAY_CELL, grades.mk).
+# Its steps are coarser, and an overshoot of half a step took the port
+# registers' skew past 5% of the period, so once a chain is less than one
+# such step short of the target, BUFx2 cells finish it.
+source flow/common/threshold.tcl
+set fine_buffer ""
+if {[lp_setting FLOW_TOP_DELAY_CELL] ne ""} {
+    set fine_buffer  $delay_buffer
+    set delay_buffer [lp_setting FLOW_TOP_DELAY_CELL]
+}
+
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -440,16 +452,22 @@ puts [format "balance: %d groups, means %.1f to %.1f ps at SS" [llength $groups]
 
 unset_dont_touch $trunk_held
 set padding 0
+set coarse_step 0.0
 foreach group $groups {
     lassign $group name mean probe roots
     set start [mid_arrival $probe]
     set step  0.0
     while {$mean + [mid_arrival $probe] - $start < $target - $step / 2.0} {
         set before [mid_arrival $probe]
+        set cell $delay_buffer
+        if {$fine_buffer ne "" && $coarse_step > 0.0 &&
+                $target - ($mean + $before - $start) < $coarse_step} {
+            set cell $fine_buffer
+        }
         foreach pin $roots {
             set inst [[sta::sta_to_db_pin $pin] getInst]
             lassign [$inst getLocation] x y
-            insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+            insert_buffer -buffer_cell $cell -load_pins $pin \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name clock_delay -net_name clock_delay
             incr padding
@@ -457,6 +475,9 @@ foreach group $groups {
         set step [expr {[mid_arrival $probe] - $before}]
         if {$step <= 0.0} {
             flow_fail "a delay buffer before $name added no delay"
+        }
+        if {$cell ne $fine_buffer} {
+            set coarse_step $step
         }
     }
 }

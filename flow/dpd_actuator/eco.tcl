@@ -18,6 +18,20 @@ foreach corner $corners {
 }
 report_corner_slack eco_start
 
+# ---------------------------------------------------------------------------
+# Thresholds
+# ---------------------------------------------------------------------------
+
+# The low-power revision raises thresholds where the extracted slack stays
+# above this margin (FLOW_TOP_VT_RELAX). The swaps need no new wiring, and
+# the hold repair below sees them.
+source flow/common/threshold.tcl
+set relax_margin [lp_setting FLOW_TOP_VT_RELAX]
+if {$relax_margin ne ""} {
+    vt_relax $relax_margin
+    report_corner_slack eco_thresholds
+}
+
 set block [ord::get_db_block]
 
 # Pins of every net before the edits, so that the nets that they change

@@ -102,6 +102,30 @@ if {$vt_margin ne ""} {
 
 repair_timing -setup -few_cells -setup_margin $setup_margin {*}$vt_options
 repair_timing -hold -hold_margin $hold_margin
+
+# With the launch-side budgets, hold repair leaves some inputs with no
+# buffer, and a port must meet a buffer before any logic. Those get one.
+if {[lp_setting FLOW_PORT_HOLD_BUDGETS] ne ""} {
+    set block [ord::get_db_block]
+    set buffered 0
+    foreach port [get_ports -quiet * -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in {clk_dsp scan_en}} continue
+        set net [[$block findBTerm $name] getNet]
+        set bare 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && ![string match BUF* [[[$term getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        regsub -all {[\[\]]} $name _ base
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+            -buffer_name ${base}port_buffer -net_name ${base}port_buffered
+        incr buffered
+    }
+    puts "port buffers: $buffered inputs had no buffer before their logic"
+}
 detailed_placement
 global_connect
 check_placement
