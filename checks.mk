@@ -167,10 +167,13 @@ SCAN_CELLS  := $(CHECKS)/scan/cells.v
 SCAN_RUN    := python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --gate-model sim/cells/ICGx1_ASAP7_75t_L.sv \
                --threads $(THREADS) --period-ns 10
 
-$(SCAN_CELLS): $(SS_LIBS)
+# The low-power revision's netlists hold RVT cells too.
+MODEL_LIBS  := $(SS_LIBS) $(if $(VT_RVT),$(subst _LVT_,_RVT_,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(SS_LIBS))))
+
+$(SCAN_CELLS): $(MODEL_LIBS)
 	@mkdir -p $(@D)
 	@echo "[models] $@"
-	@yosys -q -p "$(foreach lib,$(SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	@yosys -q -p "$(foreach lib,$(MODEL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	    > $(@D)/cells.log 2>&1 || { tail -n 20 $(@D)/cells.log; rm -f $@; exit 1; }
 
 .PHONY: check-scan check-scan-lane check-scan-top
@@ -291,6 +294,33 @@ closure-figures-fail:
 	    CLOSURE_REPORT=$(BAD)/closure_figures_input.txt $(CLOSURE_RUN))
 	@grep -q '^fail: .*no timed path from in_valid' $(BAD)/closure_figures_input.log \
 	    || { echo "closure figures: the tied copy was not reported"; exit 1; }
+	$(call expect_fail,closure_figures_budgets,$(CLOSURE) FLOW_PORT_HOLD_BUDGETS=$(BAD)/no_such_budgets.sdc \
+	    CLOSURE_REPORT=$(BAD)/closure_figures_budgets.txt $(CLOSURE_RUN))
+	@grep -q '^fail: .*no_such_budgets.sdc, sourced by a constraint file, is missing' $(BAD)/closure_figures_budgets.log \
+	    || { echo "closure figures: the missing budget file was not reported"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Port hold budgets of the low-power tile
+# ---------------------------------------------------------------------------
+
+# The minimum input delays of the low-power tile, from the released
+# 1.125 GHz layouts (scripts/port_hold_budgets.sh), and the tile alone with
+# nb_lead_in's budget raised to 80 ps, which must read better than flat and
+# fail.
+HOLD_WORK := $(BUILD)/checks/hold_budgets
+HOLD_RUN   = PNR_RUN="$(PNR_RUN)" HOLD_WORK=$(HOLD_WORK) sh scripts/port_hold_budgets.sh
+
+.PHONY: hold-budgets hold-budgets-fail
+hold-budgets:
+	$(HOLD_RUN)
+
+hold-budgets-fail: hold-budgets
+	@mkdir -p $(BAD)
+	@sed -E 's/-min [0-9]+ +(\[get_ports \{nb_lead_in)/-min 80   \1/' constraints/dpd_lane/port_hold_lp.sdc > $(BAD)/port_hold_raised.sdc
+	@! cmp -s constraints/dpd_lane/port_hold_lp.sdc $(BAD)/port_hold_raised.sdc
+	$(call expect_fail,hold_budgets_check,env HOLD_STEP=check HOLD_MODE=func HOLD_WORK=$(HOLD_WORK) \
+	    HOLD_BUDGET_SDC=$(BAD)/port_hold_raised.sdc FLAT_BLOCK_NETLIST=$(BUILD)/dpd_lane/final.v \
+	    FLAT_BLOCK_SPEF=$(BUILD)/dpd_lane/final.spef $(PNR_RUN) scripts/port_hold_budgets.tcl)
 
 # ---------------------------------------------------------------------------
 # Failure tests

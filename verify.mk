@@ -155,13 +155,14 @@ check: model-test signoff-function signoff-function-eco place-lane equiv-lane si
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Every level of both speed grades is rebuilt to GDS. For the 1.125 GHz
-# part the top's ECO is made on the finished base, and the views are
-# written; the sign-off command judges the tile, the base top, which needs
-# the tile's verdict, and the ECO'd top, and the project's own checks
-# follow on the ECO'd top and on the base. The 1.2 GHz grade follows
-# (signoff-grade). Last come the release bars of each configuration whose
-# run ended SIGNOFF PASS, each in a folder of its own. It runs outside CI.
+# Every level of both speed grades and of the low-power revision is rebuilt
+# to GDS. For the 1.125 GHz part the top's ECO is made on the finished base,
+# and the views are written; the sign-off command judges the tile, the base
+# top, which needs the tile's verdict, and the ECO'd top, and the project's
+# own checks follow on the ECO'd top and on the base. The 1.2 GHz grade and
+# the low-power revision follow (signoff-grade). Last come the release bars
+# of each configuration whose run ended SIGNOFF PASS, each in a folder of
+# its own. It runs outside CI.
 .PHONY: signoff signoff-grade release
 signoff: final-lane views-lane final-top eco-layout eco-synth check-bumps views
 	$(SIGNOFF) run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
@@ -170,12 +171,15 @@ signoff: final-lane views-lane final-top eco-layout eco-synth check-bumps views
 	$(MAKE) own-checks
 	$(MAKE) own-checks-base
 	$(MAKE) GRADE=1200 signoff-grade
+	$(MAKE) GRADE=lp signoff-grade
 	$(MAKE) release
 	$(MAKE) GRADE=1200 release
+	$(MAKE) GRADE=lp release
 
-# The 1.2 GHz grade (make GRADE=1200 signoff-grade): its tile and top, their
-# views, the drop-in comparison with the 1.125 GHz part, the sign-off of
-# both configurations and the own checks on its top.
+# The 1.2 GHz grade or the low-power revision (make GRADE=1200 or GRADE=lp
+# signoff-grade): its tile and top, their views, the drop-in comparison
+# with the 1.125 GHz part, the sign-off of both configurations and the own
+# checks on its top.
 signoff-grade: grade-designs final-lane views-lane final-top check-bumps views check-dropin
 	@test -n "$(GRADE_SUFFIX)" || { echo "signoff-grade: run it with GRADE=1200 or GRADE=lp"; exit 1; }
 	$(SIGNOFF) run signoff/dpd_lane$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)

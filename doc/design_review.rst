@@ -15,8 +15,9 @@ part of the specification, and the last column names the testbench run or
 flow run that covers it. Testbench runs are named by their ``+test`` value
 (see the testbench README), flow runs by their record under ``runs/``.
 The spare cells and the metal-only ECO had the same kind of review, which
-gave findings DR-16 to DR-22, and the 1.2 GHz speed grade gave DR-23 to
-DR-25 (section 3).
+gave findings DR-16 to DR-22, the 1.2 GHz speed grade gave DR-23 to
+DR-25 (section 3), and the low-power revision DR-26 to DR-30 (section 4).
+DR-31 records a mutant whose verdict moved between runs.
 
 ======  =====================================================  ========  ===========================================================  ===========================================
 Id      Failing case                                           Severity  Fix                                                          Covered by
@@ -134,4 +135,45 @@ DR-25   A missed 1.2 GHz grade on the pending list, with one   medium    Pending
         ``make signoff`` that stops on it, would leave no                then end SIGNOFF OPEN; the release bars run only for         verdict of each of the five
         clean verdict, and the README could read as if the               configurations whose run ended SIGNOFF PASS; the README      configurations (runs/2026-12-24-release-1.3)
         1.125 GHz part were no longer signed off                         gives the verdict of each grade
+======  =====================================================  ========  ===========================================================  ===========================================
+
+4 Review of the low-power revision
+==================================
+
+The plan of the low-power revision (specification, section 16) was read
+against the requirements, the locked limits of ``dpd_lane_lp`` and
+``dpd_actuator_lp`` and the power of release 1.3 by group. Five findings
+came of it, and a sixth from a clean rebuild of release 1.3.
+
+======  =====================================================  ========  ===========================================================  ===========================================
+Id      Failing case                                           Severity  Fix                                                          Covered by
+======  =====================================================  ========  ===========================================================  ===========================================
+DR-26   The plan asked 9% at both levels, a top of 93.0 mW.    high      The top's target follows from the split: eight tiles at      power goals of ``dpd_lane_lp`` and
+        With eight tiles at 8.0 mW and 21.9 mW of SRAMs, the             8.0 mW, the SRAMs' 21.9 mW and about 8.0 mW of own cells,    ``dpd_actuator_lp``; power by group before
+        top's own cells would have to fall from 9.03 to                  at most 94.0 mW. The tile stays at 8.0 mW                    and after (runs/2026-12-25-low-power)
+        7.1 mW, 21%, of which 1.78 mW cannot go (DR-27,
+        DR-29)
+DR-27   Taking out the top's 538 clock balance cells would     high      The balance latency stays, built from HB2xp67 RVT delay      ``make GRADE=lp check-flat``: flat skew and
+        leave its registers about 85 ps early against the                cells (210 of them) finished by BUFx2 within one step of     hold at SS and FF in both modes, and
+        tiles', flat skew near 120 ps against 100 ps, and                the target; flat skew and hold measured after each clock     sign-off's port skew of ``dpd_actuator_lp``
+        top-to-tile hold at FF about 45 ps shorter                       change (specification 16.6)                                  (runs/2026-12-25-low-power)
+DR-28   Thresholds chosen at placement are taken back by the   medium    Thresholds are chosen after the clock stage on propagated    thresholds and power at each stage of the
+        later repair: in the 1.2 GHz grade SLVT rose from                clocks with global-route parasitics; later repair keeps      tile (runs/2026-12-25-low-power)
+        10.1% to 19.5% of the tile's cells after the point               them and may make at most 300 cells SLVT, each counted;
+        where power would have been judged                               power is judged after the route stage's repair
+DR-29   A minimum input delay above 0 on the top's ports      medium    The top's port minimums stay 0 as locked, its SRAM and       sign-off port and hold checks of
+        breaks the locked budget, and the SRAM inputs and                feeder hold buffers stay. Launch-side budgets apply only     ``dpd_actuator_lp``; flat hold at FF in
+        input feeders need their hold buffers at FF                      to the tile's inputs, which only the top's registers and     both modes
+                                                                         other tiles drive
+DR-30   LP port budgets written into the shared tile           medium    Every LP setting, the budgets included, is selected by       the five released DEF checksums
+        constraints would reach ``dpd_lane`` and                         ``make GRADE=lp`` and has no effect by default; the tile's   (runs/2026-12-25-low-power)
+        ``dpd_lane_1200``, drop their input buffers and                  constraints source port_hold_lp.sdc only when the setting
+        move the released DEFs off their checksums                       names it
+DR-31   Mutant 101 of the top (``execute`` stuck at 1 in       low       None in RTL or testbench. The mutant keeps the capture       ``make check-mutant-101`` (frozen and
+        ``execute & is_memory``, memory_read) was set aside              SRAMs reading the last row while the register block is       patched RTL) and ``make
+        in the release records and a survivor in a clean                 idle. No output uses those reads, and every signal that      check-mutant-101-fail`` (a harmful control
+        rebuild, so control logic read 19 of 20 caught                   leaves the register block and capture stays equal. The       mutant fails the same proof);
+        instead of 20 of 20                                              set-aside proof takes 23 to 39 s of CPU against a 48 s       runs/2026-12-25-low-power
+                                                                         limit, so either verdict may appear. Both clear the bar
+                                                                         of 14
 ======  =====================================================  ========  ===========================================================  ===========================================

@@ -669,6 +669,14 @@ while {[llength $queue]} {
     while {[gets $channel line] >= 0} {
         incr number
         if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+            # A file named by a setting is read only when the setting is.
+            if {[regexp {^\$::env\((\w+)\)$} $sourced -> setting]} {
+                if {![info exists ::env($setting)] || $::env($setting) eq ""} {
+                    puts "note: $file:$number sources \$::env($setting) only when it is set, which it is not here"
+                    continue
+                }
+                set sourced $::env($setting)
+            }
             lappend queue $sourced
         }
         if {[regexp $exception_pattern $line]} {
