@@ -259,36 +259,43 @@ Chain      Path                                   Flip-flops
 8          scan_in[8], pclk flip-flops            85
 =========  =====================================  ==============
 
-7 Speed grades
-==============
+7 Speed grades and the low-power revision
+=========================================
 
-The part comes in two speed grades of clk_dsp, which the chip can take in
-place of each other with no change of its floorplan (specification,
-section 15). The outline, pins, pin order and places, the SRAMs' places,
-the supply grid and the bump map are those of release 1.2 in both, which
-``make GRADE=1200 check-dropin`` holds. The table below gives what
-differs for the chip.
+The part comes in two speed grades of clk_dsp and a low-power revision of
+the 1.125 GHz part, which the chip can take in place of each other with no
+change of its floorplan (specification, sections 15 and 16). The outline,
+pins, pin order and places, the SRAMs' places, the supply grid and the
+bump map are those of release 1.2 in all three, which ``make GRADE=1200
+check-dropin`` and ``make GRADE=lp check-dropin`` hold. The table below
+gives what differs for the chip.
 
-=====================  ==================================  ==================================
-Item                   1.125 GHz part                      1.2 GHz grade
-=====================  ==================================  ==================================
-clk_dsp period         888.8 ps                            833.3 ps
-throughput             9.0 GS/s                            9.6 GS/s
-views                  build/dpd_lane/views,               build/dpd_lane_1200/views,
-                       build/dpd_actuator_eco/views        build/dpd_actuator_1200/views
-constraints            func and shift SDC at 888.8 ps      func SDC at 833.3 ps, shift the same
-power at SS            101.8 mW                            107.2 mW
-drop at SS, VDD / VSS  1.497% / 1.595%                     1.602% / 1.705%
-tile power at SS       8.857 mW                            9.483 mW
-=====================  ==================================  ==================================
+=====================  ===============================  ===============================  ===============================
+Item                   1.125 GHz part                   1.2 GHz grade                    low-power revision
+=====================  ===============================  ===============================  ===============================
+clk_dsp period         888.8 ps                         833.3 ps                         888.8 ps
+throughput             9.0 GS/s                         9.6 GS/s                         9.0 GS/s
+views                  build/dpd_lane/views,            build/dpd_lane_1200/views,       build/dpd_lane_lp/views,
+                       build/dpd_actuator_eco/views     build/dpd_actuator_1200/views    build/dpd_actuator_lp/views
+constraints            func and shift SDC at 888.8 ps   func SDC at 833.3 ps             tile SDCs with raised input
+                                                                                         minimums (16.4)
+power at SS            101.8 mW                         107.2 mW                         93.31 mW
+drop at SS, VDD / VSS  1.497% / 1.595%                  1.602% / 1.705%                  1.344% / 1.437%
+tile power at SS       8.857 mW                         9.483 mW                         7.968 mW
+=====================  ===============================  ===============================  ===============================
 
-Each grade's timing views and written SDCs are its own and must be used
+Each part's timing views and written SDCs are its own and must be used
 with its layout. The abstracts are equal in size and pins, but a tile of
-one grade is not a tile of the other, so the two are not mixed in one top.
-Port budgets in ns, pclk, the shift mode, scan chains, resets and the
-register map are the same in both. The 1.2 GHz top accepts the STATE clear
-as the 1.125 GHz top does after its ECO (interface, section 4). Both drops
-are static, on the sustained workload at SS, with the bump map of section
-1, and the top's figures include its eight tiles and seven SRAMs at 3 mW
-each, so they are estimates there. The TT power and drop of section 1 were
-measured for the 1.125 GHz part alone, on an earlier layout.
+one part is not a tile of another, so they are not mixed in one top. The
+low-power tile's written SDCs carry minimum input delays of 22 to 64 ps,
+which its own hold closure assumes, and its Liberty views give its inputs
+the hold times that follow. Port budgets in ns, pclk, the shift mode, scan
+chains, resets and the register map are the same in all three. The 1.2 GHz
+and low-power tops accept the STATE clear as the 1.125 GHz top does after
+its ECO (interface, section 4). The drops are static, on the sustained
+workload at SS, with the bump map of section 1, and the tops' figures
+include their eight tiles and seven SRAMs at 3 mW each, so they are
+estimates there. TT power of all three, from the project's own analysis
+over the steady window of the workload, is in the specification's table
+16.1. The TT drop of section 1 was measured for the 1.125 GHz part alone,
+on an earlier layout.

@@ -14,10 +14,11 @@ and register, the access rules, the outcome where requests meet, and the
 behaviour around each reset.
 
 The part comes in two speed grades (specification, section 15): clk_dsp
-at 1.125 GHz and at 1.2 GHz. Ports, registers, access rules and latency
-in clk_dsp cycles are the same in both. The 1.2 GHz top behaves as the
-1.125 GHz top after its metal-only ECO, the top that is handed off: its
-RTL is the same patched copy, so a write to STATE with bit 6 set clears
+at 1.125 GHz and at 1.2 GHz, and in a low-power revision of the 1.125 GHz
+part (section 16). Ports, registers, access rules and latency in clk_dsp
+cycles are the same in all three. The 1.2 GHz and low-power tops behave as
+the 1.125 GHz top after its metal-only ECO, the top that is handed off:
+their RTL is the same patched copy, so a write to STATE with bit 6 set clears
 CAPTURE_DONE as sections 3 to 6 describe, and only the base of the 1.125
 GHz part refuses that write. Times given in clk_dsp cycles scale with the
 grade's period.

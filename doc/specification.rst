@@ -943,3 +943,134 @@ ended SIGNOFF PASS. The verdicts are per grade: an item of the 1.2 GHz
 grade left open stands in tb/pending under its configurations' names
 alone, which then end SIGNOFF OPEN, and the 1.125 GHz part stays signed
 off.
+
+16 Low-power revision
+=====================
+
+The low-power revision of the 1.125 GHz part has the function, clocks,
+outline, pins, SRAM places, bump map, supply grid and spare groups of
+release 1.2, with less power at SS on the sustained workload: at most
+8.0 mW in the tile and 94.0 mW at the top. The top's target follows from
+eight tiles at 8.0 mW, the SRAMs' 21.9 mW and about 8 mW of its own cells
+(DR-26). It is a layout of its own of both levels beside the released
+ones, built by ``make GRADE=lp`` into build/dpd_lane_lp,
+build/dpd_actuator_lp and build/checks_lp.
+
+16.1 Power by revision and grade
+--------------------------------
+
+The table gives sign-off's figures at SS over the whole workload run, and
+the project's own analysis (scripts/README.rst, section 6) at SS and TT
+over the steady window of the workload, in which the stream is unbroken.
+The own analysis reads 1.0% to 1.3% above sign-off, from the flow's
+extraction. TT power is reported and not judged.
+
+======================  ============  ============  ============
+Level                   1.125 GHz     1.2 GHz       low-power
+======================  ============  ============  ============
+tile, sign-off SS       8.857 mW      9.483 mW      7.968 mW
+top, sign-off SS        101.8 mW      107.2 mW      93.31 mW
+tile, steady SS         11.43 mW      12.41 mW      10.32 mW
+tile, steady TT         13.12 mW      14.12 mW      12.47 mW
+top, steady SS          124.3 mW      132.8 mW      113.9 mW
+top, steady TT          140.0 mW      148.7 mW      133.5 mW
+======================  ============  ============  ============
+
+16.2 What stays
+---------------
+
+The tile is the frozen RTL and the top the patched copy of section 14, as
+in the 1.2 GHz grade, with latency 14 and the locked testbench with the
+ECO's patch at 888.8 ps. Both levels read die, core and pins from the
+1.125 GHz part's floorplans, and ``make GRADE=lp check-dropin`` compares
+them with it as in section 15.2. Every target of the 1.125 GHz part holds:
+the tile's own setup at least +20 ps at SS, flat setup and hold with no
+violation at SS and FF in both modes, insertion at most 595 ps and skew at
+most 100 ps flat, the start band of one point, the top's locked port
+budgets with their minimums of 0. The top's registers stay balanced into
+the tiles' window (DR-27).
+
+Every setting of the revision stands in grades.mk under ``GRADE=lp`` with
+its reason and has no effect in the released parts (DR-30), which rebuild
+with release 1.3's DEF checksums.
+
+16.3 Thresholds
+---------------
+
+RVT cells join LVT and SLVT in every tool session of the revision. The
+kit's RVT XOR2 and XNOR2 views lack their A to Y arcs at FF, so those
+cells are barred. Thresholds are chosen in three places
+(flow/common/threshold.tcl):
+
+1. After the tile's clock tree, on propagated clocks with global-route
+   parasitics: every SLVT data cell becomes LVT, SLVT goes to the cones
+   that miss a setup margin of 15 ps, and RVT to the cells whose slack
+   stays wide, in steps from 400 ps down to 15 ps over the margin, with
+   RVT taken back from any path that falls under it. Placement keeps RVT
+   out and makes the clock gates LVT.
+2. In the tile's route stage, repair on global routes swaps no threshold.
+   RVT then goes back to LVT on paths under 30 ps, and at most 300 cells
+   may become SLVT, each counted (DR-28).
+3. On the routed level, with extracted parasitics, data cells go one
+   threshold higher (SLVT to LVT, then LVT to RVT), one at a time from the
+   widest slack down, and keep it if their slack stays above the margin,
+   20 ps in the tile and 30 ps at the top. A cell on a net over its slew or
+   capacitance limit takes its threshold back. The thresholds share their
+   layout but for the implant, so the wiring stays. At the top this runs
+   ahead of the hold repair on extracted wires.
+
+The finished tile has 6.4% SLVT, 42.6% LVT and 51.0% RVT cells, and the top
+0.08% SLVT and 92.8% RVT (runs/img/dpd_lane_lp_vt.png and
+dpd_actuator_lp_vt.png, SLVT green, LVT yellow, RVT cyan).
+
+16.4 Tile port hold budgets
+---------------------------
+
+Each tile input's minimum delay is taken from the launching side: the
+earliest arrival at the tile pin over its bus, the eight tiles and both
+modes, after the early clock at that tile's reference register, measured
+flat at FF with early derates on release 1.3's layouts, less 15 ps
+(constraints/dpd_lane/port_hold_lp.sdc, written by ``make
+hold-budgets``). The margin covers the most by which the tile alone read
+better than flat, 5.2 ps on those layouts and 12.6 ps on the 1.2 GHz
+grade's, where both levels were built again.
+
+========================  ============  ===========
+Input                     Arrival (ps)  Budget (ps)
+========================  ============  ===========
+adv_in                    56.04         41
+coef_in                   49.88         34
+nb_lag_in                 37.74         22
+nb_lead_in                79.74         64
+x_in                      52.42         37
+========================  ============  ===========
+
+Shift mode takes the same budgets, since the scan flops time their data
+inputs there too and its flat arrivals were measured equal. The tile's
+constraints source the file only when ``FLOW_PORT_HOLD_BUDGETS`` names it,
+which ``make GRADE=lp`` and the modes of ``dpd_lane_lp`` do. Inputs that
+hold repair leaves with no buffer get one. The top's port minimums stay 0,
+and its SRAM and feeder hold buffers stay (DR-29). Flat hold at FF in both
+modes proves the budgets on the revision's layout.
+
+16.5 Clock
+----------
+
+The tile's leaf buffers are built from BUFx2 to BUFx6f. The top's balance
+chains are HB2xp67 RVT delay cells, finished by BUFx2 once less than one
+delay cell is missing, which keeps the port registers within sign-off's
+port skew: 280 cells in place of 538. With the LVT delay cell the top's
+global route was one track over.
+
+16.6 Sign-off
+-------------
+
+``dpd_lane_lp`` and ``dpd_actuator_lp`` include their locked limits,
+equal to the 1.125 GHz levels' with a power goal of at most 8.0 mW and
+94.0 mW and, at the top, a throughput goal of at least 9.0 GS/s. The
+tile's modes name the port hold budgets and its port entries carry them as
+minimums ahead of the entries for every port. The top's tile entry names
+the low-power tile's views and run, with the tile's power from that run.
+``make signoff`` builds and signs off all seven configurations, and a
+missed target of the revision would stand in tb/pending under its names
+alone.

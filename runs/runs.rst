@@ -75,6 +75,15 @@ dpd_actuator_1200, 1.125 GHz flow   global route  +31.9      0           .      
 dpd_actuator_1200, keep-outs 5 um   global route  +24.5      0           .          1         .      .           2026-12-24-grade-1200
 dpd_actuator_1200, neighbours       sign-off      +35.1      0           +11.5      0         0      .           2026-12-24-grade-1200
 release 1.3, five configurations    sign-off      +35.1      0           +11.5      0         0      .           2026-12-24-release-1.3
+dpd_lane_lp, margin 40 ps           route         +44.1      0           .          0         .      .           2026-12-25-low-power
+dpd_lane_lp, margin 15, small tree  route         +27.6      0           .          0         .      .           2026-12-25-low-power
+dpd_lane_lp, sizing down            route         +23.9      0           .          .         .      .           2026-12-25-low-power
+dpd_lane_lp, port hold budgets      route         +25.5      0           +9.9       0         .      .           2026-12-25-low-power
+dpd_lane_lp, routed margin 25       sign-off      +30.2      0           +9.2       0         0      2,371       2026-12-25-low-power
+dpd_lane_lp, routed margin 20       sign-off      +25.8      0           +9.4       0         0      2,372       2026-12-25-low-power
+dpd_actuator_lp, HB2xp67 LVT        global route  +21.1      0           +10.6      1         .      .           2026-12-25-low-power
+dpd_actuator_lp, HB2xp67 RVT        sign-off      +24.9      0           +9.9       0         0      .           2026-12-25-low-power
+dpd_actuator_lp, BUFx2 finish       sign-off      +26.6      0           +14.4      0         0      .           2026-12-25-low-power
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

@@ -50,6 +50,23 @@ dpd_actuator_eco,synth_cells,6688
 dpd_actuator_eco,throughput_gsps,9.0009
 dpd_actuator_eco,timed_endpoints,18928
 dpd_actuator_eco,wire_length_um,455577
+dpd_actuator_lp,bench_samples_per_cycle,8
+dpd_actuator_lp,bench_steady_end_ns,9394.1
+dpd_actuator_lp,bench_steady_start_ns,2225.2
+dpd_actuator_lp,cell_area_um2,2584.33
+dpd_actuator_lp,core_area_um2,54888.5
+dpd_actuator_lp,die_area_um2,76241.4
+dpd_actuator_lp,excepted_endpoints,325
+dpd_actuator_lp,exceptions,17
+dpd_actuator_lp,hold_slack_ns,0.014387
+dpd_actuator_lp,max_delays_ns,10.8888
+dpd_actuator_lp,period_ns,0.8888
+dpd_actuator_lp,power_mw,93.3102
+dpd_actuator_lp,setup_slack_ns,0.026649
+dpd_actuator_lp,synth_cells,6686
+dpd_actuator_lp,throughput_gsps,9.0009
+dpd_actuator_lp,timed_endpoints,18928
+dpd_actuator_lp,wire_length_um,453694
 dpd_lane,bench_samples_per_cycle,8
 dpd_lane,bench_steady_end_ns,9394.1
 dpd_lane,bench_steady_start_ns,2225.2
@@ -80,3 +97,18 @@ dpd_lane_1200,setup_slack_ns,0.045844
 dpd_lane_1200,synth_cells,15590
 dpd_lane_1200,timed_endpoints,5362
 dpd_lane_1200,wire_length_um,91932.7
+dpd_lane_lp,bench_samples_per_cycle,8
+dpd_lane_lp,bench_steady_end_ns,9394.1
+dpd_lane_lp,bench_steady_start_ns,2225.2
+dpd_lane_lp,cell_area_um2,2372.08
+dpd_lane_lp,core_area_um2,3769.1
+dpd_lane_lp,die_area_um2,4039.48
+dpd_lane_lp,excepted_endpoints,0
+dpd_lane_lp,exceptions,2
+dpd_lane_lp,hold_slack_ns,0.009365
+dpd_lane_lp,period_ns,0.8888
+dpd_lane_lp,power_mw,7.96756
+dpd_lane_lp,setup_slack_ns,0.025844
+dpd_lane_lp,synth_cells,15538
+dpd_lane_lp,timed_endpoints,5362
+dpd_lane_lp,wire_length_um,91641.9

@@ -9,14 +9,30 @@ Seven 256x64 SRAMs capture 2,048 matching input and output samples for the
 adaptation processor. The block is hardened on ASAP7 at two levels: the
 lane tile `dpd_lane`, placed eight times, and the top `dpd_actuator`.
 
-It comes in two speed grades with the same outline, pins, SRAM places,
-supply grid and bump map, so that either drops into the chip floorplan
-(specification, section 15):
+It comes in three parts with the same outline, pins, SRAM places, supply
+grid and bump map, so that any of them drops into the chip floorplan: two
+speed grades (specification, section 15) and a low-power revision of the
+1.125 GHz part (section 16):
 
-| Grade | clk_dsp | Throughput | Configurations | Verdict |
-|---|---|---|---|---|
-| 1.125 GHz part | 888.8 ps | 9.0 GS/s | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
-| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
+| Part | clk_dsp | Throughput | Power at SS, tile and top | Configurations | Verdict |
+|---|---|---|---|---|---|
+| 1.125 GHz part | 888.8 ps | 9.0 GS/s | 8.857 mW, 101.8 mW | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
+| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | 9.483 mW, 107.2 mW | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
+| low-power revision | 888.8 ps | 9.0 GS/s | 7.968 mW, 93.31 mW | `dpd_lane_lp`, `dpd_actuator_lp` | SIGNOFF PASS at both, whole (runs/2026-12-25-low-power) and `--release`; not yet in a release run from a clean clone |
+
+The low-power revision meets its targets of at most 8.0 mW in the tile
+and 94.0 mW at the top, with every other target of the 1.125 GHz part
+held. Its thresholds are chosen after the clock stage and raised again on
+the routed levels, with RVT beside LVT and SLVT; the tile's input hold
+budgets come from the launching side; and the top balances its registers
+with delay cells in place of buffers (runs/2026-12-25-low-power). Its
+tile passes its goal by only 0.03 mW, and the plan's judgement of power
+after the route stage's repair on global routes does not hold: there the
+tile stood at 8.44 mW by the own analysis over the whole run (which reads
+about 1.2% above sign-off), and the thresholds raised on the routed tile
+gave the rest. Release 1.4, one `make signoff` of all seven
+configurations on a clean clone with the drc check of the low-power levels
+on more draws, has not been run yet.
 
 Release 1.3 is commit a12f753. `make signoff` on a clean clone of it, with
 an empty HOME, beside the locked limits, rebuilt both levels of both grades
@@ -75,47 +91,54 @@ sized from, and its most used gcell column takes 78.3% of M4. The ECO's
 nets are found by simulation on random patterns, and only sign-off's
 equivalence checks prove the result. The drc check judges sampled windows
 only: 498 of the 1.2 GHz top's 774 windows and 505 of the ECO'd 1.125
-GHz top's have not been run through the deck.
+GHz top's have not been run through the deck. In the low-power revision,
+flat skew at SS rose to 91.3 ps against the limit of 100 ps (68.7 ps in the
+1.125 GHz part), the tile's setup at SS is +25.8 ps against +20 ps and flat
+setup +20.0 ps, and the proof that top mutant 101 changes no output holds
+scan_en low.
 
 ## Targets
 
 The targets of the requirements are listed below against the latest
-measured figure of each grade, with the run or check that made it. Records
+measured figure of each part, with the run or check that made it. Records
 of the runs are under `runs/`, and `runs/runs.rst` holds their table. The
-1.125 GHz column is release 1.2's layout, which rebuilds unchanged.
+1.125 GHz column is release 1.2's layout, which rebuilds unchanged. The
+low-power column comes from the sign-off runs recorded in runs/signoff.csv
+and the own checks on its top, all in runs/2026-12-25-low-power.
 
-| Target | Limit | 1.125 GHz part | 1.2 GHz grade | Source |
-|---|---|---|---|---|
-| clk_dsp period | 888.8 ps and 833.3 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; pclk and shift 100 MHz | 888.8 ps | 833.3 ps | sign-off of each configuration |
-| Throughput | 8 samples per clock; 9.6 GS/s for the 1.2 GHz grade | 8.000, 9.0009 GS/s | 8.000, 9.6004 GS/s | workload run, top sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
-| Latency | at most 18 cycles, equal for every sample | 14 on every sample | 14 on every sample | testbench workload run |
-| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | every run passes on RTL and netlists at 833.3 ps | sign-off bench and gatesim of each configuration |
-| Setup at SS, tile | 0; the 1.2 GHz tile at least +20 ps | +48.0 ps | +45.8 ps | tile sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
-| Hold at FF, tile | 0 | +8.5 ps | +8.5 ps | same runs |
-| Setup at SS, top (tile views) | 0 | base +140.6 ps, ECO'd top +140.4 ps | +35.1 ps | top sign-off, runs/2026-12-24-spares, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
-| Hold at FF, top (tile views) | 0 | +12.8 ps | +11.5 ps | same runs |
-| Setup and hold, flat through both levels | no violation, SS and FF, both modes | setup +36.3 ps at SS, hold +8.5 ps at FF | setup +38.2 ps at SS, hold +9.5 ps at FF | `make check-flat`, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
-| Clock insertion delay | at most 595 ps through the hierarchy | 442.9 ps | 448.8 ps | `make check-flat`, flat at SS with derates |
-| Clock skew | at most 100 ps through the hierarchy | 68.7 ps at SS, 38.4 ps at FF | 65.4 ps at SS, 46.7 ps at FF | `make check-flat` |
-| Port budgets | in 356 ps, out 445 ps, APB 4.5 ns | met | met at 833.3 ps | top sign-off sdc and slack checks |
-| Flops behind clock gates | at least 85% | 98.22% through the hierarchy | 98.22% | `make check-gated` |
-| SLVT cells | at most 32% through the hierarchy, spares apart | 17.09% (tile 19.37%) | 17.47% (tile 19.52%, top 3.05%) | `make check-slvt` |
-| Static IR drop at SS | 3% per rail: 1.0% tile, 2.0% top; top aimed at 1.80% | tile 0.457% / 0.310%, top 1.497% / 1.595% (VDD / VSS) | tile 0.452% / 0.390%, top 1.602% / 1.705% | tile and top sign-off |
-| Power at SS | reported | tile 8.857 mW, top 101.8 mW | tile 9.483 mW, top 107.2 mW | same runs; top with its tiles and SRAMs |
-| Start utilization | tile 58%, top 52%; 57% to 59% and 51% to 53% for the 1.2 GHz grade | tile 58.49%, top 52.53% | tile 58.74%, top 52.54% | `make check-utilization` |
-| Tile outline | at most 4,050 um2 | 4,039.5 um2 (67.392 x 59.940 um) | the same | tile sign-off goal, `make GRADE=1200 check-dropin` |
-| Top outline | at most 76,900 um2, 2.35:1 to 2.45:1 | 76,241 um2, 427.842 x 178.200 um, 2.401:1 | the same | top sign-off goal, `make check-floorplan-top` |
-| Outline, pins, SRAMs, grid, bumps of the 1.2 GHz grade | equal to release 1.2's | . | equal | `make GRADE=1200 check-dropin`, `make GRADE=1200 check-bumps` |
-| Spine gcell use | at most 90% in the most used gcell column of each horizontal layer | M2 48.6%, M4 71.2%, M6 64.9% | M2 57.9%, M4 78.3%, M6 68.9% | `make spine-top` |
-| Overflow after global route | 0 tracks over the adjusted capacity, 0 edges short | 0 at both levels | 0 at both levels, first and final routes | route stage logs |
-| Channels | at most 12 um | 9.94 um between tiles, 10.2 um to an SRAM column | the same | `make check-floorplan-top` (in CI) |
-| Spare cells | about 12 groups in the tile; about 20 at the top and one in the register-access window | 12 and 21 groups, complete, tied, FIXED, on no chain | the same | `make check-floorplan`, `make check-floorplan-top` |
-| ECO cells | 0 added, removed, moved or resized | 0, 0, 0, 0; 9 spare gates joined | . (built from the patched RTL) | `dpd_actuator_eco` goals and frozen check |
-| Scan | full scan, chains flushed | 9 chains, 12,912 flops, 0 bits wrong | the same | `make check-scan` |
-| Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | `make check-reset` |
-| Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | `make closure-figures`, integration notes section 4 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | runs/signoff.csv, runs/2026-12-24-release-1.3 |
+| Target | Limit | 1.125 GHz part | 1.2 GHz grade | Low-power revision | Source |
+|---|---|---|---|---|---|
+| clk_dsp period | 888.8 ps and 833.3 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; pclk and shift 100 MHz | 888.8 ps | 833.3 ps | 888.8 ps | sign-off of each configuration |
+| Throughput | 8 samples per clock; 9.6 GS/s for the 1.2 GHz grade | 8.000, 9.0009 GS/s | 8.000, 9.6004 GS/s | 8.000, 9.0009 GS/s | workload run, top sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
+| Latency | at most 18 cycles, equal for every sample | 14 on every sample | 14 on every sample | 14 on every sample | testbench workload run |
+| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | every run passes on RTL and netlists at 833.3 ps | every run passes on RTL and netlists | sign-off bench and gatesim of each configuration |
+| Setup at SS, tile | 0; the 1.2 GHz and low-power tiles at least +20 ps | +48.0 ps | +45.8 ps | +25.8 ps | tile sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
+| Hold at FF, tile | 0 | +8.5 ps | +8.5 ps | +9.4 ps | same runs |
+| Setup at SS, top (tile views) | 0 | base +140.6 ps, ECO'd top +140.4 ps | +35.1 ps | +26.6 ps | top sign-off, runs/2026-12-24-spares, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
+| Hold at FF, top (tile views) | 0 | +12.8 ps | +11.5 ps | +14.4 ps | same runs |
+| Setup and hold, flat through both levels | no violation, SS and FF, both modes | setup +36.3 ps at SS, hold +8.5 ps at FF | setup +38.2 ps at SS, hold +9.5 ps at FF | setup +20.0 ps at SS, hold +9.7 ps at FF | `make check-flat`, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
+| Clock insertion delay | at most 595 ps through the hierarchy | 442.9 ps | 448.8 ps | 446.8 ps | `make check-flat`, flat at SS with derates |
+| Clock skew | at most 100 ps through the hierarchy | 68.7 ps at SS, 38.4 ps at FF | 65.4 ps at SS, 46.7 ps at FF | 91.3 ps at SS, 47.8 ps at FF | `make check-flat` |
+| Port budgets | in 356 ps, out 445 ps, APB 4.5 ns | met | met at 833.3 ps | met; tile input minimums 22 to 64 ps | top sign-off sdc and slack checks |
+| Flops behind clock gates | at least 85% | 98.22% through the hierarchy | 98.22% | 98.22% | `make check-gated` |
+| SLVT cells | at most 32% through the hierarchy, spares apart | 17.09% (tile 19.37%) | 17.47% (tile 19.52%, top 3.05%) | 5.58% (tile 6.38%, top 0.08%) | `make check-slvt` |
+| Static IR drop at SS | 3% per rail: 1.0% tile, 2.0% top; top aimed at 1.80% | tile 0.457% / 0.310%, top 1.497% / 1.595% (VDD / VSS) | tile 0.452% / 0.390%, top 1.602% / 1.705% | tile 0.360% / 0.248%, top 1.344% / 1.437% | tile and top sign-off |
+| Power at SS | reported; low-power revision: tile at most 8.0 mW, top at most 94.0 mW | tile 8.857 mW, top 101.8 mW | tile 9.483 mW, top 107.2 mW | tile 7.968 mW, top 93.31 mW | same runs; top with its tiles and SRAMs |
+| Power at TT | reported; the project's own analysis, steady window of the workload | tile 13.12 mW, top 140.0 mW | tile 14.12 mW, top 148.7 mW | tile 12.47 mW, top 133.5 mW | `make power-measure`, specification 16.1 |
+| Start utilization | tile 58%, top 52%; 57% to 59% and 51% to 53% for the 1.2 GHz grade | tile 58.49%, top 52.53% | tile 58.74%, top 52.54% | tile 58.49%, top 52.54% | `make check-utilization` |
+| Tile outline | at most 4,050 um2 | 4,039.5 um2 (67.392 x 59.940 um) | the same | the same | tile sign-off goal, `make GRADE=1200 check-dropin` |
+| Top outline | at most 76,900 um2, 2.35:1 to 2.45:1 | 76,241 um2, 427.842 x 178.200 um, 2.401:1 | the same | the same | top sign-off goal, `make check-floorplan-top` |
+| Outline, pins, SRAMs, grid, bumps of the 1.2 GHz grade and low-power revision | equal to release 1.2's | . | equal | equal | `make GRADE=1200` and `GRADE=lp` `check-dropin` and `check-bumps` |
+| Spine gcell use | at most 90% in the most used gcell column of each horizontal layer | M2 48.6%, M4 71.2%, M6 64.9% | M2 57.9%, M4 78.3%, M6 68.9% | . | `make spine-top` |
+| Overflow after global route | 0 tracks over the adjusted capacity, 0 edges short | 0 at both levels | 0 at both levels, first and final routes | 0 at both levels | route stage logs |
+| Channels | at most 12 um | 9.94 um between tiles, 10.2 um to an SRAM column | the same | the same | `make check-floorplan-top` (in CI) |
+| Spare cells | about 12 groups in the tile; about 20 at the top and one in the register-access window | 12 and 21 groups, complete, tied, FIXED, on no chain | the same | the same | `make check-floorplan`, `make check-floorplan-top` |
+| ECO cells | 0 added, removed, moved or resized | 0, 0, 0, 0; 9 spare gates joined | . (built from the patched RTL) | . (built from the patched RTL) | `dpd_actuator_eco` goals and frozen check |
+| Scan | full scan, chains flushed | 9 chains, 12,912 flops, 0 bits wrong | the same | 9 chains, 12,912 flops, 0 bits wrong | `make check-scan` |
+| Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, patched RTL | `make check-reset` |
+| Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | worst setup +89.0 ps, hold +19.6 ps; inputs +89.1 ps | `make closure-figures`, integration notes section 4 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
+| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | `dpd_lane_lp`, `dpd_actuator_lp` | runs/signoff.csv, runs/2026-12-24-release-1.3, runs/2026-12-25-low-power |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at 888.8 ps and 15,590 at 833.3 ps, and the top's own logic to 6,655
@@ -144,8 +167,9 @@ checks of `dpd_lane_1200` and `dpd_actuator_1200`, places the tile on the
 1.125 GHz tile's outline and pins, holds it to its floorplan and to the
 1.125 GHz tile's (`make GRADE=1200 check-dropin-lane-floorplan`, with its
 failure tests in `make check-dropin-fail`), and runs the early constraint
-checks of the placed tile (`make GRADE=1200 signoff-grade-ci`). CI runs it
-through `.ci/run`.
+checks of the placed tile (`make GRADE=1200 signoff-grade-ci`), and the
+same for the low-power revision (`make GRADE=lp signoff-grade-ci`). CI runs
+it through `.ci/run`.
 
 The main targets are `make final-lane` and `make views-lane` for the tile,
 `make place-top`, `make cts-top`, `make route-top`, `make eco-top` (hold
@@ -166,7 +190,14 @@ top), and last the release bars of each configuration whose run ended
 SIGNOFF PASS (`make release`, `make GRADE=1200 release`). With `GRADE=1200`
 the level targets build the 1.2 GHz grade (`make GRADE=1200 final-top`,
 `make GRADE=1200 views`), and `make GRADE=1200 flat-placed` times its tile
-after the clock stage inside the 1.125 GHz top.
+after the clock stage inside the 1.125 GHz top. `GRADE=lp` does the same
+for the low-power revision, and `make signoff` signs it off after the 1.2
+GHz grade. `make power-lane` and `make power-top` price a level at a stage
+and corner with the workload's activity, `make power-measure` runs them
+all and `make power-compare` holds them to sign-off's figure (scripts
+README, section 6). `make hold-budgets` writes the low-power tile's input
+hold budgets, and `make check-mutant-101` proves that mutant 101 of the
+top changes no output.
 
 ## Documents
 
