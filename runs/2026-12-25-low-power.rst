@@ -211,6 +211,24 @@ cells fell from 0.771 to 0.378 mW, repair buffers from 4.417 to 4.162 mW
 and hold buffers from 1.133 to 0.720 mW (into SRAM pins 151 cells in place
 of 392, since each RVT buffer gives more delay).
 
+The kept attempts of the tile, priced by the same analysis after the
+route stage's repair on global routes (steady window, SS; ``make GRADE=lp
+LANE=... power-lane POWER_STAGE=route_global`` on a copy of each attempt's
+build), were:
+
+=====================  ======================================  ========
+Run (section 2)        Change                                  mW
+=====================  ======================================  ========
+1.3                    release 1.3                             11.554
+2                      margin 25 ps, RVT to 15 ps              10.996
+3                      margin 15 ps, small clock leaves        10.830
+7                      port hold budgets                       10.774
+10, 12, 13             unchanged before detailed routing       10.774, 10.789, 10.789
+=====================  ======================================  ========
+
+Runs 1, 8, 9 and 11 were not priced by it, and no attempt was priced at
+placement or after the clock stage but the final one (table above).
+
 The route stage's repair on global routes is where the plan judges
 power. There the tile stood at 10.79 mW over the steady
 window and 8.44 mW over the whole run (``make GRADE=lp power-lane
@@ -218,6 +236,32 @@ POWER_STAGE=route_global POWER_WINDOW=run``), over the 8.0 mW target even
 after the analysis's 1.2% over sign-off is taken off. The thresholds
 raised on the routed tile gave the rest, so the target was reached only
 after detailed routing, with 0.03 mW in reserve.
+
+Both configurations also passed their release bars (``make GRADE=lp
+release``: ``dpd_lane_lp`` 28 passed, ``dpd_actuator_lp`` 30 passed). The
+drc check of both levels ran twice more alone, with ``--seed 1`` and
+``--seed 2``, each with its own ``--out``. Windows are counted by the
+10 um cell that holds the middle of each window's shapes:
+
+=================  =========  ========  ====================  ============
+Level              Draw       Windows   Shared with default   Violations
+=================  =========  ========  ====================  ============
+dpd_lane_lp        default    36        36                    0
+dpd_lane_lp        seed 1     36        33                    0
+dpd_lane_lp        seed 2     36        31                    0
+dpd_actuator_lp    default    155       155                   0
+dpd_actuator_lp    seed 1     155       84                    0
+dpd_actuator_lp    seed 2     155       90                    0
+=================  =========  ========  ====================  ============
+
+The three draws of the tile cover all 42 of its windows, and those of the
+top 268 of its 774.
+
+The released levels were built again from clean clones of commits 743c82f
+and a06026c (``make final-lane final-top eco-layout`` and the same with
+``GRADE=1200``, 340 s), and their finished DEFs kept release 1.3's
+checksums: abf9607b... (tile), 03d1328c... (base top), dc480f0d...
+(ECO'd top), 8d397816... (1.2 GHz tile), 30c3396f... (1.2 GHz top).
 
 5 Mutant 101
 ============
@@ -241,9 +285,9 @@ of 20.
 6 Not checked
 =============
 
-- The released levels' DEF checksums were compared after the tile's
-  changes (commit 743c82f) and again at the landing commit. The release
-  run of all seven configurations from a clean clone was not made.
+- The release run of all seven configurations from a clean clone was not
+  made. 506 of the low-power top's 774 drc windows have not been run
+  through the deck.
 - The proof of mutant 101 holds scan_en low; scan_en high was not proven.
 - The TT figures are the own analysis's, not sign-off's. The SRAM has a
   typical-only view, so its power is the same at SS and TT.
