@@ -187,6 +187,12 @@ every view check, and the closure figures. ``make GRADE=lp check-dropin``
 found both levels equal to the 1.125 GHz part, and ``make GRADE=lp
 check-bumps`` held the bump map to the top's M9 straps.
 
+The pictures runs/img/dpd_lane_lp_vt.png and dpd_actuator_lp_vt.png show
+the finished levels with SLVT cells in green, LVT in yellow and RVT in
+cyan, fillers and taps left out (``make GRADE=lp pictures-grade``). The 1.2
+GHz grade's SLVT pictures were drawn again the same way: before, its top's
+18,712 SLVT fillers showed as long bars in the spine.
+
 4 Power of the revision by group
 ================================
 
