@@ -11,6 +11,9 @@ import generate_cases
 
 FOLDERS = {2: generate_cases.CASES}
 
+# Inputs of the project's own proofs, which the generator does not write
+OTHER_CASES = ("mutant_101",)
+
 
 def files_under(folder, skip=()):
     return sorted(path.relative_to(folder) for path in folder.rglob("*")
@@ -63,7 +66,7 @@ class CommittedCases(unittest.TestCase):
             with tempfile.TemporaryDirectory() as temporary:
                 fresh = pathlib.Path(temporary)
                 generate_cases.write_all(taps, fresh)
-                self.assertEqual(files_under(committed), files_under(fresh))
+                self.assertEqual(files_under(committed, OTHER_CASES), files_under(fresh))
                 for name in files_under(fresh):
                     self.assertEqual((committed / name).read_bytes(),
                                      (fresh / name).read_bytes(), str(committed / name))
