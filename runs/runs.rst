@@ -84,6 +84,7 @@ dpd_lane_lp, routed margin 20       sign-off      +25.8      0           +9.4   
 dpd_actuator_lp, HB2xp67 LVT        global route  +21.1      0           +10.6      1         .      .           2026-12-25-low-power
 dpd_actuator_lp, HB2xp67 RVT        sign-off      +24.9      0           +9.9       0         0      .           2026-12-25-low-power
 dpd_actuator_lp, BUFx2 finish       sign-off      +26.6      0           +14.4      0         0      .           2026-12-25-low-power
+release 1.4, seven configurations   sign-off      +26.6      0           +14.4      0         0      .           2026-12-25-release-1.4
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

@@ -16,9 +16,9 @@ speed grades (specification, section 15) and a low-power revision of the
 
 | Part | clk_dsp | Throughput | Power at SS, tile and top | Configurations | Verdict |
 |---|---|---|---|---|---|
-| 1.125 GHz part | 888.8 ps | 9.0 GS/s | 8.857 mW, 101.8 mW | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
-| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | 9.483 mW, 107.2 mW | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.3, runs/2026-12-24-release-1.3) |
-| low-power revision | 888.8 ps | 9.0 GS/s | 7.968 mW, 93.31 mW | `dpd_lane_lp`, `dpd_actuator_lp` | SIGNOFF PASS at both, whole (runs/2026-12-25-low-power) and `--release`; not yet in a release run from a clean clone |
+| 1.125 GHz part | 888.8 ps | 9.0 GS/s | 8.857 mW, 101.8 mW | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.4, runs/2026-12-25-release-1.4) |
+| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | 9.483 mW, 107.2 mW | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.4, runs/2026-12-25-release-1.4) |
+| low-power revision | 888.8 ps | 9.0 GS/s | 7.968 mW, 93.31 mW | `dpd_lane_lp`, `dpd_actuator_lp` | SIGNOFF PASS at both, whole and `--release` (release 1.4, runs/2026-12-25-release-1.4) |
 
 The low-power revision meets its targets of at most 8.0 mW in the tile
 and 94.0 mW at the top, with every other target of the 1.125 GHz part
@@ -30,25 +30,31 @@ tile passes its goal by only 0.03 mW, and the plan's judgement of power
 after the route stage's repair on global routes does not hold: there the
 tile stood at 8.44 mW by the own analysis over the whole run (which reads
 about 1.2% above sign-off), and the thresholds raised on the routed tile
-gave the rest. Release 1.4, one `make signoff` of all seven
-configurations on a clean clone with the drc check of the low-power levels
-on more draws, has not been run yet.
+gave the rest.
 
-Release 1.3 is commit a12f753. `make signoff` on a clean clone of it, with
-an empty HOME, beside the locked limits, rebuilt both levels of both grades
-to GDS, made the 1.125 GHz part's ECO and every view, gave SIGNOFF PASS
-under all five configurations in their whole runs and in their release
-runs (`--release`), and passed every own check on the ECO'd top, the base
-and the 1.2 GHz top, in 130 minutes (runs/2026-12-24-release-1.3). The
-1.125 GHz part's finished DEFs came out with release 1.2's checksums. The
-drc check of the 1.2 GHz tile and top passed on two more draws of its
-windows there, which with the default draw cover all 42 of the tile's
-windows and 276 of the top's 774. Nothing is open: both grades are signed
-off, and `tb/pending` is empty.
+Release 1.4 is commit 91fd377. `make signoff` on a clean clone of it, with
+an empty HOME, beside the locked limits, rebuilt both levels of the three
+parts to GDS, made the 1.125 GHz part's ECO and every hand-off view, gave
+SIGNOFF PASS under all seven configurations in their whole runs and in
+their release runs (`--release`), and passed every own check on the ECO'd
+top, the base, the 1.2 GHz top and the low-power top, in 165 minutes
+(runs/2026-12-25-release-1.4). The five released levels came out with
+release 1.3's DEF checksums, and the low-power levels with those of their
+working runs. The drc check of the low-power tile and top passed on two
+more draws of its windows there, which with the default draw cover all 42
+of the tile's windows and 268 of the top's 774. Nothing is open: the
+three parts are signed off, and `tb/pending` is empty.
 
-`make TARGET` builds the 1.125 GHz part and `make GRADE=1200 TARGET` the
-1.2 GHz grade, from the same constraints and scripts, with the settings that
-differ in `grades.mk`. The 1.125 GHz part's finished DEFs rebuild with
+Earlier releases: release 1.3 is commit a12f753
+(runs/2026-12-24-release-1.3), the 1.125 GHz part and the 1.2 GHz grade;
+release 1.2 commit 17438d9 (runs/2026-12-24-release-1.2), the 1.125 GHz
+part with spares and its ECO; release 1.1 commit dd5afd0
+(runs/2026-12-24-release-1.1), the first with the 2.40:1 outline; and
+release 1.0 commit a5bdff1 at 2.10:1 (runs/2026-12-23-release).
+
+`make TARGET` builds the 1.125 GHz part, `make GRADE=1200 TARGET` the
+1.2 GHz grade and `make GRADE=lp TARGET` the low-power revision, from the
+same constraints and scripts, with the settings that differ in `grades.mk`. The 1.125 GHz part's finished DEFs rebuild with
 release 1.2's checksums, so its metal-only ECO stays metal-only against the
 released masks.
 
@@ -78,10 +84,6 @@ still rebuilds the frozen base. Figures of paths through the tiles and
 SRAMs in a top's own sign-off rest on the tile's Liberty views and the
 SRAM's typical-only model, so they are estimates there.
 
-Earlier releases: release 1.2 is commit 17438d9 (runs/2026-12-24-release-1.2),
-the 1.125 GHz part with spares and its ECO, release 1.1 commit dd5afd0 (runs/2026-12-24-release-1.1), the first with the 2.40:1
-outline, and release 1.0 commit a5bdff1 at 2.10:1 (runs/2026-12-23-release).
-
 Some weak points remain. Both tops' global routes leave no track over the
 adjusted capacity only with the spine's rows kept free at the channel
 mouths, and single gcells beside pins reach full use in the spine. The 1.2
@@ -90,8 +92,9 @@ GHz top's spine is fuller: its centre cut is 1,304 nets against 904 at
 sized from, and its most used gcell column takes 78.3% of M4. The ECO's
 nets are found by simulation on random patterns, and only sign-off's
 equivalence checks prove the result. The drc check judges sampled windows
-only: 498 of the 1.2 GHz top's 774 windows and 505 of the ECO'd 1.125
-GHz top's have not been run through the deck. In the low-power revision,
+only: 498 of the 1.2 GHz top's 774 windows, 505 of the ECO'd 1.125
+GHz top's and 506 of the low-power top's have not been run through the
+deck. In the low-power revision,
 flat skew at SS rose to 91.3 ps against the limit of 100 ps (68.7 ps in the
 1.125 GHz part), the tile's setup at SS is +25.8 ps against +20 ps and flat
 setup +20.0 ps, and the proof that top mutant 101 changes no output holds
@@ -138,7 +141,7 @@ and the own checks on its top, all in runs/2026-12-25-low-power.
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, patched RTL | `make check-reset` |
 | Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | worst setup +89.0 ps, hold +19.6 ps; inputs +89.1 ps | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | `dpd_lane_lp`, `dpd_actuator_lp` | runs/signoff.csv, runs/2026-12-24-release-1.3, runs/2026-12-25-low-power |
+| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | `dpd_lane_lp`, `dpd_actuator_lp` | runs/signoff.csv, runs/2026-12-25-release-1.4 |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at 888.8 ps and 15,590 at 833.3 ps, and the top's own logic to 6,655
@@ -181,18 +184,18 @@ bump-map` for the top's feed points, `make spine-top` for the spine's cut
 and gcell use, `make bench` for the testbench in the simulator, `make
 own-checks` and `make own-checks-base` for the project's own sign-off
 scripts on the ECO'd top and on the base, and `make signoff`, which
-rebuilds every level of both grades to GDS, makes the ECO and the views,
+rebuilds every level of the three parts to GDS, makes the ECO and the views,
 runs the sign-off command under `dpd_lane`, `dpd_actuator` and
 `dpd_actuator_eco`, those scripts, then the 1.2 GHz grade (`make
 GRADE=1200 signoff-grade`: its views, the drop-in comparison, sign-off
 under `dpd_lane_1200` and `dpd_actuator_1200`, and the own checks on its
-top), and last the release bars of each configuration whose run ended
-SIGNOFF PASS (`make release`, `make GRADE=1200 release`). With `GRADE=1200`
-the level targets build the 1.2 GHz grade (`make GRADE=1200 final-top`,
-`make GRADE=1200 views`), and `make GRADE=1200 flat-placed` times its tile
-after the clock stage inside the 1.125 GHz top. `GRADE=lp` does the same
-for the low-power revision, and `make signoff` signs it off after the 1.2
-GHz grade. `make power-lane` and `make power-top` price a level at a stage
+top), then the low-power revision in the same way (`make GRADE=lp
+signoff-grade`), and last the release bars of each configuration whose run
+ended SIGNOFF PASS (`make release`, `make GRADE=1200 release`, `make
+GRADE=lp release`). With `GRADE=1200` the level targets build the 1.2 GHz
+grade (`make GRADE=1200 final-top`, `make GRADE=1200 views`), and `make
+GRADE=1200 flat-placed` times its tile after the clock stage inside the
+1.125 GHz top. `GRADE=lp` does the same for the low-power revision. `make power-lane` and `make power-top` price a level at a stage
 and corner with the workload's activity, `make power-measure` runs them
 all and `make power-compare` holds them to sign-off's figure (scripts
 README, section 6). `make hold-budgets` writes the low-power tile's input
