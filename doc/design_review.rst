@@ -161,13 +161,13 @@ DR-28   Thresholds chosen at placement are taken back by the   medium    Thresho
         later repair: in the 1.2 GHz grade SLVT rose from                clocks with global-route parasitics; later repair keeps      tile (runs/2026-12-25-low-power)
         10.1% to 19.5% of the tile's cells after the point               them and may make at most 300 cells SLVT, each counted;
         where power would have been judged                               power is judged after the route stage's repair
-DR-29   A minimum input delay above 0 on the top's ports      medium    The top's port minimums stay 0 as locked, its SRAM and       sign-off port and hold checks of
+DR-29   A minimum input delay above 0 on the top's ports       medium    The top's port minimums stay 0 as locked, its SRAM and       sign-off port and hold checks of
         breaks the locked budget, and the SRAM inputs and                feeder hold buffers stay. Launch-side budgets apply only     ``dpd_actuator_lp``; flat hold at FF in
         input feeders need their hold buffers at FF                      to the tile's inputs, which only the top's registers and     both modes
                                                                          other tiles drive
 DR-30   LP port budgets written into the shared tile           medium    Every LP setting, the budgets included, is selected by       the five released DEF checksums
         constraints would reach ``dpd_lane`` and                         ``make GRADE=lp`` and has no effect by default; the tile's   (runs/2026-12-25-low-power)
-        ``dpd_lane_1200``, drop their input buffers and                  constraints source port_hold_lp.sdc only when the setting
+        ``dpd_lane_1200``, drop their input buffers and                  constraints source port_hold_lp.sdc only when the setting    and runs/2026-12-25-release-1.4
         move the released DEFs off their checksums                       names it
 DR-31   Mutant 101 of the top (``execute`` stuck at 1 in       low       None in RTL or testbench. The mutant keeps the capture       ``make check-mutant-101`` (frozen and
         ``execute & is_memory``, memory_read) was set aside              SRAMs reading the last row while the register block is       patched RTL) and ``make

@@ -19,21 +19,21 @@ Spares
 The counts and shares of the placed levels are listed below, from the place
 stage's log and the floorplan check.
 
-=======================  ======================  =========================
-Item                     dpd_lane                dpd_actuator
-=======================  ======================  =========================
+=======================  =======================  =========================
+Item                     dpd_lane                 dpd_actuator
+=======================  =======================  =========================
 grid                     4 x 3 at 16.3 x 19.3 um  11 x 5 at 38.5 x 34.8 um
-groups                   12                      20 on the grid, 1 in the
-                                                 register-access window
-spare cells              132                     231
-spare area               11.5 um2                20.2 um2
-share of standard cells  0.51% at placement      0.84% at placement,
-                         (2,257.7 um2)           0.75% routed
-utilization, floorplan   58.49%, 58.80% with     52.53%, 52.56% with
-                         spares                  spares
-utilization, routed      65.19%, 65.50% with     54.35%, 54.38% with
-                         spares                  spares
-=======================  ======================  =========================
+groups                   12                       20 on the grid, 1 in the
+                                                  register-access window
+spare cells              132                      231
+spare area               11.5 um2                 20.2 um2
+share of standard cells  0.51% at placement       0.84% at placement,
+                         (2,257.7 um2)            0.75% routed
+utilization, floorplan   58.49%, 58.80% with      52.53%, 52.56% with
+                         spares                   spares
+utilization, routed      65.19%, 65.50% with      54.35%, 54.38% with
+                         spares                   spares
+=======================  =======================  =========================
 
 At the top 35 of the 55 grid points fall on the tiles, the SRAMs, their
 halos and the channels. The floorplan leaves the west end of the middle row

@@ -81,17 +81,17 @@ route stage followed for the kept attempts (section 4).
 Run    Change                                                           mW       Setup ps  SLVT
 =====  ===============================================================  =======  ========  =====
 1.3    release 1.3                                                      8.857    +48.0     19.4%
-1      thresholds after the clock stage on global-route parasitics,    8.673    +44.1     15.2%
+1      thresholds after the clock stage on global-route parasitics,     8.673    +44.1     15.2%
        margin 40 ps, RVT where the slack exceeds it by 60 ps or more
 2      margin 25 ps, RVT down to 15 ps over it, clock gates LVT         8.409    +31.8     11.9%
 3      margin 15 ps, clock leaf buffers from BUFx2 to BUFx6f            8.271    +27.6     10.8%
 4      useful skew of 40 ps in the tree, clock gates held from SLVT     .        .         11.2%
-5      clock gates held from SLVT, sizing down after the thresholds    8.346    .         11.2%
+5      clock gates held from SLVT, sizing down after the thresholds     8.346    .         11.2%
 6      sizing down alone                                                .        +23.9     11.1%
 7      launch-side port hold budgets in both modes                      8.228    +25.5     11.3%
 8      thresholds raised on the routed tile, steps, margin 30 ps        8.114    +25.5     9.9%
 9      the same, one cell at a time with a 10 ps allowance              8.112    +25.5     9.5%
-10     the same, each swap timed again and kept above the margin       8.036    +25.5     8.1%
+10     the same, each swap timed again and kept above the margin        8.036    +25.5     8.1%
 11     routed margin 25 ps                                              7.988    +30.2 s   7.2%
 12     buffers on the 61 inputs left with none                          8.011    +24.2     7.2%
 13     routed margin 20 ps                                              7.968    +25.8 s   6.4%
