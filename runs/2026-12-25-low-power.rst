@@ -293,7 +293,8 @@ of 20.
 
 - The release run of all seven configurations from a clean clone was not
   made in these runs (it followed as runs/2026-12-25-release-1.4). 506 of
-  the low-power top's 774 drc windows have not been run through the deck.
+  the low-power top's 774 drc windows were not run through the deck in
+  these runs (324 after the further draws of release 1.4's record).
 - The proof of mutant 101 holds scan_en low; scan_en high was not proven.
 - The TT figures are the own analysis's, not sign-off's. The SRAM has a
   typical-only view, so its power is the same at SS and TT.

@@ -135,6 +135,26 @@ The three draws of the tile together cover all 42 of its windows, and the
 three draws of the low-power top 268 of its 774, the same windows as the
 draws of runs/2026-12-25-low-power on the same layouts.
 
+After the release run, the drc check of the low-power top ran on eight
+more draws in the same clone (``--seed 3`` to ``--seed 10``, each with its
+own ``--out``, four at a time at ``-j 3``, 1,369 to 1,514 s each):
+
+=================  =========  ========  ====================  ============  ==========================
+Level              Draw       Windows   Shared with default   Violations    Stock markers (not judged)
+=================  =========  ========  ====================  ============  ==========================
+dpd_actuator_lp    seed 3     155       90                    0             112,299
+dpd_actuator_lp    seed 4     155       92                    0             115,128
+dpd_actuator_lp    seed 5     155       87                    0             114,728
+dpd_actuator_lp    seed 6     155       92                    0             113,859
+dpd_actuator_lp    seed 7     155       87                    0             114,094
+dpd_actuator_lp    seed 8     155       88                    0             112,621
+dpd_actuator_lp    seed 9     155       89                    0             111,502
+dpd_actuator_lp    seed 10    155       81                    0             111,572
+=================  =========  ========  ====================  ============  ==========================
+
+The eleven draws of the low-power top together cover 450 of its 774
+windows; 324 have not been run through the deck.
+
 The drc runs of the other levels are those of earlier releases on the same
 layouts: the 1.125 GHz part in runs/2026-12-24-release-1.2 and the 1.2 GHz
 grade in runs/2026-12-24-release-1.3.

@@ -42,8 +42,10 @@ top, the base, the 1.2 GHz top and the low-power top, in 165 minutes
 release 1.3's DEF checksums, and the low-power levels with those of their
 working runs. The drc check of the low-power tile and top passed on two
 more draws of its windows there, which with the default draw cover all 42
-of the tile's windows and 268 of the top's 774. Nothing is open: the
-three parts are signed off, and `tb/pending` is empty.
+of the tile's windows and 268 of the top's 774, and the low-power top's on
+eight further draws after it, 450 of its 774 windows in all, with no
+violation. Nothing is open: the three parts are signed off, and
+`tb/pending` is empty.
 
 Earlier releases: release 1.3 is commit a12f753
 (runs/2026-12-24-release-1.3), the 1.125 GHz part and the 1.2 GHz grade;
@@ -93,7 +95,7 @@ sized from, and its most used gcell column takes 78.3% of M4. The ECO's
 nets are found by simulation on random patterns, and only sign-off's
 equivalence checks prove the result. The drc check judges sampled windows
 only: 498 of the 1.2 GHz top's 774 windows, 505 of the ECO'd 1.125
-GHz top's and 506 of the low-power top's have not been run through the
+GHz top's and 324 of the low-power top's have not been run through the
 deck. In the low-power revision,
 flat skew at SS rose to 91.3 ps against the limit of 100 ps (68.7 ps in the
 1.125 GHz part), the tile's setup at SS is +25.8 ps against +20 ps and flat
