@@ -10,6 +10,8 @@ POWER_MAX     = 4095
 OUTPUT_MIN    = -8192
 OUTPUT_MAX    = 8191
 CAPTURE_ROWS  = 256
+CAPTURE_DEPTH = 2048        # samples of each memory
+DEEP_CAPTURE  = 4096        # depth of the deep-capture part
 LATER_VECTORS = 13          # acceptances after a vector before it reaches O1
 SWAP_OFFSET   = 4
 
@@ -167,7 +169,7 @@ SWAP_VECTOR = 0x000C
 CAPTURE     = 0x0010
 COEF        = 0x0100
 CAPTURE_IN  = 0x8000
-CAPTURE_OUT = 0xA000
+CAPTURE_OUT = 0xA000        # 0xC000 at the deep-capture depth
 
 ACCESS = {
     "STATUS":      "r",
@@ -188,8 +190,9 @@ def coef_address(set_index, tap, term):
     return COEF + 0x40 * set_index + 0x20 * tap + 4 * term
 
 
-def decode(address, taps):
+def decode(address, taps, depth=CAPTURE_DEPTH):
     address &= 0xFFFC
+    capture_out = CAPTURE_IN + 4 * depth
     if address in FIXED:
         return FIXED[address], None
     if COEF <= address < COEF + 0x40 * SETS:
@@ -197,10 +200,10 @@ def decode(address, taps):
         set_index, tap, term = offset >> 6, (offset >> 5) & 1, (offset >> 2) & 7
         if tap < taps and term < TERMS:
             return "COEF", (set_index, tap, term)
-    if CAPTURE_IN <= address < CAPTURE_OUT:
+    if CAPTURE_IN <= address < capture_out:
         return "CAPTURE_IN", (address - CAPTURE_IN) >> 2
-    if CAPTURE_OUT <= address < CAPTURE_OUT + 4 * LANES * CAPTURE_ROWS:
-        return "CAPTURE_OUT", (address - CAPTURE_OUT) >> 2
+    if capture_out <= address < capture_out + 4 * depth:
+        return "CAPTURE_OUT", (address - capture_out) >> 2
     return None, None
 
 
@@ -214,14 +217,22 @@ class Actuator:
     vector() is the advance that loads an accepted vector into A1. A cycle
     without acceptance moves nothing, so idle() changes no state. reset()
     is a whole rst_dsp_n pulse with its flush. write() returns PSLVERR and
-    read() returns (PRDATA, PSLVERR). Capture memory is not reset, and a
-    row that was never written reads as None.
+    read() returns (PRDATA, PSLVERR). depth is CAPTURE_DEPTH or
+    DEEP_CAPTURE samples, and an SRAM row holds depth / 2048 vectors.
+    capture_in and capture_out hold one entry per marked vector in sample
+    order. Capture memory is not reset, and an entry that was never written
+    reads as None.
     """
 
-    def __init__(self, taps=1):
+    def __init__(self, taps=1, depth=CAPTURE_DEPTH):
+        if depth not in (CAPTURE_DEPTH, DEEP_CAPTURE):
+            raise ValueError("capture depth of 2048 or 4096 samples")
         self.taps = taps
-        self.capture_in = [None] * CAPTURE_ROWS
-        self.capture_out = [None] * CAPTURE_ROWS
+        self.depth = depth
+        self.capture_vectors = depth // LANES
+        self.row_vectors = self.capture_vectors // CAPTURE_ROWS
+        self.capture_in = [None] * self.capture_vectors
+        self.capture_out = [None] * self.capture_vectors
         self.reset()
 
     # resets
@@ -273,17 +284,25 @@ class Actuator:
 
         # capture rows
         # A marked vector's output reaches O1 with the 13th later acceptance.
+        # At the deep-capture depth a row holds two vectors and is written with
+        # the second, so a reset between the two leaves the whole row as it was.
         if self.capture_busy:
-            input_row = number - self.capture_start
-            output_row = input_row - LATER_VECTORS
-            if input_row < CAPTURE_ROWS:
-                self.capture_in[input_row] = tuple(samples)
-            if output_row >= 0:
-                self.capture_out[output_row] = self.output(number - LATER_VECTORS)
-            if output_row == CAPTURE_ROWS - 1:
+            input_mark = number - self.capture_start
+            output_mark = input_mark - LATER_VECTORS
+            for mark in self.row_marks(input_mark):
+                self.capture_in[mark] = self.inputs[self.capture_start + mark]
+            for mark in self.row_marks(output_mark):
+                self.capture_out[mark] = self.output(self.capture_start + mark)
+            if output_mark == self.capture_vectors - 1:
                 self.capture_busy = False
                 self.capture_done = True
         return True
+
+    def row_marks(self, mark):
+        # marks of the row that this mark completes
+        if not 0 <= mark < self.capture_vectors or (mark + 1) % self.row_vectors:
+            return range(0)
+        return range(mark + 1 - self.row_vectors, mark + 1)
 
     def output(self, number):
         # the next vector supplies lane 7's lead term
@@ -293,7 +312,7 @@ class Actuator:
 
     # APB
     def write(self, address, data):
-        register, index = decode(address, self.taps)
+        register, index = decode(address, self.taps, self.depth)
         if register == "STATUS" or self.in_reset:
             return True
         if register is None or "w" not in ACCESS[register]:
@@ -318,7 +337,7 @@ class Actuator:
         return False
 
     def read(self, address):
-        register, index = decode(address, self.taps)
+        register, index = decode(address, self.taps, self.depth)
         if register == "STATUS":
             return int(not self.in_reset), False
         if self.in_reset or register is None or "r" not in ACCESS[register]:
@@ -336,12 +355,14 @@ class Actuator:
 
         if self.capture_busy:
             return 0, True
-        row, lane = divmod(index, LANES)
+        row, offset = divmod(index, LANES * self.row_vectors)
+        half, lane = divmod(offset, LANES)
         memory, bits = ((self.capture_in, 12) if register == "CAPTURE_IN"
                         else (self.capture_out, 14))
-        if memory[row] is None:
+        entry = memory[self.row_vectors * row + half]
+        if entry is None:
             return None, False
-        i, q = memory[row][lane]
+        i, q = entry[lane]
         mask = (1 << bits) - 1
         return (i & mask) | (q & mask) << 16, False
 

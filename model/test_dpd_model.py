@@ -450,5 +450,181 @@ class Control(unittest.TestCase):
                                    (3, False), (0x00010002, False), None, (0, False)])
 
 
+# ---------------------------------------------------------------------------
+# Capture depth
+# ---------------------------------------------------------------------------
+
+DEPTHS      = (2048, 4096)
+IN_BASE     = 0x8000
+OUT_BASE    = {2048: 0xA000, 4096: 0xC000}
+BUSY        = 1 << 5
+DONE        = 1 << 6
+FIRST_MARK  = 3             # an odd start, so rows pair marks, not vector numbers
+
+
+def capture_word(sample, bits):
+    i, q = sample
+    mask = (1 << bits) - 1
+    return (i & mask) | (q & mask) << 16
+
+
+def armed_actuator(depth, generator):
+    # a random set is active from vector 0, so outputs follow run_stream
+    actuator = model.Actuator(taps=2, depth=depth)
+    coefficient_set = random_set(generator, 2, -1024, 1023)
+    for tap, terms in enumerate(coefficient_set):
+        for term, value in enumerate(terms):
+            actuator.write(model.coef_address(1, tap, term), model.pack_coef_word(*value))
+    actuator.write(model.SWAP, 1)
+    return actuator, coefficient_set
+
+
+def fill_capture(depth, seed, gaps=False):
+    generator = random.Random(seed)
+    actuator, coefficient_set = armed_actuator(depth, generator)
+    vectors = random_vectors(generator, FIRST_MARK + depth // 8 + 16)
+
+    events = []
+    for v, vector in enumerate(vectors):
+        if v == FIRST_MARK:
+            events.append(("write", model.CAPTURE, 0))
+        events += [("idle",)] * (generator.randint(0, 3) if gaps else 0)
+        events.append(("vector", vector))
+    actuator.run(events)
+
+    outputs = run(vectors, coefficient_set)
+    marked = slice(FIRST_MARK, FIRST_MARK + depth // 8)
+    return actuator, vectors[marked], outputs[marked], vectors, coefficient_set
+
+
+class CaptureDepth(unittest.TestCase):
+
+    def test_depth_setting(self):
+        self.assertEqual(model.Actuator().depth, 2048)
+        self.assertEqual(model.decode(0xA000, 1), ("CAPTURE_OUT", 0))
+        self.assertEqual(model.decode(0xA000, 1, 4096), ("CAPTURE_IN", 2048))
+        for depth in (1024, 2560, 8192):
+            with self.assertRaises(ValueError):
+                model.Actuator(depth=depth)
+
+    def test_address_edges(self):
+        edges = {2048: ((0x8000, "in", 0), (0x9FFC, "in", 2047),
+                        (0xA000, "out", 0), (0xBFFC, "out", 2047)),
+                 4096: ((0x8000, "in", 0), (0x9FFC, "in", 2047), (0xA000, "in", 2048),
+                        (0xBFFC, "in", 4095), (0xC000, "out", 0), (0xFFFC, "out", 4095))}
+        unmapped = {2048: (0x7FFC, 0xC000, 0xFFFC), 4096: (0x7FFC,)}
+        for depth in DEPTHS:
+            actuator, inputs, outputs, *_ = fill_capture(depth, 10)
+            for address, side, index in edges[depth]:
+                vectors, bits = (inputs, 12) if side == "in" else (outputs, 14)
+                word = capture_word(vectors[index // 8][index % 8], bits)
+                self.assertEqual(actuator.read(address), (word, False), (depth, hex(address)))
+                self.assertEqual(actuator.read(0x10000 + address), (word, False))
+                self.assertTrue(actuator.write(address, 0), (depth, hex(address)))
+            for address in unmapped[depth]:
+                self.assertEqual(actuator.read(address), (0, True), (depth, hex(address)))
+
+    def test_full_capture_with_gaps(self):
+        for depth in DEPTHS:
+            actuator, inputs, outputs, *_ = fill_capture(depth, 11, gaps=True)
+            self.assertEqual(actuator.read(model.STATE), (DONE | 1, False))
+
+            # read back with gaps, and with vectors that no capture marks
+            generator = random.Random(12)
+            events = []
+            for i in range(depth):
+                events.append(("read", IN_BASE + 4 * i))
+                events.append(("read", OUT_BASE[depth] + 4 * i))
+                if generator.random() < 0.05:
+                    events.append(("idle",))
+                if i % 64 == 63:
+                    events.append(("vector", random_vectors(generator, 1)[0]))
+            results = [result for result in actuator.run(events) if isinstance(result, tuple)]
+
+            for i in range(depth):
+                sample_in = inputs[i // 8][i % 8]
+                sample_out = outputs[i // 8][i % 8]
+                self.assertEqual(results[2 * i], (capture_word(sample_in, 12), False), (depth, i))
+                self.assertEqual(results[2 * i + 1], (capture_word(sample_out, 14), False),
+                                 (depth, i))
+
+    def test_busy_window(self):
+        for depth in DEPTHS:
+            actuator = model.Actuator(depth=depth)
+            vectors_into(actuator, FIRST_MARK)
+            self.assertFalse(actuator.write(model.CAPTURE, 0))
+            probes = (IN_BASE, IN_BASE + 4 * (depth - 1),
+                      OUT_BASE[depth], OUT_BASE[depth] + 4 * (depth - 1))
+
+            # busy until the last marked vector has reached O1
+            for accepted in range(depth // 8 + 13):
+                self.assertEqual(actuator.read(model.STATE), (BUSY, False), (depth, accepted))
+                for address in probes:
+                    self.assertEqual(actuator.read(address), (0, True), (depth, accepted))
+                self.assertTrue(actuator.write(model.CAPTURE, 0), (depth, accepted))
+                vectors_into(actuator, 1, (5, -3))
+
+            self.assertEqual(actuator.read(model.STATE), (DONE, False), depth)
+            in_word = capture_word((5, -3), 12)
+            out_word = capture_word((10, -6), 14)
+            for address, word in zip(probes, (in_word, in_word, out_word, out_word)):
+                self.assertEqual(actuator.read(address), (word, False), (depth, hex(address)))
+            self.assertFalse(actuator.write(model.CAPTURE, 0), depth)
+            self.assertEqual(actuator.read(model.STATE), (BUSY, False), depth)
+
+    def test_row_half_lane(self):
+        # each sample carries its own mark and lane
+        for depth in DEPTHS:
+            actuator = model.Actuator(depth=depth)
+            vectors_into(actuator, FIRST_MARK)
+            actuator.write(model.CAPTURE, 0)
+            vectors = [[(8 * mark + lane - 2048, lane - mark) for lane in range(8)]
+                       for mark in range(depth // 8)]
+            for vector in vectors + [list(ZERO)] * 13:
+                actuator.vector(vector)
+
+            row_vectors = depth // 2048
+            for row in range(256):
+                for half in range(row_vectors):
+                    for lane in range(8):
+                        index = 8 * row_vectors * row + 8 * half + lane
+                        sample = (8 * (row_vectors * row + half) + lane - 2048,
+                                  lane - row_vectors * row - half)
+                        where = (depth, row, half, lane)
+                        self.assertEqual(actuator.read(IN_BASE + 4 * index),
+                                         (capture_word(sample, 12), False), where)
+                        doubled = (2 * sample[0], 2 * sample[1])
+                        self.assertEqual(actuator.read(OUT_BASE[depth] + 4 * index),
+                                         (capture_word(doubled, 14), False), where)
+
+    def test_reset_between_halves(self):
+        # a second capture is cut by rst_dsp_n after its first 41 or 42 marks
+        for depth in DEPTHS:
+            row_vectors = depth // 2048
+            for accepted in (41, 42):
+                filled = fill_capture(depth, 13)
+                actuator, old_inputs, old_outputs, vectors, coefficient_set = filled
+                self.assertFalse(actuator.write(model.CAPTURE, 0))
+                new_inputs = random_vectors(random.Random(14), accepted)
+                for vector in new_inputs:
+                    actuator.vector(vector)
+                actuator.assert_reset()
+                actuator.release_reset()
+                self.assertEqual(actuator.read(model.STATE), (0, False))
+                new_outputs = run(vectors + new_inputs, coefficient_set)[len(vectors):]
+
+                # only whole rows are written
+                written_in = accepted // row_vectors * row_vectors
+                written_out = (accepted - 13) // row_vectors * row_vectors
+                for i in range(8 * (accepted + 2)):
+                    mark, lane = divmod(i, 8)
+                    sample_in = (new_inputs if mark < written_in else old_inputs)[mark][lane]
+                    sample_out = (new_outputs if mark < written_out else old_outputs)[mark][lane]
+                    self.assertEqual(actuator.read(IN_BASE + 4 * i),
+                                     (capture_word(sample_in, 12), False), (depth, accepted, i))
+                    self.assertEqual(actuator.read(OUT_BASE[depth] + 4 * i),
+                                     (capture_word(sample_out, 14), False), (depth, accepted, i))
+
+
 if __name__ == "__main__":
     unittest.main()
