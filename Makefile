@@ -87,6 +87,8 @@ LANE       ?= $(BUILD)/dpd_lane$(GRADE_SUFFIX)
 LANE_SDC   := constraints/dpd_lane/flow.sdc
 LANE_SETUP := $(FLOW_COMMON) flow/dpd_lane/setup.tcl $(LANE_SDC) $(LANE_PORT_HOLD) $(SIGNOFF_SDC)
 
+ifeq ($(LANE_REUSED),)
+
 .PHONY: synth-lane floorplan-lane pdn-lane place-lane groute-lane
 synth-lane:     $(LANE)/synth.v
 floorplan-lane: $(LANE)/floorplan.odb
@@ -144,6 +146,8 @@ equiv-lane: $(LANE)/place.odb
 	    || { tail -n 20 $(LANE)/logs/equivalence.log; exit 1; }
 	@$(EQUIV_SUMMARY) $(LANE)/logs/equivalence.log
 
+endif
+
 # ---------------------------------------------------------------------------
 # dpd_actuator
 # ---------------------------------------------------------------------------
@@ -160,7 +164,8 @@ TOP        ?= $(BUILD)/dpd_actuator$(GRADE_SUFFIX)
 ECO_TOP    ?= $(BUILD)/dpd_actuator_eco
 HANDOFF    ?= $(TOP_HANDOFF)
 TOP_SDC    := constraints/dpd_actuator/flow.sdc
-SRAM_LIB   := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+SRAM_LIB   := $(ASAP7_LIB_DIR)/$(SRAM_MACRO).lib
+SRAM_LEF   := $(FLOW_HOME)/platforms/asap7/lef/$(SRAM_MACRO).lef
 TILE_SYNTH := $(LANE)/dpd_lane_SS.lib
 TILE_VIEWS := $(foreach view,dpd_lane.lef dpd_lane_SS.lib dpd_lane_FF.lib,$(LANE)/views/$(view))
 
@@ -175,7 +180,27 @@ TOP_SETUP  := $(FLOW_COMMON) flow/dpd_actuator/setup.tcl $(TOP_SDC) $(SIGNOFF_SD
 
 export FLOW_TILE := $(LANE)/views
 
+ifeq ($(LANE_REUSED),)
 $(TILE_SYNTH): $(LANE)/place.odb
+else
+# A reused tile's files come from a make call of its own grade, which
+# leaves them alone where they are up to date. The lock keeps trial runs
+# side by side from writing the tile's stamps at once.
+.PHONY: lane-reused
+lane-reused:
+	@mkdir -p $(LANE) && flock $(LANE)/reuse.lock $(MAKE) --no-print-directory GRADE=$(LANE_REUSED) final-lane views-lane
+
+$(TILE_SYNTH) $(TILE_VIEWS) $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef \
+$(LANE)/reports/final_func_ends.txt $(LANE)/reports/final_func_clock.txt: lane-reused ;
+
+# The tile's register latency at FF, so that the top's clock stage gives
+# its figures through the hierarchy at FF as well as at SS.
+$(LANE)/reports/final_func_FF_clock.txt: $(LANE)/final.odb $(LANE)/final.spef flow/common/tile_latency.tcl
+	@mkdir -p $(LANE)/logs
+	@FLOW_BUILD=$(LANE) FLOW_CORNER=FF $(PNR_RUN) flow/common/tile_latency.tcl > $(LANE)/logs/tile_latency_FF.log 2>&1 \
+	    || { tail -n 30 $(LANE)/logs/tile_latency_FF.log; exit 1; }
+	@grep "clock at FF" $(LANE)/logs/tile_latency_FF.log
+endif
 
 $(TOP)/synth.stamp: $(TILE_SYNTH) $(TOP_RTL_INPUTS) FORCE
 	$(call stamp,$(TOP_RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) $(SIGNOFF_SDC) $(TILE_SYNTH),TAPS=$(TAPS) $(SYNTH_DONT_USE) $(SS_LIBS) $(SRAM_LIB) $(SYNTH_VERSION))
@@ -194,10 +219,10 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@$(SYNTH_SUMMARY) $(TOP)/logs/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE_VIEWS) $(TOP_REFERENCE) FORCE
-	$(call stamp,$< $(TOP_SETUP) $(TOP_REFERENCE) flow/common/reference.tcl flow/dpd_actuator/spine_cut.tcl flow/common/spares.tcl flow/dpd_actuator/floorplan.tcl,$(DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(TOP_SETUP) $(TOP_REFERENCE) flow/common/reference.tcl flow/dpd_actuator/spine_cut.tcl flow/common/spares.tcl flow/dpd_actuator/$(TOP_FLOORPLAN).tcl,$(DONT_USE) $(PNR_VERSION))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	$(call run_stage,dpd_actuator,floorplan)
+	$(call run_stage,dpd_actuator,$(TOP_FLOORPLAN))
 
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$< $(TOP_SETUP) flow/dpd_actuator/pdn.tcl,$(PNR_VERSION))
@@ -240,15 +265,22 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 LEF_FLAVOURS    := L SL $(if $(VT_RVT),R)
 CELL_LEFS       := $(foreach flavour,$(LEF_FLAVOURS),--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TOP_PLAN        := --floorplan $(TOP)/floorplan.def --settings flow/dpd_actuator/setup.tcl $(CELL_LEFS) \
-                   --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(LANE)/views/dpd_lane.lef
+                   --lef $(SRAM_LEF) --lef $(LANE)/views/dpd_lane.lef
 
 .PHONY: check-floorplan check-floorplan-top
 check-floorplan: $(LANE)/place.odb
 	$(CHECK_FLOORPLAN) --def $(LANE)/place.def --floorplan $(LANE)/floorplan.def \
 	    --settings flow/dpd_lane/setup.tcl $(CELL_LEFS) --spare-groups 12
 
+# The deep-capture top's SRAM columns, stacks and die area.
+ifeq ($(GRADE),4k)
+TOP_PLAN         += --sram-macro $(SRAM_MACRO) --sram-column 27 --die-area-max 87200 --west-single $(TOP_WEST_SINGLE)
+TOP_SPARE_GROUPS := 22
+endif
+TOP_SPARE_GROUPS ?= 21
+
 check-floorplan-top: $(TILE_VIEWS) $(TOP)/place.odb
-	$(CHECK_FLOORPLAN) --def $(TOP)/place.def $(TOP_PLAN) --spare-groups 21 --spare-window 'u_dsp_regs.*'
+	$(CHECK_FLOORPLAN) --def $(TOP)/place.def $(TOP_PLAN) --spare-groups $(TOP_SPARE_GROUPS) --spare-window 'u_dsp_regs.*'
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -263,16 +295,17 @@ OPENROAD   ?= openroad
 PICTURES   := runs/img
 KIT_LEFS   := $(foreach lef,asap7_tech_1x_201209 $(foreach flavour,$(LEF_FLAVOURS),asap7sc7p5t_28_$(flavour)_1x_220121a), \
                 $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
-TOP_LEFS   := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/views/dpd_lane.lef
+TOP_LEFS   := $(KIT_LEFS) $(SRAM_LEF) $(LANE)/views/dpd_lane.lef
 
-# $(call picture,LEFS,DEF,MARKERS,WIDTH,GROUPS,ZOOM) draws the target, with
-# the instances that match each pattern of GROUPS in a colour of its own,
-# over the die or around the instances that match ZOOM.
+# $(call picture,LEFS,DEF,MARKERS,WIDTH,GROUPS,ZOOM,LABELS) draws the
+# target, with the instances that match each pattern of GROUPS in a colour
+# of its own, over the die or around the instances that match ZOOM, and the
+# names of the instances that match LABELS.
 define picture
 	@mkdir -p $(@D) $(BUILD)/pictures
 	@echo "[picture] $@"
 	@PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_MARKERS=$(3) PICTURE_WIDTH=$(4) PICTURE_GROUPS="$(5)" \
-	PICTURE_ZOOM="$(6)" PICTURE_OUT=$@ \
+	PICTURE_ZOOM="$(6)" PICTURE_LABELS="$(7)" PICTURE_OUT=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl \
 	    > $(BUILD)/pictures/$(notdir $(basename $@)).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/pictures/$(notdir $(basename $@)).log; exit 1; }
@@ -327,6 +360,20 @@ $(PICTURES)/dpd_lane$(GRADE_SUFFIX)_$(VT_PICTURE).png: $(LANE)/final.odb
 $(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_$(VT_PICTURE).png: $(HANDOFF)/final.odb
 	$(call picture,$(TOP_LEFS),$(HANDOFF)/final.def,,1400,$(VT_GROUPS))
 
+# The deep-capture derivative's routed top with its SRAMs named in short
+# beside the viewer's own names of the tiles and SRAMs,
+# and its congestion picture (make GRADE=4k pictures-derivative).
+.PHONY: pictures-derivative
+ifneq ($(LANE_REUSED),)
+pictures-derivative: $(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_route.png $(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_congestion.png
+
+$(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_route.png: $(HANDOFF)/final.odb
+	$(call picture,$(TOP_LEFS),$(HANDOFF)/final.def,,1400,,,u_capture.u_*_ram*.u_macro)
+
+$(PICTURES)/dpd_actuator$(GRADE_SUFFIX)_congestion.png: $(TOP)/route.odb
+	$(call picture,$(TOP_LEFS),$(TOP)/route_global.def,$(TOP)/reports/route_congestion.rpt,1400,,,u_capture.u_*_ram*.u_macro)
+endif
+
 # ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
@@ -341,6 +388,7 @@ clean-top:
 include verify.mk
 include backend.mk
 include eco.mk
+include derivative.mk
 include checks.mk
 include views.mk
 include power.mk

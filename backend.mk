@@ -27,6 +27,8 @@ endef
 # dpd_lane
 # ---------------------------------------------------------------------------
 
+ifeq ($(LANE_REUSED),)
+
 .PHONY: cts-lane route-lane final-lane views-lane
 cts-lane:   $(LANE)/cts.odb
 route-lane: $(LANE)/route.odb
@@ -81,14 +83,18 @@ equiv-final-lane: $(LANE)/final.odb
 	    || { tail -n 20 $(LANE)/logs/equivalence_final.log; exit 1; }
 	@$(EQUIV_SUMMARY) $(LANE)/logs/equivalence_final.log
 
+endif
+
 # ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 
+ifeq ($(LANE_REUSED),)
 pictures: $(PICTURES)/dpd_lane_route.png
 
 $(PICTURES)/dpd_lane_route.png: $(LANE)/route.odb
 	$(call picture,$(KIT_LEFS),$(LANE)/route.def,,320)
+endif
 
 # ---------------------------------------------------------------------------
 # dpd_actuator
@@ -106,8 +112,11 @@ $(TOP_PINNED): private override THREADS := 8
 
 # The clock stage balances the top's registers into the window of the
 # tile's own registers, which it reads from the tile's final timing.
-$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/reports/final_func_ends.txt FORCE
-	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(LANE)/reports/final_func_clock.txt flow/common/threshold.tcl flow/dpd_actuator/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
+# A reused tile gives its latency at FF too (Makefile).
+TILE_LATENCY    := $(LANE)/reports/final_func_clock.txt $(if $(LANE_REUSED),$(LANE)/reports/final_func_FF_clock.txt)
+
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LANE)/reports/final_func_ends.txt $(TILE_LATENCY) FORCE
+	$(call stamp,$< $(TOP_SETUP) $(TOP_FIGURES) $(TILE_LATENCY) flow/common/threshold.tcl flow/dpd_actuator/cts.tcl,$(DONT_USE) $(PNR_VERSION) THREADS=$(THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,dpd_actuator,cts)
@@ -152,3 +161,19 @@ pictures: $(PICTURES)/dpd_actuator_route.png
 
 $(PICTURES)/dpd_actuator_route.png: $(TOP)/eco.odb
 	$(call picture,$(TOP_LEFS),$(TOP)/eco.def,,1400)
+
+# ---------------------------------------------------------------------------
+# Floorplan variants
+# ---------------------------------------------------------------------------
+
+# The spine and SRAM column cuts, wire length and overflow of a top's first
+# global route on its clock stage's cells, by which floorplan variants are
+# compared beside the clock stage's own figures (make GRADE=4k
+# TOP=build/VARIANT TOP_WEST_SINGLE=... variant-figures).
+.PHONY: variant-figures
+variant-figures: $(TOP)/reports/variant_figures.txt
+
+$(TOP)/reports/variant_figures.txt: $(TOP)/cts.odb flow/dpd_actuator/variant_figures.tcl
+	$(call run_session,dpd_actuator,$(TOP),flow/dpd_actuator/variant_figures.tcl,variant,)
+	@grep "^variant" $(TOP)/logs/variant.log > $@
+	@cat $@

@@ -130,9 +130,82 @@ TOP_VT_RELAX      := 30
 # The kit's RVT views of XOR2 and XNOR2 lack the A to Y arcs at FF.
 VT_DONT_USE       := XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
 
+else ifeq ($(GRADE),4k)
+
+# The deep-capture derivative of the 1.125 GHz part: 4,096 samples
+# captured in seven 256x128 SRAMs (specification, section 17), on a top of
+# its own over eight low-power tiles.
+CLK_DSP_PERIOD_PS := 888.8
+CLK_DSP_PERIOD_NS := 0.8888
+GRADE_SUFFIX      := _4k
+# The tile is the low-power revision's, as released, placed as it stands.
+# Its files are brought up to date by a make call of that revision, and
+# no stage of the tile runs under this setting.
+LANE_REUSED       := lp
+LANE               = $(BUILD)/dpd_lane_lp
+# The top is a new layout on an outline of its own, solved from its
+# cells, so no floorplan is read from another part.
+LANE_REFERENCE    :=
+TOP_REFERENCE     :=
+TOP_FLOORPLAN     := floorplan_4k
+# The top's RTL is the patched RTL with the derivative's capture patch on
+# top (derivative.mk), built as is with no ECO after it.
+TOP_RTL_DIR        = $(BUILD)/derivative/source/rtl
+TOP_RTL_INPUTS     = $(BUILD)/derivative/source/design.json
+TOP_DESIGN_SOURCE  = $(BUILD)/derivative/source/design.json
+TOP_HANDOFF        = $(TOP)
+SRAM_MACRO        := fakeram_256x128
+LANE_SLVT_CONES   :=
+TOP_REBUILD_NEIGHBOURS := 1
+START_BAND        := 1.0
+# The top's flow of the low-power revision: RVT beside LVT and SLVT, the
+# balance chains of RVT delay cells, thresholds raised on the routed top.
+VT_RVT            := 1
+TOP_DELAY_CELL    := HB2xp67_ASAP7_75t_R
+TOP_VT_RELAX      := 30
+VT_DONT_USE       := XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+# The reused tile's constraints carry its input hold budgets, as in its own
+# grade, so that its views and the closure figures are checked against the
+# constraints it was built and signed off with. The top's flow reads none.
+LANE_PORT_HOLD    := constraints/dpd_lane/port_hold_lp.sdc
+# The balance chains stop within half a step of the cell that would go
+# next, so that BUFx2 cells finish a group left short of the target by
+# less than a delay cell. Stopping at half the delay cell's step left 103
+# of the low-power top's 151 groups up to 27 ps early at SS, the most of
+# its flat skew of 91.3 ps at SS (specification, section 17).
+TOP_BALANCE_FINISH := 1
+# No clock tree waits for a later one to spare hold buffers. The input
+# hold registers load straight from A1, and on an earlier floorplan the
+# tree of one of their groups was built 48 ps late for hold, which the
+# balance then passed on to every group (80 ps more insertion, 942 delay
+# cells in place of 529). On the final floorplan the clock stage writes
+# the same layout with or without it, and it stays as a guard.
+TOP_TREE_NO_WAIT  := 1
+# The arrangement of the SRAM columns (flow/dpd_actuator/floorplan_4k.tcl):
+# the west column that holds a single SRAM, outer or inner, and the least
+# band between two stacked SRAMs in um, which sets the spine's height.
+TOP_WEST_SINGLE   ?= outer
+TOP_STACK_BAND    ?= 18.0
+# Spare groups on a 36 um grid: the 40 um grid of the released tops gives
+# 13 groups here, since the SRAM columns fill most of the ends, and 36 um
+# gives 21, with the register-access group 22.
+TOP_SPARE_PITCH   := 36
+# The depth in um of the rows kept free along each tile row's edge on the
+# spine (flow/dpd_actuator/floorplan_4k.tcl), 0 for the channel mouths
+# alone.
+TOP_TILE_EDGE     ?= 6.0
+DERIVATIVE_SETTINGS = WEST_SINGLE=$(TOP_WEST_SINGLE) STACK_BAND=$(TOP_STACK_BAND) BALANCE_FINISH=$(TOP_BALANCE_FINISH) \
+                      SPARE_PITCH=$(TOP_SPARE_PITCH) TREE_NO_WAIT=$(TOP_TREE_NO_WAIT) TILE_EDGE=$(TOP_TILE_EDGE)
+
 else
-$(error GRADE is 1125, 1200 or lp, not '$(GRADE)')
+$(error GRADE is 1125, 1200, lp or 4k, not '$(GRADE)')
 endif
+
+# The capture SRAM and the source of a grade's top design file.
+SRAM_MACRO        ?= fakeram_256x64
+TOP_DESIGN_SOURCE ?= $(BUILD)/eco/source/design.json
+TOP_FLOORPLAN     ?= floorplan
+LANE_REUSED       ?=
 
 # Settings of the low-power revision, empty in the released parts.
 VT_RVT            ?=
@@ -151,7 +224,18 @@ LP_SETTINGS        = $(strip $(if $(VT_RVT),RVT=$(VT_RVT)) $(if $(LANE_VT_MARGIN
                      $(if $(LANE_SIZE_DOWN),SIZE_DOWN=1) $(if $(TOP_DELAY_CELL),DELAY_CELL=$(TOP_DELAY_CELL)) \
                      $(if $(TOP_VT_RELAX),TOP_VT_RELAX=$(TOP_VT_RELAX)))
 
-GRADE_SETTINGS = GRADE=$(GRADE) CLK_DSP_PERIOD_PS=$(CLK_DSP_PERIOD_PS) SLVT_CONES=$(LANE_SLVT_CONES) REBUILD_NEIGHBOURS=$(TOP_REBUILD_NEIGHBOURS)$(if $(LP_SETTINGS), $(LP_SETTINGS))
+# Settings of the deep-capture derivative, which only its stamps carry, so
+# that a setting given on the command line for a trial of the derivative
+# reaches no other grade's stages, its reused tile's included.
+TOP_WEST_SINGLE   ?=
+TOP_STACK_BAND    ?=
+TOP_BALANCE_FINISH ?=
+TOP_SPARE_PITCH   ?=
+TOP_TREE_NO_WAIT  ?=
+TOP_TILE_EDGE     ?=
+DERIVATIVE_SETTINGS ?=
+
+GRADE_SETTINGS = GRADE=$(GRADE) CLK_DSP_PERIOD_PS=$(CLK_DSP_PERIOD_PS) SLVT_CONES=$(LANE_SLVT_CONES) REBUILD_NEIGHBOURS=$(TOP_REBUILD_NEIGHBOURS)$(if $(LP_SETTINGS), $(LP_SETTINGS))$(if $(DERIVATIVE_SETTINGS), $(DERIVATIVE_SETTINGS))
 
 export CLK_DSP_PERIOD_PS
 export FLOW_LANE_REFERENCE = $(LANE_REFERENCE)
@@ -167,3 +251,10 @@ export FLOW_VT_RELAX       = $(LANE_VT_RELAX)
 export FLOW_SIZE_DOWN      = $(LANE_SIZE_DOWN)
 export FLOW_TOP_DELAY_CELL = $(TOP_DELAY_CELL)
 export FLOW_TOP_VT_RELAX   = $(TOP_VT_RELAX)
+export FLOW_SRAM_MACRO     = $(SRAM_MACRO)
+export FLOW_WEST_SINGLE    = $(TOP_WEST_SINGLE)
+export FLOW_STACK_BAND     = $(TOP_STACK_BAND)
+export FLOW_TOP_BALANCE_FINISH = $(TOP_BALANCE_FINISH)
+export FLOW_SPARE_PITCH    = $(TOP_SPARE_PITCH)
+export FLOW_TOP_TREE_NO_WAIT = $(TOP_TREE_NO_WAIT)
+export FLOW_TILE_EDGE      = $(TOP_TILE_EDGE)

@@ -21,11 +21,19 @@ TOP_VIEW_FILES  := $(addprefix $(TOP_VIEWS)/dpd_actuator,.gds .lef .v _sim.v \
 .PHONY: views views-lane-all views-top
 views:          views-lane-all views-top
 
+# A reused tile's views come from a make call of its own grade.
+ifneq ($(LANE_REUSED),)
+views-lane-all:
+	@mkdir -p $(LANE) && flock $(LANE)/reuse.lock $(MAKE) --no-print-directory GRADE=$(LANE_REUSED) views-lane-all
+endif
+
 # A view that a session writes beside another is listed without a recipe
 # of its own, so each target ends by looking for every file.
+ifeq ($(LANE_REUSED),)
 views-lane-all: $(LANE_VIEW_FILES)
 	@for view in $^; do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
 	@echo "views: $(words $^) views of dpd_lane in $(LANE_VIEWS)"
+endif
 
 views-top: $(TOP_VIEW_FILES)
 	@for view in $^; do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
@@ -34,6 +42,8 @@ views-top: $(TOP_VIEW_FILES)
 # ---------------------------------------------------------------------------
 # dpd_lane
 # ---------------------------------------------------------------------------
+
+ifeq ($(LANE_REUSED),)
 
 # The SS session of views-lane writes the netlists too.
 $(LANE_VIEWS)/dpd_lane.v $(LANE_VIEWS)/dpd_lane_sim.v: $(LANE_VIEWS)/dpd_lane_SS.lib
@@ -49,6 +59,8 @@ $(LANE_VIEWS)/dpd_lane.gds: $(LANE)/final.gds
 $(LANE_VIEWS)/dpd_lane_%.spef: $(LANE)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+endif
 
 # ---------------------------------------------------------------------------
 # dpd_actuator
@@ -84,7 +96,7 @@ $(TOP_VIEWS)/dpd_actuator_%.spef: $(HANDOFF)/final.spef
 # Like the other own checks, these read the views that the build has left
 # and build nothing. The top's abstract is held to the committed bump map,
 # which check-bumps holds to the top's M9 straps.
-VIEWS_BUMP_MAP ?= signoff/dpd_actuator_bumps.toml
+VIEWS_BUMP_MAP ?= $(BUMPS)
 VIEWS_CHECK  = python3 scripts/check_views.py --pnr "$(PNR_RUN)"
 VIEWS_TIMING = --design dpd_actuator --netlist $(HANDOFF)/final.v --spef $(HANDOFF)/final.spef --block dpd_lane \
                --block-netlist $(LANE)/final.v --block-spef $(LANE)/final.spef \

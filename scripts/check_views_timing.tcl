@@ -107,9 +107,13 @@ set ports $::env(VIEWS_PORTS)
 require [list $sdc]
 set corners [list $corner]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set sram_lib   $platform_dir/lib/NLDM/fakeram_256x64.lib
+set sram_macro fakeram_256x64
+if {[info exists ::env(FLOW_SRAM_MACRO)] && $::env(FLOW_SRAM_MACRO) ne ""} {
+    set sram_macro $::env(FLOW_SRAM_MACRO)
+}
+set sram_lib   $platform_dir/lib/NLDM/$sram_macro.lib
 set extra_libs [dict create $corner [list $sram_lib]]
-set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+set extra_lefs [list $platform_dir/lef/$sram_macro.lef]
 
 if {$run eq "flat"} {
     set design $::env(VIEWS_DESIGN)

@@ -36,9 +36,13 @@ foreach file $inputs {
 # ---------------------------------------------------------------------------
 
 set corners    [list $setup_scene $hold_scene]
-set sram_lib   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+set sram_macro fakeram_256x64
+if {[info exists ::env(FLOW_SRAM_MACRO)] && $::env(FLOW_SRAM_MACRO) ne ""} {
+    set sram_macro $::env(FLOW_SRAM_MACRO)
+}
+set sram_lib   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram_macro.lib
 set extra_libs [dict create $setup_scene [list $sram_lib] $hold_scene [list $sram_lib]]
-set extra_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef]
+set extra_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/$sram_macro.lef]
 source flow/common/platform.tcl
 read_physical_views
 

@@ -144,6 +144,7 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# fakeram_256x64 has a typical view only, so its own delays take 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The capture SRAM (fakeram_256x64, or fakeram_256x128 in the deep-capture
+# derivative) has a typical view only, so its own delays take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x*]

@@ -48,6 +48,25 @@ proc draw {} {
         gui::set_display_controls "Nets/*"               visible false
     }
 
+    # Instances whose names match a pattern of PICTURE_LABELS carry a short
+    # name at their centre: the last level of the wrapped macro's name
+    # ('in_ram2' for u_capture.u_in_ram2.u_macro). The viewer names large
+    # instances in full along their long side as well.
+    if {[info exists ::env(PICTURE_LABELS)]} {
+        foreach inst [$block getInsts] {
+            foreach pattern $::env(PICTURE_LABELS) {
+                if {[string match $pattern [$inst getName]]} {
+                    set box [$inst getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    set label [regsub {^u_} [lindex [split [regsub {\.u_macro$} [$inst getName] {}] .] end] {}]
+                    gui::add_label $x $y $label center white 13
+                    break
+                }
+            }
+        }
+    }
+
     # Gcells over capacity, from the router's report, as markers
     # The router writes no congestion report when nothing is over the
     # capacity, which the route stage's log states on its own.

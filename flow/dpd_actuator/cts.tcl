@@ -44,7 +44,7 @@ set_wire_rc -clock -layer M5
 set sram_clocks {}
 set sram_gates  {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {[[$inst getMaster] getName] ne $::sram_macro} continue
     set pin  [$inst findITerm clk]
     set net  [$pin getNet]
     set gate {}
@@ -336,7 +336,16 @@ set tree_skew     20.0
 # half of each tree's levels takes double spacing, and the coefficient
 # banks' gated trees run 120 um along the middle of the spine on M4 and
 # M6, where the spine's track budget has no room for them twice over.
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_skew -apply_ndr none \
+# With FLOW_TOP_TREE_NO_WAIT (grades.mk) no tree is delayed to spare hold
+# buffers on the paths into it. In the deep-capture top the tree of an
+# input hold register group, loaded straight from A1, waited 48 ps for
+# hold (CTS-0957), and the balance then raised every other group by 80 ps
+# to meet it. Hold repair mends those short paths with data buffers.
+set tree_options {}
+if {[info exists ::env(FLOW_TOP_TREE_NO_WAIT)] && $::env(FLOW_TOP_TREE_NO_WAIT) ne ""} {
+    lappend tree_options -no_tree_balance
+}
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_skew -apply_ndr none {*}$tree_options \
     -clk_nets [lmap net $tree_roots { $net getName }]
 report_cts -out_file $build_dir/reports/cts_tree.txt
 
@@ -398,7 +407,7 @@ proc tree_sinks {net kind} {
         set master [[$inst getMaster] getName]
         if {[string match BUF* $master] || [string match INV* $master]} {
             set found [concat $found [tree_sinks [[$inst findITerm Y] getNet] $kind]]
-        } elseif {$kind eq "register" && ([string match SDFH* $master] || $master eq "fakeram_256x64")} {
+        } elseif {$kind eq "register" && ([string match SDFH* $master] || $master eq $::sram_macro)} {
             lappend found $pin
         } elseif {$kind eq "gate" && [string match ICG* $master]} {
             lappend found $pin
@@ -450,6 +459,23 @@ set target [tcl::mathfunc::max {*}[lmap group $groups { lindex $group 1 }]]
 puts [format "balance: %d groups, means %.1f to %.1f ps at SS" [llength $groups] \
     [tcl::mathfunc::min {*}[lmap group $groups { lindex $group 1 }]] $target]
 
+# Groups by mean arrival before the chains, latest first
+set file [open $build_dir/reports/cts_groups.txt w]
+foreach group [lsort -real -decreasing -index 1 $groups] {
+    lassign $group name mean probe roots
+    puts $file [format "%8.1f ps  %s  (%s)" $mean $name [get_full_name $probe]]
+}
+close $file
+
+# The loop stops once a group is within half a step of the target. With
+# FLOW_TOP_BALANCE_FINISH (grades.mk) that is half a step of the cell that
+# would go next, so that a group left less than a delay cell short is
+# finished with BUFx2 cells. Otherwise it is half the last step: after a
+# delay cell of about 53 ps at SS a group could stop up to 27 ps short, and
+# in the low-power top 103 of 151 groups did, which took most of its flat
+# skew at SS.
+set finish [expr {[lp_setting FLOW_TOP_BALANCE_FINISH] ne ""}]
+
 unset_dont_touch $trunk_held
 set padding 0
 set coarse_step 0.0
@@ -457,12 +483,19 @@ foreach group $groups {
     lassign $group name mean probe roots
     set start [mid_arrival $probe]
     set step  0.0
-    while {$mean + [mid_arrival $probe] - $start < $target - $step / 2.0} {
+    set steps [dict create]
+    while {1} {
         set before [mid_arrival $probe]
+        set short  [expr {$target - ($mean + $before - $start)}]
         set cell $delay_buffer
-        if {$fine_buffer ne "" && $coarse_step > 0.0 &&
-                $target - ($mean + $before - $start) < $coarse_step} {
+        if {$fine_buffer ne "" && $coarse_step > 0.0 && $short < $coarse_step} {
             set cell $fine_buffer
+        }
+        if {$finish} {
+            set expected [expr {[dict exists $steps $cell] ? [dict get $steps $cell] : 0.0}]
+            if {$short <= $expected / 2.0} break
+        } elseif {$short <= $step / 2.0} {
+            break
         }
         foreach pin $roots {
             set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -476,6 +509,7 @@ foreach group $groups {
         if {$step <= 0.0} {
             flow_fail "a delay buffer before $name added no delay"
         }
+        dict set steps $cell $step
         if {$cell ne $fine_buffer} {
             set coarse_step $step
         }

@@ -88,7 +88,7 @@ exec $::env(PYTHON_EXE) flow/common/gds.py \
     --tech        $platform_dir/KLayout/asap7.lyt \
     --lef         {*}$gds_lefs \
     --cells       {*}$gds_cells \
-    --allow-empty fakeram_256x64 \
+    --allow-empty $sram_macro \
     --out         $build_dir/final.gds >@ stdout 2>@ stderr
 
 # ---------------------------------------------------------------------------

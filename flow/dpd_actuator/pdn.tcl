@@ -67,7 +67,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # straps start 0.94 um in and repeat every 2.4 um, which keeps the last
 # pair clear of the east edge: a strap over the end of a stripe leaves no
 # room for a via.
-define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo 1.0
+define_pdn_grid -name srams -macro -cells $sram_macro -voltage_domains CORE -halo 1.0
 add_pdn_stripe  -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.4 -offset 1.000
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -80,8 +80,13 @@ if {[info exists ::env(FLOW_REBUILD_NEIGHBOURS)] && $::env(FLOW_REBUILD_NEIGHBOU
 
 # A group about every 40 um over the spine and the end columns, and one
 # within the register-access window, where a change of the register block
-# finds its gates close by.
-set spare_groups [insert_spare_grid 40.0]
+# finds its gates close by. The deep-capture derivative's ends are mostly
+# SRAM, so its grid is finer (FLOW_SPARE_PITCH, grades.mk).
+set spare_pitch 40.0
+if {[info exists ::env(FLOW_SPARE_PITCH)] && $::env(FLOW_SPARE_PITCH) ne ""} {
+    set spare_pitch $::env(FLOW_SPARE_PITCH)
+}
+set spare_groups [insert_spare_grid $spare_pitch]
 insert_spare_near u_dsp_regs.* $spare_groups
 
 # ---------------------------------------------------------------------------

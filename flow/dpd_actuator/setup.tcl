@@ -7,10 +7,15 @@ set build_dir $::env(FLOW_BUILD)
 set tile_dir  $::env(FLOW_TILE)
 set flow_sdc  constraints/dpd_actuator/flow.sdc
 
-# Eight hardened tiles and seven capture SRAMs. The SRAM has a typical view
-# only, which stands in at every corner.
-set sram_lef  $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-set sram_lib  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+# Eight hardened tiles and seven capture SRAMs, 256x64 or, in the
+# deep-capture derivative, 256x128 (FLOW_SRAM_MACRO, grades.mk). The SRAM
+# has a typical view only, which stands in at every corner.
+set sram_macro fakeram_256x64
+if {[info exists ::env(FLOW_SRAM_MACRO)] && $::env(FLOW_SRAM_MACRO) ne ""} {
+    set sram_macro $::env(FLOW_SRAM_MACRO)
+}
+set sram_lef  $::env(FLOW_HOME)/platforms/asap7/lef/$sram_macro.lef
+set sram_lib  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram_macro.lib
 set extra_lefs [list $sram_lef $tile_dir/dpd_lane.lef]
 set extra_libs [dict create SS [list $tile_dir/dpd_lane_SS.lib $sram_lib]]
 

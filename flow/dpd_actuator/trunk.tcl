@@ -15,9 +15,13 @@ proc clock_pin_arrival {pin clock corner} {
 }
 
 # The earliest and latest register clock of the routed tile at SS, from the
-# tile's own final timing report.
-proc tile_register_latency {} {
+# tile's own final timing report, or at another corner from the tile's
+# report at that corner (flow/common/tile_latency.tcl).
+proc tile_register_latency {{corner SS}} {
     set report [file dirname $::tile_dir]/reports/final_func_clock.txt
+    if {$corner ne "SS"} {
+        set report [file dirname $::tile_dir]/reports/final_func_${corner}_clock.txt
+    }
     set file [open $report]
     set text [read $file]
     close $file
@@ -54,8 +58,9 @@ proc report_trunk_figures {stage corner} {
     lappend lines [format "%s trunk at %s: top registers %.1f to %.1f ps, mean %.1f ps, %d registers" \
         $stage $corner $register_first $register_last $register_mean [llength $times]]
 
-    if {$corner eq "SS"} {
-        lassign [tile_register_latency] tile_first tile_last
+    set tile_report [file dirname $::tile_dir]/reports/final_func_${corner}_clock.txt
+    if {$corner eq "SS" || [file exists $tile_report]} {
+        lassign [tile_register_latency $corner] tile_first tile_last
         set first [expr {min($register_first, $pin_first + $tile_first)}]
         set last  [expr {max($register_last, $pin_last + $tile_last)}]
         lappend lines [format "%s trunk at %s: tile registers %.1f to %.1f ps behind their pins" \
