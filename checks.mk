@@ -53,7 +53,7 @@ own-checks-base:
 # Clock gating and SLVT share
 # ---------------------------------------------------------------------------
 
-HIERARCHY      = $(TOP_NETLIST) $(LANE_NETLIST) --macro fakeram_256x64
+HIERARCHY      = $(TOP_NETLIST) $(LANE_NETLIST) --macro $(SRAM_MACRO)
 
 .PHONY: check-gated check-slvt
 check-gated:
@@ -66,7 +66,6 @@ check-slvt:
 # Utilization
 # ---------------------------------------------------------------------------
 
-SRAM_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 LANE_LAYOUT    = $(firstword $(wildcard $(LANE)/final.def) $(LANE)/place.def)
 TOP_LAYOUT     = $(firstword $(wildcard $(HANDOFF)/final.def) $(TOP)/place.def)
 # A grade whose outline is fixed holds its start to a band (grades.mk).
@@ -340,7 +339,7 @@ check-floorplan-fail:
 	@awk '/^DIEAREA / { $$8 = int($$7 / 2.1) } { print }' $(TOP)/place.def > $(BAD)/tall_outline.def
 	@! cmp -s $(TOP)/place.def $(BAD)/tall_outline.def
 	$(call expect_fail,floorplan_outline,$(CHECK_FLOORPLAN) --def $(BAD)/tall_outline.def $(TOP_PLAN) \
-	    --spare-groups 21 --spare-window 'u_dsp_regs.*')
+	    --spare-groups $(TOP_SPARE_GROUPS) --spare-window 'u_dsp_regs.*')
 	@grep '^FAIL ' $(BAD)/floorplan_outline.log
 	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_outline.log)" = 1 && grep -q '^FAIL outline:' $(BAD)/floorplan_outline.log \
 	    || { echo "check-floorplan-fail: a check other than the outline failed"; exit 1; }
@@ -352,6 +351,27 @@ check-floorplan-fail:
 	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_spares.log)" = 1 \
 	    && grep -qx 'FAIL spares: spare_05_nand2_1 B is open, not on spare_05_low' $(BAD)/floorplan_spares.log \
 	    || { echo "check-floorplan-fail: the open spare input was not the only fault"; exit 1; }
+
+# The deep-capture top with its die made taller, and with one west SRAM
+# moved 1.08 um off its column (make GRADE=4k check-floorplan-fail-4k).
+# Each must fail on its own rule alone.
+.PHONY: check-floorplan-fail-4k
+check-floorplan-fail-4k:
+	@mkdir -p $(BAD)
+	@awk '/^DIEAREA / { $$8 = int($$7 / 2.1) } { print }' $(TOP)/place.def > $(BAD)/tall_outline_4k.def
+	@! cmp -s $(TOP)/place.def $(BAD)/tall_outline_4k.def
+	$(call expect_fail,floorplan_outline_4k,$(CHECK_FLOORPLAN) --def $(BAD)/tall_outline_4k.def $(TOP_PLAN) \
+	    --spare-groups $(TOP_SPARE_GROUPS) --spare-window 'u_dsp_regs.*')
+	@grep '^FAIL ' $(BAD)/floorplan_outline_4k.log
+	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_outline_4k.log)" = 1 && grep -q '^FAIL outline:' $(BAD)/floorplan_outline_4k.log \
+	    || { echo "check-floorplan-fail-4k: a check other than the outline failed"; exit 1; }
+	@awk '$$1 == "-" && $$2 ~ /u_in_ram2\.u_macro$$/ && $$5 == "FIXED" { $$7 -= 1080 } { print }' $(TOP)/place.def > $(BAD)/moved_sram_4k.def
+	@! cmp -s $(TOP)/place.def $(BAD)/moved_sram_4k.def
+	$(call expect_fail,floorplan_places_4k,$(CHECK_FLOORPLAN) --def $(BAD)/moved_sram_4k.def $(TOP_PLAN) \
+	    --spare-groups $(TOP_SPARE_GROUPS) --spare-window 'u_dsp_regs.*')
+	@grep '^FAIL ' $(BAD)/floorplan_places_4k.log
+	@test "$$(grep -c '^FAIL ' $(BAD)/floorplan_places_4k.log)" = 1 && grep -q '^FAIL SRAM places:' $(BAD)/floorplan_places_4k.log \
+	    || { echo "check-floorplan-fail-4k: a check other than the SRAM places failed"; exit 1; }
 
 check-scripts-fail: $(SCAN_CELLS) $(SRAM_MODEL) closure-figures-fail check-floorplan-fail
 	@mkdir -p $(BAD)

@@ -100,14 +100,21 @@ endif
 # Activity
 # ---------------------------------------------------------------------------
 
-# $(call power_activity,DESIGN,NETLIST,SCOPE) simulates the workload with
-# NETLIST in place of its module and dumps the activity of SCOPE.
+# Verilator builds the workload, as sign-off does. poppy verilate takes the
+# same options and harness, but the top's APB and coefficient activity came
+# out different under it.
+POWER_VERILATOR ?= verilator
+
+# $(call power_activity,DESIGN,NETLIST,SCOPE,MODEL) simulates the workload
+# with NETLIST in place of its module and dumps the activity of SCOPE, with
+# MODEL for the capture SRAMs.
 define power_activity
 	@mkdir -p $(@D)
 	@echo "[power] activity $@"
 	@python3 scripts/power_activity.py --design $(1) --netlist $(2) --cells $(POWER_CELLS) \
-	    --gate-model sim/cells/ICGx1_ASAP7_75t_L.sv --model $(SRAM_MODEL) --period-ns $(CLK_DSP_PERIOD_NS) \
+	    --gate-model sim/cells/ICGx1_ASAP7_75t_L.sv --model $(4) --period-ns $(CLK_DSP_PERIOD_NS) \
 	    --window $(POWER_WINDOW) --scope $(3) --saif $@ --work $(@D)/$(POWER_STAGE)_sim --threads $(POWER_THREADS) \
+	    --verilator "$(POWER_VERILATOR)" \
 	    > $(@:.saif=.log) 2>&1; status=$$?; \
 	grep -E '^(FIGURE|fail:|note:)' $(@:.saif=.log); \
 	test $$status -eq 0 && grep -qx 'CHECK PASS' $(@:.saif=.log) || { rm -f $@; exit 1; }
@@ -115,16 +122,19 @@ endef
 
 POWER_LANE_SAIF := $(POWER)/dpd_lane/$(POWER_STAGE)_$(POWER_WINDOW).saif
 POWER_TOP_SAIF  := $(POWER)/dpd_actuator/$(POWER_STAGE)_$(POWER_WINDOW).saif
-POWER_SIM_FILES := $(POWER_CELLS) $(SRAM_MODEL) $(CELL_MODELS) $(RTL_FILES) $(wildcard tb/*.sv) \
+# The tile's design file reads the 256x64 SRAM's wrapper as well, so its
+# model comes along in every grade.
+POWER_LANE_MODEL := $(SIM_DIR)/fakeram_256x64.v
+POWER_SIM_FILES := $(POWER_CELLS) $(SRAM_MODEL) $(POWER_LANE_MODEL) $(CELL_MODELS) $(RTL_FILES) $(wildcard tb/*.sv) \
                    scripts/power_activity.py scripts/power_main.cpp
 
 $(POWER_LANE_SAIF): $(POWER)/dpd_lane/$(POWER_STAGE).stamp $(filter $(POWER)/%,$(POWER_LANE_NETLIST)) \
                     $(POWER_LANE_DESIGN) $(POWER_SIM_FILES)
-	$(call power_activity,$(POWER_LANE_DESIGN),$(POWER_LANE_NETLIST),dpd_tb/dut/u_lane0)
+	$(call power_activity,$(POWER_LANE_DESIGN),$(POWER_LANE_NETLIST),dpd_tb/dut/u_lane0,$(POWER_LANE_MODEL))
 
 $(POWER_TOP_SAIF): $(POWER)/dpd_actuator/$(POWER_STAGE).stamp $(filter $(POWER)/%,$(POWER_TOP_NETLIST)) \
                    $(POWER_TOP_DESIGN) $(POWER_SIM_FILES)
-	$(call power_activity,$(POWER_TOP_DESIGN),$(POWER_TOP_NETLIST),dpd_tb/dut)
+	$(call power_activity,$(POWER_TOP_DESIGN),$(POWER_TOP_NETLIST),dpd_tb/dut,$(SRAM_MODEL))
 
 # ---------------------------------------------------------------------------
 # Power
@@ -167,11 +177,14 @@ $(POWER_TOP_RUN)/instances.tsv: $(POWER_TOP_SAIF) $(POWER)/dpd_actuator/$(POWER_
                                 constraints/dpd_actuator/func.sdc scripts/power_groups.tcl
 	$(call power_session,dpd_actuator,$(POWER_TOP_BUILD)/$(POWER_STAGE).odb,constraints/dpd_actuator/func.sdc,$(POWER_TOP_LIBS))
 
-# Each tile draws its own run's power at the same corner and window.
+# Each tile draws its own run's power at the same corner and window, and
+# each capture SRAM the sign-off figure of its access power, 3 mW for the
+# 256x64 macro and 6 mW for the deep-capture derivative's 256x128.
 POWER_TILE_MW = $$(awk '$$1 == "FIGURE" && $$2 == "power_mw" { print $$3 }' $(POWER_TILE_RUN)/groups.txt)
+POWER_SRAM_MW := $(if $(filter fakeram_256x128,$(SRAM_MACRO)),6.0,3.0)
 
 $(POWER_TOP_RUN)/groups.txt: $(POWER_TOP_RUN)/instances.tsv $(POWER_TILE_RUN)/groups.txt scripts/power_table.py
-	$(call power_groups,--tile-mw $(POWER_TILE_MW))
+	$(call power_groups,--tile-mw $(POWER_TILE_MW) --sram-mw $(POWER_SRAM_MW))
 
 ifneq ($(POWER_STAGE),final)
 $(POWER_TILE_RUN)/groups.txt: FORCE
@@ -224,7 +237,7 @@ POWER_FLOOR_UW            := 10
 power_signoff_mw = $$(python3 -c "import json; print(json.load(open('$(POWER_REFERENCE)/$(1)/report.json'))['figures']['power_mw'])")
 POWER_SIGNOFF_TILE_MW = $$(python3 -c "import tomllib; print(tomllib.load(open('$(POWER_TILE_CONFIG)', 'rb'))['power']['macro_mw']['dpd_lane'])")
 POWER_RUN_TILE_MW     = $$(awk '$$1 == "FIGURE" && $$2 == "power_mw" { print $$3 }' $(POWER)/dpd_lane/final_SS_run/groups.txt)
-POWER_TILES           = --tile-mw $(POWER_RUN_TILE_MW) --reference-tile-mw $(POWER_SIGNOFF_TILE_MW)
+POWER_TILES           = --tile-mw $(POWER_RUN_TILE_MW) --reference-tile-mw $(POWER_SIGNOFF_TILE_MW) --sram-mw $(POWER_SRAM_MW)
 
 # $(call power_compare,RUN,CONFIG,ARGUMENTS) holds one run to one sign-off
 # configuration.

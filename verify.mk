@@ -5,8 +5,11 @@
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
-LEVEL_CONFIGS := $(if $(GRADE_SUFFIX),signoff/dpd_lane$(GRADE_SUFFIX).toml signoff/dpd_actuator$(GRADE_SUFFIX).toml,\
-                   signoff/dpd_lane.toml signoff/dpd_actuator.toml)
+# The deep-capture derivative (GRADE=4k) has a top of its own over the
+# low-power tile, whose configuration is that of GRADE=lp.
+LEVEL_CONFIGS := $(if $(LANE_REUSED),signoff/dpd_actuator$(GRADE_SUFFIX).toml,\
+                 $(if $(GRADE_SUFFIX),signoff/dpd_lane$(GRADE_SUFFIX).toml signoff/dpd_actuator$(GRADE_SUFFIX).toml,\
+                   signoff/dpd_lane.toml signoff/dpd_actuator.toml))
 
 # ---------------------------------------------------------------------------
 # Design files of a speed grade
@@ -24,7 +27,7 @@ $(LANE)/design.json: designs/dpd_lane.json scripts/grade_design.py FORCE
 	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_DSP_PERIOD_PS) --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP)/design.json: $(BUILD)/eco/source/design.json scripts/grade_design.py FORCE
+$(TOP)/design.json: $(TOP_DESIGN_SOURCE) scripts/grade_design.py FORCE
 	@mkdir -p $(@D)
 	@python3 scripts/grade_design.py --design $< --period-ps $(CLK_DSP_PERIOD_PS) --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -54,13 +57,13 @@ cases:
 BENCH_SPLIT  := --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 SIM_DIR      := $(BUILD)/sim
-SRAM_MODEL   := $(SIM_DIR)/fakeram_256x64.v
+SRAM_MODEL   := $(SIM_DIR)/$(SRAM_MACRO).v
 DESIGN_FILES  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS    = $(shell python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' ',')
 CELL_MODELS  := $(sort $(wildcard sim/cells/*.sv))
 
-$(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+$(SIM_DIR)/fakeram_%.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_%.v
 	@mkdir -p $(@D)
 	sed -E 's/<= *\(?wd_in\)? *\| *\(?mem\[addr_in\]\)? *;/<= wd_in;/' $< > $@
 
@@ -136,6 +139,24 @@ signoff-grade-ci: grade-designs $(LANE)/place.def
 	$(SIGNOFF) run signoff/dpd_lane$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --early $(LANE)/place.def \
 	    --out $(BUILD)/signoff/dpd_lane$(GRADE_SUFFIX).early
 
+# The share of CI of the deep-capture derivative (make GRADE=4k
+# signoff-derivative-ci): the lock and design checks of dpd_actuator_4k and
+# its testbench on the derivative's RTL, run by the sign-off command, and
+# the floorplan check of its placed top, which builds the low-power tile
+# to its views, with that check seen failing on a bad outline and on a
+# moved SRAM. The testbench on netlists, coverage and mutants need the
+# routed top and the whole sign-off run; they run in make signoff
+# (signoff-derivative), since CI's share of the other configurations
+# already fills most of its 20 minutes.
+DERIVATIVE_CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-derivative-ci
+signoff-derivative-ci: grade-designs
+	@test -n "$(LANE_REUSED)" || { echo "signoff-derivative-ci: run it with GRADE=4k"; exit 1; }
+	$(SIGNOFF) run signoff/dpd_actuator$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --only $(DERIVATIVE_CI_CHECKS) \
+	    --out $(BUILD)/signoff/dpd_actuator$(GRADE_SUFFIX).function
+	$(MAKE) check-floorplan-top check-floorplan-fail-4k
+
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
@@ -149,6 +170,7 @@ check: model-test signoff-function signoff-function-eco place-lane equiv-lane si
        check-floorplan-top check-floorplan-fail check-dropin-fail
 	$(MAKE) GRADE=1200 signoff-grade-ci
 	$(MAKE) GRADE=lp signoff-grade-ci
+	$(MAKE) GRADE=4k signoff-derivative-ci
 	@echo "check: all passed"
 
 # ---------------------------------------------------------------------------
@@ -172,9 +194,11 @@ signoff: final-lane views-lane final-top eco-layout eco-synth check-bumps views
 	$(MAKE) own-checks-base
 	$(MAKE) GRADE=1200 signoff-grade
 	$(MAKE) GRADE=lp signoff-grade
+	$(MAKE) GRADE=4k signoff-derivative
 	$(MAKE) release
 	$(MAKE) GRADE=1200 release
 	$(MAKE) GRADE=lp release
+	$(MAKE) GRADE=4k release
 
 # The 1.2 GHz grade or the low-power revision (make GRADE=1200 or GRADE=lp
 # signoff-grade): its tile and top, their views, the drop-in comparison
@@ -186,11 +210,24 @@ signoff-grade: grade-designs final-lane views-lane final-top check-bumps views c
 	$(SIGNOFF) run signoff/dpd_actuator$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
 
+# The deep-capture derivative (make GRADE=4k signoff-derivative), after the
+# low-power revision, whose tile it places as released and whose tile's run
+# its configuration names: its patched sources, top, bump map and views, the
+# floorplan check of its outline and that check seen failing on a bad one,
+# the sign-off of its top and the own checks on it.
+.PHONY: signoff-derivative
+signoff-derivative: grade-designs final-top check-bumps views
+	@test -n "$(LANE_REUSED)" || { echo "signoff-derivative: run it with GRADE=4k"; exit 1; }
+	$(MAKE) check-floorplan-top check-floorplan-fail-4k
+	$(SIGNOFF) run signoff/dpd_actuator$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
 # The release bars of the grade's configurations, each after a whole run
 # that ended SIGNOFF PASS. One that ended SIGNOFF OPEN (items on the
 # pending list) gets no release run, which is printed; one that failed or
 # has no report fails the target.
-RELEASE_CONFIGS := $(if $(GRADE_SUFFIX),dpd_lane$(GRADE_SUFFIX) dpd_actuator$(GRADE_SUFFIX),dpd_lane dpd_actuator dpd_actuator_eco)
+RELEASE_CONFIGS := $(if $(LANE_REUSED),dpd_actuator$(GRADE_SUFFIX),\
+                   $(if $(GRADE_SUFFIX),dpd_lane$(GRADE_SUFFIX) dpd_actuator$(GRADE_SUFFIX),dpd_lane dpd_actuator dpd_actuator_eco))
 
 release:
 	@open=0; \
@@ -215,14 +252,16 @@ release:
 # generated into the committed configuration, and the sign-off target stops
 # when the routed top's straps would give other points.
 BUMP_MAP := python3 scripts/bump_map.py --def $(TOP)/final.def
+# The deep-capture derivative has an outline, grid and bumps of its own.
+BUMPS    := signoff/dpd_actuator$(if $(filter 4k,$(GRADE)),_4k)_bumps.toml
 
 .PHONY: bump-map check-bumps
 bump-map: $(TOP)/final.odb
-	$(BUMP_MAP) > signoff/dpd_actuator_bumps.toml
+	$(BUMP_MAP) > $(BUMPS)
 
 check-bumps: $(TOP)/final.odb
 	@mkdir -p $(BUILD)/checks
 	@$(BUMP_MAP) > $(BUILD)/checks/bumps.toml
-	@cmp -s $(BUILD)/checks/bumps.toml signoff/dpd_actuator_bumps.toml \
-	    || { echo "check-bumps: signoff/dpd_actuator_bumps.toml differs from the top's M9 straps; run make bump-map"; exit 1; }
+	@cmp -s $(BUILD)/checks/bumps.toml $(BUMPS) \
+	    || { echo "check-bumps: $(BUMPS) differs from the top's M9 straps; run make bump-map"; exit 1; }
 	@echo "check-bumps: the bump map matches the top's M9 straps"

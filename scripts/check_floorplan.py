@@ -21,9 +21,21 @@ SNAP_ALLOWANCE = 0.005
 TOP_ASPECT = (2.35, 2.45)
 
 # A channel beside an SRAM ends at the SRAM's column, which adds a wiring
-# strip on its pin side to make it 21 um wide.
+# strip on its pin side to make it 21 um wide (27 um in the deep-capture
+# top).
 CHANNEL_LIMIT = 12.0
 SRAM_COLUMN = 21.0
+SRAM_MACRO = "fakeram_256x64"
+SRAM_COUNT = 7
+
+# Stacked SRAMs of the deep-capture top. A macro is moved by whole rows
+# onto the M4 tracks, and rows (0.27 um) and M4 tracks (0.048 um) meet
+# every 2.16 um, so an SRAM planned flush with a core edge may stand up to
+# that far inside it. Across, a column may move by up to five sites.
+EDGE_SNAP = 2.16
+COLUMN_SNAP = 0.27
+INPUT_SRAM = re.compile(r"in_ram\d+")
+OUTPUT_SRAM = re.compile(r"out_ram\d+")
 
 # Edge of every signal port, by name pattern, first match wins.
 LANE_EDGES = [
@@ -272,6 +284,68 @@ def tile_rows(design, masters):
             for boxes in rows]
 
 
+def row_span(design):
+    """Core as its rows alone span it, so that a misplaced macro cannot widen it."""
+    rows = design["rows"]
+    return [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), on_grid(max(row[1] for row in rows) + 0.27)]
+
+
+def sram_column(box, face, width):
+    """Box of an SRAM widened by the wiring strip on its pin side."""
+    strip = width - (box[2] - box[0])
+    if face == "east":
+        return [box[0], box[1], on_grid(box[2] + strip), box[3]]
+    return [on_grid(box[0] - strip), box[1], box[2], box[3]]
+
+
+def end_columns(design, masters, plan):
+    """SRAM columns at the west and east ends of the tile rows, nearest the
+    tiles first, each as its x span and its SRAMs south to north. SRAMs that
+    stand at neither end are listed apart."""
+    rows = tile_rows(design, masters)
+    west_edge = min(row[0] for row in rows)
+    east_edge = max(row[2] for row in rows)
+    ends = {"west": [], "east": []}
+    astray = []
+    for name, component in sorted(design["components"].items()):
+        if component["master"] != plan.sram_macro or not component["placed"]:
+            continue
+        box = box_of(component, masters)
+        column = sram_column(box, pins_face(component, masters), plan.sram_column)
+        if box[2] <= west_edge:
+            ends["west"].append((column, box, name))
+        elif box[0] >= east_edge:
+            ends["east"].append((column, box, name))
+        else:
+            astray.append(name)
+
+    grouped = {}
+    for side, srams in ends.items():
+        columns = []
+        for column, box, name in srams:
+            for group in columns:
+                if abs(group["span"][0] - column[0]) <= COLUMN_SNAP:
+                    group["span"] = [min(group["span"][0], column[0]), max(group["span"][1], column[2])]
+                    group["srams"].append((box, name))
+                    break
+            else:
+                columns.append({"span": [column[0], column[2]], "srams": [(box, name)]})
+        for group in columns:
+            group["srams"].sort(key=lambda sram: sram[0][1])
+        columns.sort(key=lambda group: -group["span"][1] if side == "west" else group["span"][0])
+        grouped[side] = columns
+    return grouped, astray
+
+
+def east_band(columns):
+    """Band between the south and north SRAMs of the stacked east columns."""
+    stacks = [group["srams"] for group in columns if len(group["srams"]) == 2]
+    if not stacks:
+        return None
+    return [max(srams[0][0][3] for srams in stacks), min(srams[1][0][1] for srams in stacks)]
+
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -304,7 +378,7 @@ def check_utilization(design, floorplan, masters):
     report("utilization", [figures_text] if at_floorplan > start + SNAP_ALLOWANCE else [], figures_text)
 
 
-def check_outline(design):
+def check_outline(design, plan):
     if design["name"] != "dpd_actuator":
         return
     die = design["die"]
@@ -314,32 +388,49 @@ def check_outline(design):
     low, high = TOP_ASPECT
     figures_text = f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1"
     faults = [f"{figures_text}, outside {low} to {high}"] if not low <= ratio <= high else []
-    report("outline", faults, f"{figures_text}, within {low} to {high}")
+    passed = f"{figures_text}, within {low} to {high}"
+    if plan.die_area_max is not None:
+        die_area = width * height
+        if die_area > plan.die_area_max:
+            faults.append(f"die {die_area:.0f} um2, over {plan.die_area_max:.0f} um2")
+        passed += f", {die_area:.0f} um2 against at most {plan.die_area_max:.0f} um2"
+    report("outline", faults, passed)
 
 
-def sram_column(box, face):
-    """Box of an SRAM widened by the wiring strip on its pin side."""
-    strip = SRAM_COLUMN - (box[2] - box[0])
-    if face == "east":
-        return [box[0], box[1], on_grid(box[2] + strip), box[3]]
-    return [on_grid(box[0] - strip), box[1], box[2], box[3]]
-
-
-def check_channels(design, masters):
+def check_channels(design, masters, plan):
     if design["name"] != "dpd_actuator":
         return
     faults = []
     srams = []
     for name, component in design["components"].items():
-        if component["master"] == "fakeram_256x64" and component["placed"]:
+        if component["master"] == plan.sram_macro and component["placed"]:
             box = box_of(component, masters)
-            srams.append((box, name, sram_column(box, pins_face(component, masters))))
+            srams.append((box, name, sram_column(box, pins_face(component, masters), plan.sram_column)))
+    columns = end_columns(design, masters, plan)[0] if plan.west_single else None
 
     between_tiles = []
     to_columns = []
     for tiles in row_tiles(design, masters):
         for (west, west_name), (east, east_name) in zip(tiles, tiles[1:]):
             between_tiles.append((on_grid(east[0] - west[2]), west_name, east_name))
+
+        # Inner column at each end, whether or not it holds an SRAM beside this row
+        if columns is not None:
+            for side, (tile, tile_name) in (("west", tiles[0]), ("east", tiles[-1])):
+                if not columns[side]:
+                    faults.append(f"no SRAM column at the {side} end of the row of {tile_name}")
+                    continue
+                inner = columns[side][0]
+                beside = [sram for sram in inner["srams"] if sram[0][1] < tile[3] and tile[1] < sram[0][3]]
+                box, sram_name = (beside or inner["srams"])[0]
+                if side == "west":
+                    column_gap, edge_gap = tile[0] - inner["span"][1], tile[0] - box[2]
+                else:
+                    column_gap, edge_gap = inner["span"][0] - tile[2], box[0] - tile[2]
+                if column_gap < -COLUMN_SNAP:
+                    faults.append(f"the column of {sram_name} reaches {-column_gap:.3f} um into {tile_name}")
+                to_columns.append((on_grid(column_gap), tile_name, sram_name, on_grid(edge_gap)))
+            continue
 
         # Nearest SRAM at each end
         row_south = min(box[1] for box, _ in tiles)
@@ -378,14 +469,14 @@ def check_channels(design, masters):
     report("channels", faults, figures_text)
 
 
-def check_keepouts(design, masters):
+def check_keepouts(design, masters, plan):
     if design["name"] != "dpd_actuator":
         return
     faults = []
     cells = [box_of(component, masters) for component in design["components"].values()
              if component["placed"] and is_cell(component, masters)]
     for name, component in design["components"].items():
-        if component["master"] != "fakeram_256x64":
+        if component["master"] != plan.sram_macro:
             continue
         halo = component["halo"]
         if not halo or min(halo) <= 0:
@@ -404,15 +495,18 @@ def check_keepouts(design, masters):
         inside = sum(overlaps(cell, row) for cell in cells)
         if inside:
             faults.append(f"{inside} cells in the tile row at y {row[1]:.2f}")
-    srams = sum(component["master"] == "fakeram_256x64" for component in design["components"].values())
+    srams = sum(component["master"] == plan.sram_macro for component in design["components"].values())
+    if srams != SRAM_COUNT:
+        faults.append(f"{srams} SRAMs of {plan.sram_macro}, {SRAM_COUNT} planned")
     report("keep-outs", faults, f"{srams} SRAMs with halos, tile rows blocked")
 
 
-def check_pin_sides(design, masters):
+def check_pin_sides(design, masters, plan):
     name = design["name"]
     die = design["die"]
     faults = []
     placed = {}
+    passed = "ports on their edges"
     for port, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -446,11 +540,35 @@ def check_pin_sides(design, masters):
         spine = (rows[0][3], rows[1][1])
         west_end = rows[0][0]
         apb_east = 0.0
+        windows = {"in": ("the spine", spine), "out": ("the spine", spine)}
+
+        # Output pins and the clock beside the SRAM stacks
+        if plan.west_single:
+            columns = end_columns(design, masters, plan)[0]
+            band = east_band(columns["east"])
+            if band is None or band[1] <= band[0]:
+                faults.append("no band between stacked SRAMs at the east end to hold the output pins")
+            else:
+                windows["out"] = ("the band between the east stacks", band)
+                passed += f", outputs in the band from {band[0]:.2f} to {band[1]:.2f} um"
+            single = next((group for group in columns["west"] if len(group["srams"]) == 1), None)
+            clock = placed.get("clk_dsp")
+            if single is None:
+                faults.append("no west SRAM column holds a single SRAM, so clk_dsp has no free column")
+            elif clock:
+                low, high = single["span"]
+                sram_name = single["srams"][0][1]
+                if not low <= clock[0] <= high:
+                    faults.append(f"clk_dsp at x {clock[0]:.2f}, outside the column of {sram_name} "
+                                  f"({low:.2f} to {high:.2f})")
+                passed += f", clk_dsp below {sram_name}"
+
         for port, point in placed.items():
             layers = design["pins"][port]["layers"]
             if re.fullmatch(r"(in|out)_data\[\d+\]|in_valid|out_valid|tx_on", port):
-                if not spine[0] <= point[1] <= spine[1]:
-                    faults.append(f"{port} at y {point[1]:.2f}, outside the spine")
+                where, window = windows["out" if port.startswith("out") else "in"]
+                if not window[0] <= point[1] <= window[1]:
+                    faults.append(f"{port} at y {point[1]:.2f}, outside {where}")
                 if set(layers) - {"M4", "M6"}:
                     faults.append(f"{port} on {layers}, not M4 or M6")
             if re.fullmatch(r"apb_\w+(\[\d+\])?|pclk|presetn|clk_dsp|rst_dsp_n", port):
@@ -465,7 +583,7 @@ def check_pin_sides(design, masters):
         for port, point in placed.items():
             if port.startswith("scan_") and point[0] <= apb_east:
                 faults.append(f"{port} at x {point[0]:.2f}, not east of APB")
-    report("pin sides", faults, f"{len(placed)} ports on their edges")
+    report("pin sides", faults, f"{len(placed)} {passed}")
 
 
 def pins_face(component, masters):
@@ -479,7 +597,7 @@ def pins_face(component, masters):
     return "west" if left != mirrored else "east"
 
 
-def check_macros(design, masters):
+def check_macros(design, masters, plan):
     if design["name"] != "dpd_actuator":
         tiles = [name for name, component in design["components"].items()
                  if masters[component["master"]]["class"] == "BLOCK"]
@@ -498,7 +616,7 @@ def check_macros(design, masters):
             wanted = "FS" if row == "north" else "FN"
             if component["orient"] != wanted:
                 faults.append(f"{name} in the {row} row stands {component['orient']}, planned {wanted}")
-        elif component["master"] == "fakeram_256x64":
+        elif component["master"] == plan.sram_macro:
             box = box_of(component, masters)
             towards = "east" if (box[0] + box[2]) / 2 < middle_x else "west"
             if pins_face(component, masters) != towards:
@@ -511,6 +629,70 @@ def check_macros(design, masters):
             faults.append(f"{row} row holds {lanes} from west to east, planned {order[row]}")
     report("macro orientation", faults,
            "lanes 0 to 3 FS in the north row, 7 to 4 FN in the south row, SRAM pins facing the logic")
+
+
+def check_sram_places(design, masters, plan):
+    if design["name"] != "dpd_actuator" or not plan.west_single:
+        return
+    faults = []
+    core = row_span(design)
+    columns, astray = end_columns(design, masters, plan)
+    faults += [f"{name} stands between the ends of the tile rows" for name in astray]
+
+    # Input SRAMs west, output SRAMs east
+    end_of = {name: side for side, groups in columns.items() for group in groups for _, name in group["srams"]}
+    srams = sorted(name for name, component in design["components"].items()
+                   if component["master"] == plan.sram_macro)
+    for kind, pattern, side, count in (("input", INPUT_SRAM, "west", 3), ("output", OUTPUT_SRAM, "east", 4)):
+        found = [name for name in srams if pattern.search(name)]
+        if len(found) != count:
+            faults.append(f"{len(found)} {kind} SRAMs, {count} planned")
+        for name in found:
+            if name in astray:
+                continue
+            if name not in end_of:
+                faults.append(f"{name} is not placed")
+            elif end_of[name] != side:
+                faults.append(f"{name} stands at the {end_of[name]} end, planned {side}")
+
+    # Two abutting columns at each end, stacked flush with the core's edges
+    bands = []
+    for side, groups in columns.items():
+        if len(groups) != 2:
+            faults.append(f"{len(groups)} SRAM columns at the {side} end, planned 2")
+            continue
+        inner, outer = groups
+        gap = inner["span"][0] - outer["span"][1] if side == "west" else outer["span"][0] - inner["span"][1]
+        if gap < -COLUMN_SNAP:
+            faults.append(f"the inner and outer SRAM columns at the {side} end overlap by {-gap:.3f} um")
+        elif gap > COLUMN_SNAP:
+            faults.append(f"{gap:.3f} um between the inner and outer SRAM columns at the {side} end, "
+                          f"planned to abut")
+        for which, group in (("inner", inner), ("outer", outer)):
+            edges = ["north"] if side == "west" and which == plan.west_single else ["south", "north"]
+            stack = group["srams"]
+            if len(stack) != len(edges):
+                held = ", ".join(name for _, name in stack)
+                faults.append(f"the {which} column at the {side} end holds {len(stack)} "
+                              f"({held}), planned {len(edges)}")
+                continue
+            for (box, name), edge in zip(stack, edges):
+                offset = on_grid(box[1] - core[1] if edge == "south" else core[3] - box[3])
+                if not 0 <= offset <= EDGE_SNAP:
+                    faults.append(f"{name} at {offset:.3f} um from the {edge} edge of the core, "
+                                  f"planned 0 to {EDGE_SNAP} um")
+            if len(stack) == 2:
+                band = on_grid(stack[1][0][1] - stack[0][0][3])
+                if band <= 0:
+                    faults.append(f"{stack[0][1]} and {stack[1][1]} overlap by {-band:.3f} um")
+                bands.append(band)
+
+    band_text = f", bands of {min(bands):.2f} to {max(bands):.2f} um" if bands else ""
+    report("SRAM places", faults,
+           f"inputs in two columns at the west end with the single SRAM at the north edge of the "
+           f"{plan.west_single} column, outputs two high in two columns at the east end, columns "
+           f"{plan.sram_column:g} um wide and abutting, flush with the core's edges within {EDGE_SNAP} um"
+           f"{band_text}")
 
 
 def check_scan(design, masters):
@@ -813,6 +995,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
     parser.add_argument("--spare-groups", type=int, required=True, help="number of spare groups")
     parser.add_argument("--spare-window", help="instance pattern whose FIXED cells frame one spare group")
+    parser.add_argument("--sram-macro", default=SRAM_MACRO, help="master of the capture SRAMs")
+    parser.add_argument("--sram-column", type=float, default=SRAM_COLUMN,
+                        help="width in um of an SRAM column, the SRAM and the wiring strip on its pin side")
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
+    parser.add_argument("--west-single", choices=("outer", "inner"),
+                        help="SRAMs in two columns at each end, stacked flush with the core's south and "
+                             "north edges, and the single west SRAM at the north edge of this column")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -822,11 +1011,12 @@ def main():
     print(f"{design['name']}: {arguments.placed}, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
 
     check_utilization(design, floorplan, masters)
-    check_outline(design)
-    check_channels(design, masters)
-    check_keepouts(design, masters)
-    check_pin_sides(design, masters)
-    check_macros(design, masters)
+    check_outline(design, arguments)
+    check_channels(design, masters, arguments)
+    check_keepouts(design, masters, arguments)
+    check_pin_sides(design, masters, arguments)
+    check_macros(design, masters, arguments)
+    check_sram_places(design, masters, arguments)
     chain_nets = check_scan(design, masters)
     check_spares(design, masters, arguments.spare_groups, arguments.spare_window, chain_nets)
     check_layers(design, arguments.settings)

@@ -22,6 +22,12 @@ export FLOW_HOME HOLD_WORK HOLD_MARGIN_PS FLAT_DESIGN FLAT_NETLIST FLAT_SPEF FLA
 unset FLOW_PORT_HOLD_BUDGETS 2>/dev/null || true
 mkdir -p "$HOLD_WORK"
 
+# Budget files go only to the steps that name them, so that a path given
+# in the environment does not reach the shift steps.
+budget_sdc=$HOLD_BUDGET_SDC
+budget_toml=$HOLD_BUDGET_TOML
+unset HOLD_BUDGET_SDC HOLD_BUDGET_TOML
+
 # One session a step
 step() {
     name=$1_$2
@@ -44,9 +50,9 @@ step tile shift
 step flat shift FLAT_SDC=constraints/dpd_actuator/shift.sdc
 step tile func
 step flat func FLAT_SDC=constraints/dpd_actuator/func.sdc \
-    HOLD_BUDGET_SDC="$HOLD_BUDGET_SDC" HOLD_BUDGET_TOML="$HOLD_BUDGET_TOML"
+    HOLD_BUDGET_SDC="$budget_sdc" HOLD_BUDGET_TOML="$budget_toml"
 
 # The tile alone with the budgets must not read better than flat
-step check func HOLD_BUDGET_SDC="$HOLD_BUDGET_SDC"
-step check shift HOLD_BUDGET_SDC="$HOLD_BUDGET_SDC"
-echo "[hold budgets] $HOLD_BUDGET_SDC and $HOLD_BUDGET_TOML written, CHECK PASS"
+step check func HOLD_BUDGET_SDC="$budget_sdc"
+step check shift HOLD_BUDGET_SDC="$budget_sdc"
+echo "[hold budgets] $budget_sdc and $budget_toml written, CHECK PASS"

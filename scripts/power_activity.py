@@ -26,6 +26,7 @@ parser.add_argument("--scope", required=True, help="instance whose activity is r
 parser.add_argument("--saif", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--verilator", default="verilator", help="Verilator, or a tool that takes its options, as one string")
 parser.add_argument("--driver", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_main.cpp"))
 arguments = parser.parse_args()
 
@@ -121,7 +122,7 @@ with open(f"{arguments.work}/trace.vlt", "w") as file:
 # 236,000 lines, which took over ten minutes at -O1 and 40 s at -O0, and
 # the run takes seconds either way.
 obj = f"{arguments.work}/obj"
-command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
+command = [*arguments.verilator.split(), "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
            "--output-groups", str(arguments.threads), "--output-split-cfuncs", "1000",
            "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1", "-j", str(arguments.threads),
