@@ -16,8 +16,9 @@ flow run that covers it. Testbench runs are named by their ``+test`` value
 (see the testbench README), flow runs by their record under ``runs/``.
 The spare cells and the metal-only ECO had the same kind of review, which
 gave findings DR-16 to DR-22, the 1.2 GHz speed grade gave DR-23 to
-DR-25 (section 3), and the low-power revision DR-26 to DR-30 (section 4).
-DR-31 records a mutant whose verdict moved between runs.
+DR-25 (section 3), the low-power revision DR-26 to DR-30 (section 4) and
+the deep-capture derivative DR-32 to DR-35 (section 5). DR-31 records a
+mutant whose verdict moved between runs.
 
 ======  =====================================================  ========  ===========================================================  ===========================================
 Id      Failing case                                           Severity  Fix                                                          Covered by
@@ -176,4 +177,35 @@ DR-31   Mutant 101 of the top (``execute`` stuck at 1 in       low       None in
         instead of 20 of 20                                              set-aside proof takes 23 to 39 s of CPU against a 48 s       runs/2026-12-25-low-power
                                                                          limit, so either verdict may appear. Both clear the bar
                                                                          of 14
+======  =====================================================  ========  ===========================================================  ===========================================
+
+5 Review of the deep-capture derivative
+=======================================
+
+The plan of the deep-capture derivative (specification, section 17) was
+read against the requirements, the locked limits of ``dpd_actuator_4k``
+and the power of the low-power top by group. Four findings came of it.
+
+======  =====================================================  ========  ===========================================================  ===========================================
+Id      Failing case                                           Severity  Fix                                                          Covered by
+======  =====================================================  ========  ===========================================================  ===========================================
+DR-32   SRAMs in one row along the north edge give 490 x 178   high      The range stays 2.35:1 to 2.45:1. The die grows in height    the floorplan check of ``dpd_actuator_4k``
+        um (2.75:1), and stacks at a 202 um height 431 um                for the spine, whose 248 rows let two SRAMs stack with an    (2.35:1 to 2.45:1, SRAM columns),
+        wide (2.13:1). Both miss the floorplan check's 2.35:1            18 um band. Each end holds two 27 um SRAM columns and a      runs/2026-12-25-deep-capture
+        to 2.45:1, which the plan had widened to 2.0:1 to                channel, and its cut crosses the SRAMs on M5 to M7
+        2.8:1                                                            (specification 17.4)
+DR-33   Tiles 63.74 mW, SRAMs 42.90 mW and the top's own       medium    The top's own cells at most 9.0 mW (7.67 mW in the           the power goal of ``dpd_actuator_4k`` and
+        cells at 9.4 mW sum to 116.04 mW, over the 116.0 mW              low-power top), which leaves 0.36 mW of reserve. They are    the power table by group,
+        limit with no reserve. Tiles and SRAMs are fixed, so             priced after the clock stage of each variant and after the   runs/2026-12-25-deep-capture
+        every overrun falls on the top's cells                           route stage's repair, before detailed routing
+                                                                         (specification 17.6)
+DR-34   Variants compared at placement by insertion and skew.  medium    Variants are taken through the clock stage with the trunk,   the variant comparison after the clock
+        The clocks are ideal there, so every variant reads 0             H-tree and balance cells, and compared by flat insertion     stage (``make GRADE=4k variant-figures``),
+        ps, while skew is most at risk (91.3 ps at SS in the             and skew at SS and FF. The cause of the 91.3 ps, balance     runs/2026-12-25-deep-capture
+        low-power top against 100 ps)                                    groups left up to 27 ps early, was found first
+                                                                         (specification 17.5)
+DR-35   A die of 88,900 um^2, the 51% outline, was locked. A   low       The die is at most 87,200 um^2, the 52% outline of 43,857    the floorplan check of ``dpd_actuator_4k``
+        490 x 178.2 um die (87,318 um^2) starts at 51.9% and             um^2 of instances at 2.4:1. A denser start stands once the   (die area, 52% start),
+        would pass, though a sparser start needs a larger                top routes clean (specification 17.4)                        runs/2026-12-25-deep-capture
+        outline
 ======  =====================================================  ========  ===========================================================  ===========================================

@@ -299,3 +299,63 @@ estimates there. TT power of all three, from the project's own analysis
 over the steady window of the workload, is in the specification's table
 16.1. The TT drop of section 1 was measured for the 1.125 GHz part alone,
 on an earlier layout.
+
+8 Deep-capture derivative
+=========================
+
+The deep-capture derivative (specification, section 17) captures 4,096
+input and output samples in seven 256x128 SRAMs, on a top of its own over
+eight low-power tiles as released in 1.4. Its clocks, shift mode, port
+names, widths and budgets, stream, latency, resets, scan chains and
+control sequence are those of the low-power revision. It is not a drop-in
+for the released parts, because its outline, pin places and bump map are
+new. The table below gives what differs for the chip.
+
+=====================  ===============================  =================================================
+Item                   low-power revision               deep-capture derivative
+=====================  ===============================  =================================================
+outline                427.842 x 178.200 um             454.356 x 191.160 um, 2.377:1
+sample inputs          west edge, centred on the spine  west edge, across the spine (62.10 to 129.06 um)
+sample outputs         east edge, centred on the spine  east edge, in the band between the output SRAM
+                                                        stacks (87.16 to 102.68 um)
+APB and clocks         south edge at its west end,      south edge at its west end (13.39 to 34.40
+                       clk_dsp at the southwest corner  um), clk_dsp at 36.37 um and rst_dsp_n at
+                                                        38.41 um
+bump map               section 1, 40 bumps a rail       its own, from its M9 straps, 42 bumps a rail
+                       in 20 columns                    in 21 columns
+register map           interface, section 4             CAPTURE_OUT moved to 0xC000, both capture rows
+                                                        4,096 samples long (interface, section 4.1)
+capture depth          2,048 samples, done 269          4,096 samples, done 525 accepted vectors
+                       accepted vectors after the arm   after the arm
+capture SRAM           fakeram_256x64, 3 mW             fakeram_256x128, 6 mW
+power limit at SS      94.0 mW                          116.0 mW
+drop limit at SS       2.0% per rail at the top         2.0% per rail at the top
+views                  build/dpd_lane_lp/views,         build/dpd_lane_lp/views,
+                       build/dpd_actuator_lp/views      build/dpd_actuator_4k/views
+sign-off               ``dpd_actuator_lp``              ``dpd_actuator_4k``
+=====================  ===============================  =================================================
+
+The pins keep the released sides. Sample inputs are on the west edge and
+outputs on the east edge, on M4 and M6, and APB, pclk and clk_dsp are at
+the southwest, under the west SRAM column that holds a single SRAM. The
+scan ports stand under the tile columns as in the released top.
+
+The views are those of section 1, written by ``make GRADE=4k views``, with
+the low-power tile's views as released. ``fakeram_256x128`` is an empty
+cell in the layout and has a typical view only, so every figure of a path
+through an SRAM is an estimate. The top's abstract blocks M1 to M7 over its
+outline, and its supply pins lie under the bumps of its own map. The chip's
+bump plan must give each rail at least as many bumps at no greater spacing
+than that map, which ``make GRADE=4k check-bumps`` holds to the routed top's
+M9 straps.
+
+Software reads 8,192 words of capture memory in place of 4,096. A read of
+0xA000 to 0xBFFC returns input samples 2,048 to 4,095 in the derivative, so
+software written for the released map must move its output reads to
+0xC000 (interface, section 4.1).
+
+Power on the sustained workload at SS is limited to 116.0 mW and the static
+drop to 2.0% per rail at the top, with the 1.0% inside each tile as
+released. The top's figures count each SRAM at 6 mW and are estimates. The
+measured power, drop and timing of the derivative are given in the run
+record of the deep-capture derivative.

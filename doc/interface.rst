@@ -23,6 +23,11 @@ CAPTURE_DONE as sections 3 to 6 describe, and only the base of the 1.125
 GHz part refuses that write. Times given in clk_dsp cycles scale with the
 grade's period.
 
+The deep-capture derivative of the 1.125 GHz part (specification, section
+17) has the ports, access rules, latency and STATE clear of the low-power
+top, and captures 4,096 samples in place of 2,048. Its register map differs
+in the two capture rows (section 4.1).
+
 1 Ports
 =======
 
@@ -176,6 +181,25 @@ STATE.CAPTURE_DONE is set when a capture ends. It is cleared by a write to
 STATE with bit 6 set (a clear), by the next accepted CAPTURE write and by
 the clk_dsp reset. A write to STATE ignores every other bit, so a write
 with bit 6 clear changes nothing. A clear arms no capture.
+
+4.1 Deep-capture derivative
+---------------------------
+
+The deep-capture derivative maps its capture memory as listed below. Every
+other row of the map is as above.
+
+==============================  ==============  =========  ====  =============================================================
+Address                         Register        Domain     Acc   Fields
+==============================  ==============  =========  ====  =============================================================
+0x8000 + 4 i                    CAPTURE_IN      clk_dsp    RO    [11:0] I, [27:16] Q of input sample i (0 to 4095)
+0xC000 + 4 i                    CAPTURE_OUT     clk_dsp    RO    [13:0] I, [29:16] Q of output sample i (0 to 4095)
+==============================  ==============  =========  ====  =============================================================
+
+Sample index i is 16 r + 8 h + k for row r, half h and lane k, which is
+lane i mod 8 of marked vector floor(i / 8) (specification, section 17.1).
+In the derivative a read of 0xA000 to 0xBFFC returns input samples 2,048 to
+4,095, not output samples. The two rows fill the address space from 0x8000
+up, so no address there is unmapped.
 
 5 Requests that meet
 ====================

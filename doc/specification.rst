@@ -1074,3 +1074,342 @@ the low-power tile's views and run, with the tile's power from that run.
 ``make signoff`` builds and signs off all seven configurations, and a
 missed target of the revision would stand in tb/pending under its names
 alone.
+
+17 Deep-capture derivative
+==========================
+
+The deep-capture derivative of the 1.125 GHz part captures 4,096 input and
+output samples in place of 2,048, for adaptation over longer records. Its
+seven capture SRAMs hold rows of 128 bits in place of 64, and its top is a
+new layout on a new outline over eight low-power tiles as released in 1.4.
+It is built by ``make GRADE=4k`` into build/dpd_actuator_4k and signed off
+as ``dpd_actuator_4k``. Every setting of the derivative stands in grades.mk
+under ``GRADE=4k`` with its reason and has no effect in the released parts.
+
+17.1 Function
+-------------
+
+A write to CAPTURE arms a capture, and the capture mark then tags the next
+512 vectors that enter A1 as accepted vectors. They are written in pairs.
+The first vector of each pair waits in a hold register, 192 bits wide for
+the input vector after A1 and 224 bits wide for the output vector after O1.
+Row r is written with vectors 2r and 2r+1 when the second of them arrives,
+so a single-port SRAM sees at most one write in every two accepted vectors.
+The hold register loads from A1 (or O1) at the edge after the one at which
+the first vector entered, and the row is written at the edge after the one
+at which the second vector entered, from the address, enable and data
+flip-flops of section 6.2.
+
+Each row holds the two vectors of its pair as listed below.
+
+=================  ==========================================  ==========================================
+SRAM               Bits [63:0]                                 Bits [127:64]
+=================  ==========================================  ==========================================
+input j (0 to 2)   in_data bits [64j+63:64j] of vector 2r      the same bits of vector 2r+1
+output j (0 to 3)  lanes 2j and 2j+1 of vector 2r in [55:0],   lanes 2j and 2j+1 of vector 2r+1 in
+                   zero in [63:56]                             [119:64], zero in [127:120]
+=================  ==========================================  ==========================================
+
+A capture is busy from the accepted CAPTURE write until output row 255 has
+been written, that is until the 512th marked vector has reached O1, 13
+accepted vectors after it entered A1, and has been written with its pair.
+The busy rules, the refusals with PSLVERR and the STATE clear of section 14
+are unchanged.
+
+A clk_dsp reset during a capture cancels it, as in section 6.2. A first
+vector that waits in a hold register is dropped and never written, marks
+still in the pipeline write nothing, and CAPTURE_BUSY and CAPTURE_DONE read
+0. The next arm starts again at row 0 with the first vector of a new pair.
+
+Sample i of a capture is lane k of half h of row r, with i = 16 r + 8 h +
+k, where half 0 is bits [63:0]. It is lane i mod 8 of the marked vector
+floor(i / 8), counted from 0. CAPTURE_IN reads sample i at 0x8000 + 4 i
+and CAPTURE_OUT at 0xC000 + 4 i, for i from 0 to 4095, which fills the
+16-bit APB address space from 0x8000 up (Cretonne-DPD actuator interface,
+section 4.1).
+
+Every other register, the ports and their widths, the latency of 14 cycles,
+the throughput and the stream function are those of the patched RTL of
+section 14, which the 1.2 GHz grade and the low-power revision sign off.
+The derivative's RTL change and testbench change are patches in
+derivative/, applied after the ECO's patches to a copy in
+build/derivative/source (``make derivative-source``), so the released
+levels build from unchanged sources. ``make derivative-bench`` runs every
+testbench run on that copy at 888.8 ps. The reference model and the
+testbench take the capture depth as a setting.
+
+17.2 What stays
+---------------
+
+The tile is ``dpd_lane_lp`` as released in 1.4 (DEF checksum
+179641520840658793313b6348048eec in the record of release 1.4), with its
+abstract, timing views and sign-off run. It is placed as a hard macro
+without change, and no stage of the tile runs under ``GRADE=4k``.
+
+The targets of the low-power revision stay for the derivative:
+
+* clocks, modes, port names and prefixes, and port budgets with their
+  minimums of 0 at the top;
+* uncertainty, OCV, insertion at most 595 ps and skew at most 100 ps
+  through the hierarchy;
+* at least 85% of flops gated and at most 32% SLVT cells;
+* the top routed on M1 to M7, with M8 and M9 for power, and channels of
+  at most 12 um;
+* the enable and the broadcast in one cycle with no exception;
+* a global route with no track over the adjusted capacity;
+* the scan and reset checks, and spare groups at the top with one in the
+  register-access window.
+
+The top is built with the low-power revision's flow. RVT cells join LVT and
+SLVT, the neighbour nets are rebuilt after the first global placement, the
+registers are balanced into the tiles' insertion window by HB2xp67 RVT
+delay cells, and thresholds are raised on the routed top ahead of the hold
+repair, with a margin of 30 ps.
+
+The tile's input hold budgets (section 16.4) were measured on release
+1.3's top. The derivative's top launches into the tiles from new places,
+so flat hold at FF in both modes on the derivative is their proof. A
+budget that it breaks is mended at the top, on the launch side, never in
+the reused tile.
+
+The seven released configurations stay as released, and their levels
+rebuild from unchanged sources with release 1.4's DEF checksums.
+
+17.3 Memories
+-------------
+
+The seven capture buffers are the kit's ``fakeram_256x128`` (16.72 x 84
+um, every pin on its left edge on M4, no write mask, typical Liberty only),
+behind the wrapper ``sram_256x128``. The three input SRAMs use all 128 bits
+of a row and the four output SRAMs 112 of 128. The macro's abstract
+obstructs M1 to M4 only, so the top's wires may cross it on M5 to M7. The
+seven SRAMs cover 9,831 um^2, twice the released ones, and their Liberty
+gives 128.9 uW of leakage each, 0.90 mW for the seven. Figures that rest on
+the typical-only model are estimates.
+
+17.4 Floorplan
+--------------
+
+The tiles keep two rows of four with the spine between them, in the lane
+order and orientations of section 9. The three input SRAMs stand at the
+west end beside the feeders, pins facing east (FN), and the four output
+SRAMs at the east end beside the output stage, pins facing west (N). The
+outline stays about 2.4:1, and the floorplan check holds it at 2.35:1 to
+2.45:1 (DR-32).
+
+At the released height of 178.2 um two 84 um SRAMs stacked at one end
+leave 5.9 um between them, and one row of SRAMs along an edge makes the die
+about 2.75:1. The die therefore grows in height, which the tile rows leave
+to the spine. The core must hold two tiles and the spine, and at each end
+two stacked SRAMs and the band between them::
+
+    core height = 2 x tile height + spine >= 2 x SRAM height + band
+
+The spine starts from the rows of the measured cut (section 12), is grown
+to the first count that puts both tile rows on the M4 tracks, and then
+grows in steps of 8 rows until the band is at least 18 um. The width
+follows from the 52% start over all instances at that height. The outline
+is derived below, with the instances as the floorplan reads them.
+
+======================  ===================================================================
+Item                    Value
+======================  ===================================================================
+measured cut            1,077 wires, 195 rows
+aligned spine           200 rows (54.00 um)
+SRAM height             312 rows (84.24 um)
+spine                   248 rows (66.96 um), 200 + 6 x 8
+core height             2 x 59.94 + 66.96 = 186.84 um, against 2 x 84.24 + 18 = 186.48 um
+instances               43,720 um^2 (tiles 32,316, SRAMs 9,831, the top's cells 1,573)
+core width              43,720 / (0.52 x 186.84) = 450.036 um in whole sites
+die                     454.356 x 191.160 um, 2.377:1, 86,855 um^2
+start                   52.00% of the 84,085 um^2 core
+tile span               4 x 67.392 + 3 x 9.99 = 299.538 um
+each end                75.22 um, two 27.00 um SRAM columns and a 9.99 um channel
+top region              48,170 um^2, 23.7% at the floorplan
+======================  ===================================================================
+
+At 240 rows the core would be 184.68 um, 1.8 um short of the stacks. The
+two SRAM columns and the channel take 63.99 um of each end and leave 11.23
+um at the die edge for the port buffers. Each column is an SRAM and the
+wiring strip on its pin side, and each SRAM keeps a halo of 2.16 um.
+
+A full column holds one SRAM flush with the south edge of the core and one
+as high at the north edge as the M4 tracks allow. The north SRAMs stand 4
+rows below the core's top, where their pins meet the tracks, so the band
+between the stacks is 17.52 um (86.16 to 103.68 um). The SRAMs are placed
+in the columns listed below, each column given by its west edge.
+
+============  ========  ====================  ===================================
+Column        x (um)    North                 South
+============  ========  ====================  ===================================
+west outer    13.39     ``u_in_ram2``         free for the clock trunk and APB
+west inner    40.39     ``u_in_ram1``         ``u_in_ram0``
+east inner    386.91    ``u_out_ram1``        ``u_out_ram2``
+east outer    413.91    ``u_out_ram0``        ``u_out_ram3``
+============  ========  ====================  ===================================
+
+Two settings choose the arrangement: the west column that holds the single
+SRAM (outer or inner), and the least band between stacked SRAMs, which sets
+the spine's height. The derivative takes the outer column and 18 um. The
+variants are compared after the clock stage (section 17.5).
+
+The pins are placed as listed below. The scan ports stand under the tile
+columns as in the released top, chain 8 and the scan controls under lane 7.
+
+==============================  =====  ==========================  ========
+Ports                           Edge   Place (um)                  Layers
+==============================  =====  ==========================  ========
+in_data, in_valid, tx_on        west   62.10 to 129.06, the spine  M4, M6
+out_data, out_valid             east   87.16 to 102.68, the band   M4, M6
+apb_*, pclk, presetn            south  13.39 to 34.40              M5, M7
+clk_dsp                         south  36.37                       M7
+rst_dsp_n                       south  38.41                       M5
+==============================  =====  ==========================  ========
+
+The APB ports and pclk stand under the free south of the single SRAM's
+column, and clk_dsp and rst_dsp_n at its east side, so that the clock trunk
+climbs that column to the spine. The output pins take the band between the
+east stacks, 225 pins in 15.5 um.
+
+The tile rows and the channels between their tiles are blocked. At every
+channel mouth the spine's rows within 3 um of the tile row are kept free
+from 3 um inside one tile to 3 um inside the next, as in the released top
+(section 9). On this outline the rows within 6 um of each tile row are kept
+free along its whole length as well. The repair buffers of the coefficient
+broadcast lined up in the first rows under the tiles' coef_in pins, chained
+from tile to tile, and with the mouths alone, or with a 3 um edge, the
+route stage left one track over under lanes 0 and 1. The depth is the
+setting ``TOP_TILE_EDGE`` (6.0 um, 0 for the mouths alone). The spine is
+12.96 um taller than its measured cut needs, so the 6 um edges cost no
+room. The
+mouths and edges are hard blockages, laid row by row around the taps,
+because a whole blockage over a fixed tap fails the placement check. A soft
+blockage let repair put 170 to 320 buffers there, and the global route
+then ran one or two tracks over at the mouths.
+
+The 86 cells of the register access (``u_dsp_regs``) are fixed in the 20 um
+just west of the clock trunk's H-tree root, in the rows nearest the middle
+of the spine, because a register read reaches the SRAMs at both ends in one
+cycle. The west end of the middle row is kept free for a spare group.
+
+The spare groups of section 9.1 stand on a 36 um grid of 13 x 6 points
+over the core. The 40 um grid of the released tops gives 13 groups on this
+outline, since the SRAM columns fill most of the ends, and 36 um gives 21.
+With the group in the register-access window the top holds 22 groups,
+which the floorplan check counts.
+
+The die-area limit is 87,200 um^2, the 52% outline of the 43,857 um^2 of
+instances estimated before synthesis, at 2.4:1 with the 2.16 um ring. A
+sparser start is not allowed (DR-35). A denser one stands once the top
+routes with no router violation and no gcell edge short of tracks. The
+floorplan check also holds the SRAMs to their columns and the single SRAM
+to its side.
+
+17.5 Clock
+----------
+
+clk_dsp is distributed by the trunk of section 10, from the corner pin up
+the free south of the west outer column to the spine, and along the spine
+as a balanced H-tree with one tap for each tile column. The taller spine and
+the wider ends lengthen it, and the limits of 595 ps insertion and 100 ps
+skew through the hierarchy stay. Insertion and skew are flat figures after
+the clock stage, because the clocks are ideal at placement. The floorplan
+variants are therefore taken through the clock stage, with the trunk,
+H-tree and balance cells built, and compared by flat insertion and skew at
+SS and FF, the end and spine cuts with M5 to M7 over the SRAMs counted,
+wire length and timing (``make GRADE=4k variant-figures``, DR-34).
+
+Two settings of the top's clock stage differ from the low-power top. They
+are listed below.
+
+======================  =====  ==============================================================
+Setting                 Value  Effect
+======================  =====  ==============================================================
+TOP_BALANCE_FINISH      1      a balance chain stops within half a step of the cell that
+                               would go next, and BUFx2 cells finish a group left short
+                               by less than a delay cell
+TOP_TREE_NO_WAIT        1      no clock tree waits for a later one to spare hold buffers
+======================  =====  ==============================================================
+
+The balance chains of the low-power top stopped within half the delay
+cell's step of their target. That left 103 of its 151 groups up to 27 ps
+early at SS, which made up most of its flat skew of 91.3 ps at SS. The
+derivative finishes each such group with BUFx2 cells.
+
+The input hold registers load straight from A1. On an earlier floorplan of
+the derivative, with the tree builder's wait for hold, the tree of one of
+their groups was built 48 ps late, and the balance then passed that on to
+every group, with 80 ps more insertion and 942 delay cells in place of 529.
+No tree waits in the derivative, and hold repair mends those short paths
+with data buffers. On the final floorplan the clock stage gives the same
+layout with or without the setting, which stays as a guard.
+
+17.6 Power and drop
+-------------------
+
+Power is judged at SS on the sustained workload, as in section 10. Each
+``fakeram_256x128`` counts as 6 mW, the 3 mW of a 256x64 macro scaled by
+its word width, because the rows are the same and an access drives twice
+the bit lines and sense amplifiers. The limit of 116.0 mW is shared as
+listed below.
+
+==================  ===============  ==============================================================
+Group               Budget           Basis
+==================  ===============  ==============================================================
+eight tiles         63.74 mW         8 x 7.9676 mW from the tile's own run, fixed by the layout
+seven SRAMs         42.90 mW         7 x 6 mW and 0.90 mW of Liberty leakage, fixed
+the top's cells     at most 9.0 mW   7.67 mW in the low-power top, with the hold registers and
+                                     the longer ends
+reserve             0.36 mW          .
+limit               116.0 mW         power goal of ``dpd_actuator_4k``
+==================  ===============  ==============================================================
+
+The tiles and SRAMs are fixed, so the whole reserve lies in the top's own
+cells. They are priced from the power table by group after the clock stage
+of each variant and after the route stage's repair on global routes, before
+detailed routing (DR-33).
+
+The static drop limit of 3% per rail is shared as in section 10, 1.0%
+inside the reused tile and 2.0% per rail at the top, with each tile drawing
+its own run's power at its M6 supply pins. The SRAMs at the ends draw twice
+the current of the released ones. The supply grid is the released top's,
+laid on the new outline, with M5 straps across each SRAM's supply stripes.
+The bump map follows the rule of section 10 and is generated from the
+derivative's own M9 straps into signoff/dpd_actuator_4k_bumps.toml (``make
+GRADE=4k bump-map``). On this outline it has 21 columns, 42 bumps for VDD
+and 42 for VSS. ``make GRADE=4k check-bumps`` fails when the routed top's
+straps would give other feed points.
+
+The routed derivative's power, drop, timing and skew are recorded in the
+run record of the deep-capture derivative.
+
+17.7 Sign-off
+-------------
+
+``dpd_actuator_4k`` includes its locked limits, its own bump map and the
+settings common to the tops. The limits are those of ``dpd_actuator_lp``
+with the 6 mW SRAM figure, a die area of at most 87,200 um^2, power of at
+most 116.0 mW and a cell setting of 26,000. Its design file is the
+derivative's copy, written by ``make GRADE=4k grade-designs``, so the rtl
+and bench checks run on the patched RTL and on the locked testbench with
+the ECO's patch and the derivative's capture patch. Its modes are func and
+shift, with the top's constraints, and the scan ports take 430.9 ps in
+func. Its macro entries are listed below.
+
+===================  ==========================================================  ==========
+Macro                Views                                                       Power
+===================  ==========================================================  ==========
+dpd_lane             the low-power tile's LEF, GDS and SS, TT and FF Liberty     7.9676 mW
+                     views as released, with its sign-off report for the
+                     levels check
+fakeram_256x128      the kit's views                                             6.0 mW
+===================  ==========================================================  ==========
+
+``make signoff`` rebuilds and signs off all eight configurations. For the
+derivative it builds the top over the low-power tile's finished run,
+writes its views, holds the committed bump map to the routed top's M9
+straps and runs the sign-off command on ``dpd_actuator_4k``. The seven
+released DEFs must keep release 1.4's checksums. A target of the
+derivative that is missed after three different, well-founded attempts
+stands in the pending list under ``dpd_actuator_4k`` alone, with its best
+figure and cause, and the released configurations stay signed off.
