@@ -85,6 +85,14 @@ dpd_actuator_lp, HB2xp67 LVT        global route  +21.1      0           +10.6  
 dpd_actuator_lp, HB2xp67 RVT        sign-off      +24.9      0           +9.9       0         0      .           2026-12-25-low-power
 dpd_actuator_lp, BUFx2 finish       sign-off      +26.6      0           +14.4      0         0      .           2026-12-25-low-power
 release 1.4, seven configurations   sign-off      +26.6      0           +14.4      0         0      .           2026-12-25-release-1.4
+dpd_actuator_4k, variant A          clock tree    +34.1      0           +9.5       0         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, variant B          clock tree    +31.4      0           +9.7       0         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, variant C          clock tree    +30.5      0           +9.9       0         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, low-power chains   clock tree    +31.4      0           +9.1       .         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, mouths alone       global route  +38.8      0           +10.4      1         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, 3 um tile edges    global route  +40.6      0           +10.3      1         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, 6 um tile edges    global route  +52.4      0           +10.0      0         .      .           2026-12-25-deep-capture
+dpd_actuator_4k, signed off         sign-off      +24.1      0           +10.9      0         0      45,126      2026-12-25-deep-capture
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

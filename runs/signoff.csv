@@ -33,6 +33,23 @@ dpd_actuator_1200,synth_cells,6682
 dpd_actuator_1200,throughput_gsps,9.60038
 dpd_actuator_1200,timed_endpoints,18870
 dpd_actuator_1200,wire_length_um,465166
+dpd_actuator_4k,bench_samples_per_cycle,8
+dpd_actuator_4k,bench_steady_end_ns,9394.1
+dpd_actuator_4k,bench_steady_start_ns,2225.2
+dpd_actuator_4k,cell_area_um2,2978.72
+dpd_actuator_4k,core_area_um2,84084.7
+dpd_actuator_4k,die_area_um2,86854.7
+dpd_actuator_4k,excepted_endpoints,325
+dpd_actuator_4k,exceptions,17
+dpd_actuator_4k,hold_slack_ns,0.010948
+dpd_actuator_4k,max_delays_ns,10.8888
+dpd_actuator_4k,period_ns,0.8888
+dpd_actuator_4k,power_mw,114.995
+dpd_actuator_4k,setup_slack_ns,0.024119
+dpd_actuator_4k,synth_cells,7710
+dpd_actuator_4k,throughput_gsps,9.0009
+dpd_actuator_4k,timed_endpoints,21472
+dpd_actuator_4k,wire_length_um,530781
 dpd_actuator_eco,bench_samples_per_cycle,8
 dpd_actuator_eco,bench_steady_end_ns,9394.1
 dpd_actuator_eco,bench_steady_start_ns,2225.2
