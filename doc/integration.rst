@@ -315,7 +315,7 @@ new. The table below gives what differs for the chip.
 Item                   low-power revision               deep-capture derivative
 =====================  ===============================  =================================================
 outline                427.842 x 178.200 um             454.356 x 191.160 um, 2.377:1
-sample inputs          west edge, centred on the spine  west edge, across the spine (62.10 to 129.06 um)
+sample inputs          west edge, centred on the spine  west edge, in the spine (81.42 to 127.40 um)
 sample outputs         east edge, centred on the spine  east edge, in the band between the output SRAM
                                                         stacks (87.16 to 102.68 um)
 APB and clocks         south edge at its west end,      south edge at its west end (13.39 to 34.40

@@ -1259,7 +1259,7 @@ columns as in the released top, chain 8 and the scan controls under lane 7.
 ==============================  =====  ==========================  ========
 Ports                           Edge   Place (um)                  Layers
 ==============================  =====  ==========================  ========
-in_data, in_valid, tx_on        west   62.10 to 129.06, the spine  M4, M6
+in_data, in_valid, tx_on        west   81.42 to 127.40, the spine  M4, M6
 out_data, out_valid             east   87.16 to 102.68, the band   M4, M6
 apb_*, pclk, presetn            south  13.39 to 34.40              M5, M7
 clk_dsp                         south  36.37                       M7
