@@ -179,6 +179,12 @@ and clk_dsp below the single SRAM; nine scan chains over 3,188 flops.
 bad inputs: the outline made 2.100:1 (216.360 um high, 98,304 um2) and the
 SRAM u_in_ram2 moved 1.08 um off its column.
 
+On the route stage's global routes (``make GRADE=4k spine-top``) the
+spine's centre cut is 1,075 nets, 671 of them the coefficient broadcast,
+and its widest span cut 1,337 nets at x 210.33 um. Its most used gcell
+column takes 46.1% of M2, 66.6% of M4 and 59.8% of M6, against the 90% of
+the plan, with 309, 703 and 1,377 single gcells full.
+
 The pictures runs/img/dpd_actuator_4k_route.png (the finished top, the
 SRAMs named in white) and runs/img/dpd_actuator_4k_congestion.png (the
 route stage's global route; no gcell is over the adjusted capacity, so
@@ -324,8 +330,6 @@ same checksum.
 * Flat setup at SS has 10.4 ps in hand, against 20.0 ps in the low-power
   top, and the top's own cells were 0.085 mW over their budget after the
   route stage's repair, before the thresholds were raised.
-* The spine's gcell use (``make spine-top``) was not measured on the
-  derivative.
 * The variants were compared by the flow's clock figures after the clock
   stage, not by flat timing; only the kept variant was taken to sign-off.
 * Three figures of section 1 and 3 (103 of 151 groups early, the tree

@@ -169,7 +169,7 @@ its tile figures are the low-power tile's own run.
 | Tile outline | at most 4,050 um2 | 4,039.5 um2 (67.392 x 59.940 um) | the same | the same | the same | tile sign-off goal, `make GRADE=1200 check-dropin` |
 | Top outline | at most 76,900 um2, 2.35:1 to 2.45:1; derivative at most 87,200 um2 | 76,241 um2, 427.842 x 178.200 um, 2.401:1 | the same | the same | 86,855 um2, 454.356 x 191.160 um, 2.377:1 | top sign-off goal, `make check-floorplan-top` |
 | Outline, pins, SRAMs, grid, bumps of the 1.2 GHz grade and low-power revision | equal to release 1.2's | . | equal | equal | . (an outline, pins, grid and bumps of its own) | `make GRADE=1200` and `GRADE=lp` `check-dropin` and `check-bumps` |
-| Spine gcell use | at most 90% in the most used gcell column of each horizontal layer | M2 48.6%, M4 71.2%, M6 64.9% | M2 57.9%, M4 78.3%, M6 68.9% | . | . | `make spine-top` |
+| Spine gcell use | at most 90% in the most used gcell column of each horizontal layer | M2 48.6%, M4 71.2%, M6 64.9% | M2 57.9%, M4 78.3%, M6 68.9% | . | M2 46.1%, M4 66.6%, M6 59.8% | `make spine-top` |
 | Overflow after global route | 0 tracks over the adjusted capacity, 0 edges short | 0 at both levels | 0 at both levels, first and final routes | 0 at both levels | 0 at the top | route stage logs |
 | Channels | at most 12 um | 9.94 um between tiles, 10.2 um to an SRAM column | the same | the same | 10.37 um between tiles, 10.15 um to an SRAM column | `make check-floorplan-top` (in CI) |
 | Spare cells | about 12 groups in the tile; about 20 at the top and one in the register-access window | 12 and 21 groups, complete, tied, FIXED, on no chain | the same | the same | 12 in the tile and 22 groups at the top, complete, tied, FIXED, on no chain | `make check-floorplan`, `make check-floorplan-top` |
