@@ -93,6 +93,7 @@ dpd_actuator_4k, mouths alone       global route  +38.8      0           +10.4  
 dpd_actuator_4k, 3 um tile edges    global route  +40.6      0           +10.3      1         .      .           2026-12-25-deep-capture
 dpd_actuator_4k, 6 um tile edges    global route  +52.4      0           +10.0      0         .      .           2026-12-25-deep-capture
 dpd_actuator_4k, signed off         sign-off      +24.1      0           +10.9      0         0      45,126      2026-12-25-deep-capture
+release 1.5, eight configurations   sign-off      +24.1      0           +10.9      0         0      .           2026-12-25-release-1.5
 ==================================  ============  =========  ==========  =========  ========  =====  ==========  ===================================
 
 Synthesis slacks are the synthesis tool's own estimates. Top-level figures

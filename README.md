@@ -19,10 +19,10 @@ grid and bump map, over eight low-power tiles as released:
 
 | Part | clk_dsp | Throughput | Capture | Power at SS, tile and top | Configurations | Verdict |
 |---|---|---|---|---|---|---|
-| 1.125 GHz part | 888.8 ps | 9.0 GS/s | 2,048 samples | 8.857 mW, 101.8 mW | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.4, runs/2026-12-25-release-1.4) |
-| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | 2,048 samples | 9.483 mW, 107.2 mW | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.4, runs/2026-12-25-release-1.4) |
-| low-power revision | 888.8 ps | 9.0 GS/s | 2,048 samples | 7.968 mW, 93.31 mW | `dpd_lane_lp`, `dpd_actuator_lp` | SIGNOFF PASS at both, whole and `--release` (release 1.4, runs/2026-12-25-release-1.4) |
-| deep-capture derivative | 888.8 ps | 9.0 GS/s | 4,096 samples | 7.968 mW (the low-power tile), 115.0 mW | `dpd_actuator_4k`, over `dpd_lane_lp` | SIGNOFF PASS, whole and `--release` (working build, runs/2026-12-25-deep-capture) |
+| 1.125 GHz part | 888.8 ps | 9.0 GS/s | 2,048 samples | 8.857 mW, 101.8 mW | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | SIGNOFF PASS at all three, whole and `--release` (release 1.5, runs/2026-12-25-release-1.5) |
+| 1.2 GHz grade | 833.3 ps | 9.6 GS/s | 2,048 samples | 9.483 mW, 107.2 mW | `dpd_lane_1200`, `dpd_actuator_1200` | SIGNOFF PASS at both, whole and `--release` (release 1.5, runs/2026-12-25-release-1.5) |
+| low-power revision | 888.8 ps | 9.0 GS/s | 2,048 samples | 7.968 mW, 93.31 mW | `dpd_lane_lp`, `dpd_actuator_lp` | SIGNOFF PASS at both, whole and `--release` (release 1.5, runs/2026-12-25-release-1.5) |
+| deep-capture derivative | 888.8 ps | 9.0 GS/s | 4,096 samples | 7.968 mW (the low-power tile), 115.0 mW | `dpd_actuator_4k`, over `dpd_lane_lp` | SIGNOFF PASS, whole and `--release` (release 1.5, runs/2026-12-25-release-1.5) |
 
 The low-power revision meets its targets of at most 8.0 mW in the tile
 and 94.0 mW at the top, with every other target of the 1.125 GHz part
@@ -56,24 +56,23 @@ low-power top, left most groups up to 27 ps early, the cause of that top's
 91.3 ps of flat skew. The seven released levels rebuild with release
 1.4's DEF checksums.
 
-Release 1.4 is commit 91fd377. `make signoff` on a clean clone of it, with
+Release 1.5 is commit 1ded187. `make signoff` on a clean clone of it, with
 an empty HOME, beside the locked limits, rebuilt both levels of the three
-parts to GDS, made the 1.125 GHz part's ECO and every hand-off view, gave
-SIGNOFF PASS under all seven configurations in their whole runs and in
-their release runs (`--release`), and passed every own check on the ECO'd
-top, the base, the 1.2 GHz top and the low-power top, in 165 minutes
-(runs/2026-12-25-release-1.4). The five released levels came out with
-release 1.3's DEF checksums, and the low-power levels with those of their
-working runs. The drc check of the low-power tile and top passed on two
-more draws of its windows there, which with the default draw cover all 42
-of the tile's windows and 268 of the top's 774, and the low-power top's on
-eight further draws after it, 450 of its 774 windows in all, with no
-violation. The deep-capture derivative signed off under `dpd_actuator_4k`
-in its working build, whole and `--release`, and its own checks passed
-there. Nothing is open: the four parts are signed off, and `tb/pending` is
-empty.
+parts and the derivative's top to GDS, made the 1.125 GHz part's ECO and
+every hand-off view, gave SIGNOFF PASS under all eight configurations in
+their whole runs and in their release runs (`--release`), and passed every
+own check on the ECO'd top, the base, the 1.2 GHz top, the low-power top
+and the derivative's top, in 194 minutes (runs/2026-12-25-release-1.5).
+The seven released levels came out with release 1.4's DEF checksums, and
+the derivative's top with that of its working build. The drc check of the
+derivative's top passed on two more draws of its windows, which with the
+default draw cover about 283 of its 920 windows, with no violation.
+Nothing is open: the four parts are signed off, and `tb/pending` is empty.
 
-Earlier releases: release 1.3 is commit a12f753
+Earlier releases: release 1.4 is commit 91fd377
+(runs/2026-12-25-release-1.4), the three parts with the low-power
+revision, whose drc draws cover all 42 of the low-power tile's windows and
+450 of its top's 774; release 1.3 is commit a12f753
 (runs/2026-12-24-release-1.3), the 1.125 GHz part and the 1.2 GHz grade;
 release 1.2 commit 17438d9 (runs/2026-12-24-release-1.2), the 1.125 GHz
 part with spares and its ECO; release 1.1 commit dd5afd0
@@ -178,7 +177,7 @@ its tile figures are the low-power tile's own run.
 | Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, derivative's RTL | `make check-reset` |
 | Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | worst setup +89.0 ps, hold +19.6 ps; inputs +89.1 ps | worst setup +34.8 ps, hold +45.2 ps; inputs into the adv copies +34.7 ps | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
-| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | `dpd_lane_lp`, `dpd_actuator_lp` | `dpd_actuator_4k` | runs/signoff.csv, runs/2026-12-25-release-1.4 |
+| Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | `dpd_lane_lp`, `dpd_actuator_lp` | `dpd_actuator_4k` | runs/signoff.csv, runs/2026-12-25-release-1.5 |
 
 The cell counts of the plan are estimates. The tile synthesized to 15,538
 cells at 888.8 ps and 15,590 at 833.3 ps, and the top's own logic to 6,655
