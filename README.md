@@ -45,8 +45,8 @@ patches in `derivative/`, applied after the ECO's to a copy
 sources. Its top is 454.356 x 191.160 um (2.377:1, 86,855 um2, 52.00% at the
 start), with two SRAM columns at each end, the single SRAM at the
 northwest so that the southwest corner stays free for clk_dsp and APB, and
-the spine's rows kept free within 6 um of the tiles. In its working build
-it signed off with setup +24.1 ps at SS, hold +10.9 ps at FF, 115.0 mW
+the spine's rows kept free within 6 um of the tiles. In its working build,
+and again in release 1.5 with the same DEF, it signed off with setup +24.1 ps at SS, hold +10.9 ps at FF, 115.0 mW
 (its own cells 8.35 mW against their budget of 9.0 mW) and drops of
 1.361% and 1.434%; flat through the tiles, setup +10.4 ps at SS and hold
 +9.7 ps at FF in both modes, insertion 446.1 ps and skew 73.4 ps at SS
@@ -80,12 +80,15 @@ part with spares and its ECO; release 1.1 commit dd5afd0
 release 1.0 commit a5bdff1 at 2.10:1 (runs/2026-12-23-release).
 
 `make TARGET` builds the 1.125 GHz part, `make GRADE=1200 TARGET` the
-1.2 GHz grade and `make GRADE=lp TARGET` the low-power revision, from the
-same constraints and scripts, with the settings that differ in `grades.mk`. The 1.125 GHz part's finished DEFs rebuild with
+1.2 GHz grade, `make GRADE=lp TARGET` the low-power revision and `make
+GRADE=4k TARGET` the deep-capture derivative's top, from the same
+constraints and scripts, with the settings that differ in `grades.mk`. The 1.125 GHz part's finished DEFs rebuild with
 release 1.2's checksums, so its metal-only ECO stays metal-only against the
 released masks.
 
 ![Top level after routing](runs/img/dpd_actuator_route.png)
+
+![Deep-capture derivative's top after routing, SRAMs named](runs/img/dpd_actuator_4k_route.png)
 
 The 1.125 GHz part holds spare gates, 12 groups in each tile and 21 at the
 top, and its handed-off top carries a metal-only ECO made from them: a
