@@ -116,7 +116,10 @@ that of CI alone (796 s for release 1.4's). Its new share, ``make GRADE=4k
 signoff-derivative-ci``, ran the lock, design and testbench checks of
 ``dpd_actuator_4k`` (16 of 16 runs on the derivative's RTL, 90 s there),
 built the low-power tile to its views, placed the derivative's top, passed
-its floorplan check and saw it fail on the two bad inputs.
+its floorplan check and saw it fail on the two bad inputs. After the
+release run, with the machine otherwise idle, ``.ci/run`` on a fresh clone
+of commit c1e1623 (this record's first commit, whose build and checks are
+the release commit's) passed in 939 s with an empty HOME.
 
 Not checked
 ===========
