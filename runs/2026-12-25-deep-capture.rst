@@ -60,7 +60,7 @@ takes 22.0 ps off the skew at SS and 8.9 ps at FF, for 203 more cells; the
 (own analysis at the clock stage, section 2).
 
 In an earlier floorplan of the derivative (hard channel mouths only, in
-the session before this build), the tree builder delayed the tree of one
+an earlier build), the tree builder delayed the tree of one
 group of the input hold registers for hold (CTS-0957), and the chains then
 raised every group by 80 ps, with 942 delay cells in place of 529.
 ``TOP_TREE_NO_WAIT`` keeps the tree builder from delaying any tree. On the
@@ -139,10 +139,10 @@ mouths and a 6 um edge (6.0, kept)   0 tracks over, 0 edges short               
 ===================================  ====================================================  ======================
 
 The spine is 12.96 um taller than its measured cut needs, since the SRAM
-stacks set its height, so 6 um at each tile edge costs no room. In the
-session before this build, soft blockages over the mouths had let 170 to
-320 buffers into them and overflowed, and hard blockages laid row by row
-around the taps replaced them; that session's folders did not survive.
+stacks set its height, so 6 um at each tile edge costs no room. In an
+earlier build, soft blockages over the mouths had let 170 to 320 buffers
+into them and overflowed, and hard blockages laid row by row around the
+taps replaced them; that build's folders did not survive.
 
 4 The finished top
 ==================
@@ -334,7 +334,7 @@ same checksum.
   stage, not by flat timing; only the kept variant was taken to sign-off.
 * Three figures of section 1 and 3 (103 of 151 groups early, the tree
   delayed by 48 ps with 80 ps more insertion, 170 to 320 buffers in soft
-  mouths) come from runs of the session before this build, whose folders
+  mouths) come from runs of an earlier build, whose folders
   were lost with the machine; the runs of this build reproduce the skew
   cause and the keep-out attempts, not those counts.
 * In the mutants check of the whole run, the sign-off command set one
