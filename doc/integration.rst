@@ -237,10 +237,10 @@ in_valid and tx_on into the copies  226.4           151.0
 clk_dsp enters at the southwest corner and pclk on the south edge at its
 west end. Insertion delay through the hierarchy is limited to 595 ps and
 skew to 100 ps, which match the interpolator and the DAC interface. Both
-resets are asynchronous inputs, synchronized inside. rst_dsp_n must be low
-for at least 4 clk_dsp cycles and presetn for at least 3 pclk cycles. In
-the shift mode (scan_en and scan_mode high) both clocks run at 10 ns and the
-reset ports drive the internal resets directly.
+resets are asynchronous inputs, synchronized inside. rst_dsp_n and presetn
+must each be low for at least 3 pclk cycles (interface document, section
+6.1). In the shift mode (scan_en and scan_mode high) both clocks run at 10 ns
+and the reset ports drive the internal resets directly.
 
 6 Scan
 ======

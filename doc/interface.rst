@@ -118,20 +118,25 @@ a width mismatch on coef_in. TAPS is 2 (specification, section 12).
 The slave is APB3 on pclk. An access to STATUS is served in the pclk
 domain. Every other access crosses to the clk_dsp domain through a
 four-phase request and acknowledge handshake, with a two-stage synchronizer
-in each direction, and returns with wait states. The address, write data and
-direction are held in pclk registers while the request is high, and the read
-data and error in clk_dsp registers while the acknowledge is high.
+in each direction, and returns with wait states. A clk_dsp access ends
+after 3 wait states, or 4 when its setup phase directly follows the end of
+another clk_dsp access. The address, write data and direction are held in
+pclk registers while the request is high, and the read data and error in
+clk_dsp registers while the acknowledge is high.
 
 The slave takes a transfer at the first pclk edge at which apb_psel is high
-and it is idle and out of reset. It does not need to have seen the setup
-phase, so an access phase that is held through a reset is decoded when the
-reset ends. apb_pready is high in the cycle that ends the transfer and low in
+and it is idle and out of reset. It is idle at every edge after the one that
+ends its previous transfer. It does not need to have seen the setup phase,
+so an access phase that is held through a reset is decoded when the reset
+ends. apb_pready is high in the cycle that ends the transfer and low in
 reset. apb_pslverr and apb_prdata are valid in that cycle and zero
 otherwise. A transfer served in the pclk domain completes in the cycle after
 the slave takes it, which gives no wait state after a setup phase.
 
-A new request is raised only after the acknowledge of the previous one has
-been seen low.
+A clk_dsp access raises its request at the edge at which it is taken, or,
+while the acknowledge of the previous one is still seen high, at the first
+edge at which it is seen low, which is one edge later for a transfer whose
+setup phase follows the previous transfer directly.
 
 3 Errors
 ========
@@ -230,16 +235,18 @@ STATE clear after a capture end               CAPTURE_DONE is cleared, and CAPTU
                                               ended.
 STATE clear while a capture is busy           No effect. CAPTURE_DONE is already 0, and the end sets it.
 Capture read while the stream is frozen       Served. The SRAM clock gates follow the read, not adv.
-Swap during a capture                         Both proceed. Captured outputs show the swap at SWAP_VECTOR.
+Swap during a capture                         Both proceed. The captured outputs change to the new set at
+                                              one row, in all eight lanes. No register gives the vector
+                                              number of row 0.
 STATE read at a select flip or capture end    Returns the state at the edge at which the clk_dsp side
                                               executes the read. The order is free.
 rst_dsp_n during a transfer                   See section 6. The transfer ends with OKAY or PSLVERR, and
                                               every clk_dsp register holds its reset value afterwards.
 presetn during a transfer                     See section 6. The transfer has taken effect if the slave had
-                                              taken it. A held access phase is decoded again afterwards,
-                                              so a write can take effect twice (a repeated SWAP or
-                                              CAPTURE is then refused, and STATE shows the first). A
-                                              repeated STATE clear ends with OKAY and clears
+                                              raised its request (section 6). A held access phase is
+                                              decoded again afterwards, so a write can take effect twice
+                                              (a repeated SWAP or CAPTURE is then refused, and STATE shows
+                                              the first). A repeated STATE clear ends with OKAY and clears
                                               CAPTURE_DONE again, which also clears a capture end that
                                               fell between the two.
 Both resets together                          Each domain resets. The block is ready when STATUS.DSP_READY
@@ -263,15 +270,20 @@ Event                     Behaviour
 ========================  ===================================================================
 rst_dsp_n low             From the third clk_dsp edge every clk_dsp register is in reset and
                           DSP_READY is low. An in-flight or new access to a clk_dsp register
-                          ends with PSLVERR once the pclk side has seen DSP_READY low.
+                          ends with PSLVERR once the pclk side has seen DSP_READY low. A new
+                          access ends with PSLVERR and no wait state while the pclk side sees
+                          DSP_READY low, and one still waiting for its acknowledge ends with
+                          PSLVERR in the cycle after the pclk side's copy of DSP_READY falls.
 rst_dsp_n high            The reset ends at the third edge, the flush runs for 16 cycles, and
                           DSP_READY rises at the next edge at which the request is low. The
                           pclk side sees it 2 to 3 pclk edges later.
 presetn low               From the third pclk edge the slave is in reset: apb_pready,
                           apb_pslverr and apb_prdata are low, and the request is low.
+                          STATUS.DSP_READY keeps its value.
 presetn high              From the third pclk edge the slave takes transfers again, including
                           an access phase held through the reset. A clk_dsp access waits until
-                          the acknowledge of a cut transfer has been seen low.
+                          the acknowledge of a cut transfer has been seen low. The master may
+                          hold an access phase through the reset or drop it.
 ========================  ===================================================================
 
 The clk_dsp side accepts a request only while DSP_READY is 1, and DSP_READY
@@ -282,11 +294,11 @@ A transfer cut by either reset has taken effect if the clk_dsp half sampled
 its request before that half was reset, and has had no effect otherwise.
 Because the clk_dsp reset returns every clk_dsp register to its reset
 value, the effect of a transfer cut by rst_dsp_n is not visible afterwards.
-A transfer cut by presetn has taken effect when the slave had taken it,
-that is when apb_psel was high at a pclk edge before the third edge after
-presetn fell. The request then stays high for at least one pclk cycle, and
-the clk_dsp side samples it within 3 clk_dsp cycles. Software reads
-STATUS after a reset and repeats what it needs.
+A transfer cut by presetn has taken effect when the slave had raised its
+request at a pclk edge before the third edge after presetn fell, and has had
+no effect otherwise. The request then stays high for at least one pclk
+cycle, and the clk_dsp side samples it within 3 clk_dsp cycles. Software
+reads STATUS after a reset and repeats what it needs.
 
 CAPTURE_DONE is a clk_dsp register, so rst_dsp_n clears it and presetn
 leaves it. Software that repeats a clear after presetn reads CAPTURE_BUSY
@@ -295,13 +307,14 @@ to learn whether a capture has ended.
 6.1 Reset lengths and windows
 -----------------------------
 
-The minimum lengths are set by the synchronizers. The flush and the
-handshake are timed inside the block and need no longer reset.
+presetn's minimum is set by its synchronizer. rst_dsp_n must be low for 3
+pclk cycles, so that the pclk side has seen DSP_READY low before the clk_dsp
+side can be ready again.
 
 ==========  ==============================  ==========================================================
 Reset       Minimum low time                Access window
 ==========  ==============================  ==========================================================
-rst_dsp_n   4 clk_dsp cycles                From the falling edge until DSP_READY is seen: accesses to
+rst_dsp_n   3 pclk cycles                   From the falling edge until DSP_READY is seen: accesses to
                                             clk_dsp registers end with PSLVERR or complete as before
                                             the reset. DSP_READY is seen at most 8 pclk cycles after
                                             the rising edge.

@@ -14,7 +14,7 @@ module dpd_tb;
 
   localparam real PCLK_NS         = 10.0;
   localparam real PCLK_OFFSET_NS  = 3.217;
-  localparam int  DSP_RESET_CYC   = 4;
+  localparam real DSP_RESET_NS    = 30.0;
   localparam int  APB_RESET_CYC   = 3;
   localparam int  LATENCY         = 14;
   localparam int  APB_WAIT_LIMIT  = 64;
@@ -1251,7 +1251,7 @@ module dpd_tb;
 
   task automatic pulse_dsp_reset(real extra_ns = 0.0);
     rst_dsp_n = 1'b0;
-    #(DSP_RESET_CYC * period_ns + extra_ns);
+    #(DSP_RESET_NS + extra_ns);
     rst_dsp_n = 1'b1;
   endtask
 
@@ -1273,7 +1273,7 @@ module dpd_tb;
   task automatic power_on();
     fork
       begin
-        #(DSP_RESET_CYC * period_ns + 0.05);
+        #(DSP_RESET_NS + 0.05);
         rst_dsp_n = 1'b1;
       end
       begin
@@ -1718,6 +1718,82 @@ module dpd_tb;
     expect_read(coef_addr(3, 0, 0), 32'h0000_1000, 1'b0, "COEF set 3 c0 after rst_dsp_n");
   endtask
 
+  int window_refused = 0;
+  int window_done    = 0;
+
+  // A write taken at each point of the window that rst_dsp_n at its minimum
+  // length opens, from the falling edge until DSP_READY is seen, in steps of
+  // three quarters of a clk_dsp cycle. It must end with PSLVERR and no
+  // effect, or OKAY with its effect. A write taken before the reset acts at
+  // the third clk_dsp edge may also end OKAY and be cleared by the reset.
+  task automatic reset_window_write(int step);
+    logic [31:0] word;
+    bit          refused;
+    bit          early;
+    real         delay_ns;
+    word     = {2'b0, 14'($urandom), 2'b0, 14'($urandom_range(16383, 1))};
+    delay_ns = 0.75 * step * period_ns + 0.01;
+    early    = delay_ns < 3.0 * period_ns + 0.1;
+    @(negedge pclk);
+    fork
+      begin
+        #(12.5 * PCLK_NS - delay_ns);
+        pulse_dsp_reset(0.05);
+      end
+      begin
+        pclk_cycles(11);
+        apb_write(coef_addr(3, 0, 4), word);
+      end
+    join
+    refused = apb_err;
+    if (refused)
+      window_refused++;
+    else
+      window_done++;
+    wait_ready();
+    apb_read(coef_addr(3, 0, 4));
+    if (apb_err)
+      fail("COEF read refused after DSP_READY");
+    else if (refused && apb_data !== 32'h0)
+      fail($sformatf("write taken %.2f ns after rst_dsp_n fell ended with PSLVERR, yet COEF reads %h", delay_ns, apb_data));
+    else if (!refused && apb_data !== word && !(early && apb_data === 32'h0))
+      fail($sformatf("write taken %.2f ns after rst_dsp_n fell ended OKAY, yet COEF reads %h, not %h", delay_ns, apb_data, word));
+    coef_write(3, 0, 4, 32'h0);
+  endtask
+
+  // A CAPTURE right behind a read, with rst_dsp_n at its minimum length
+  // falling from 25 ns after the read is taken, in steps of a third of a
+  // clk_dsp cycle, across the end of the read. The CAPTURE waits for the
+  // read's acknowledge. If it ends with PSLVERR, no capture may be running.
+  task automatic reset_window_capture(int step);
+    bit  refused;
+    real delay_ns;
+    delay_ns = 25.0 + step * period_ns / 3.0;
+    @(negedge pclk);
+    fork
+      begin
+        apb_read(coef_addr(2, 0, 1));
+        apb_write(ADDR_CAPTURE, $urandom);
+        refused = apb_err;
+        if (refused)
+          window_refused++;
+        else
+          window_done++;
+      end
+      begin
+        #(1.5 * PCLK_NS + delay_ns);
+        pulse_dsp_reset(0.05);
+      end
+    join
+    wait_ready();
+    read_state();
+    if (refused && (state_word[STATE_CAPTURE_BUSY] || state_word[STATE_CAPTURE_DONE]))
+      fail($sformatf("CAPTURE behind a read, rst_dsp_n falling %.2f ns after the read was taken: PSLVERR, yet STATE reads %h",
+                     delay_ns, state_word));
+    if (state_word[STATE_CAPTURE_BUSY] || state_word[STATE_CAPTURE_DONE])
+      dsp_reset_and_wait();
+  endtask
+
   task automatic test_reset_dsp();
     load_set(1, random_set(1'b0));
     swap_to(1, 1'b0, "before traffic");
@@ -1787,6 +1863,20 @@ module dpd_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 9; offset++)
         cut_by_dsp_reset(kind, offset);
+
+    // accesses across the window that a reset opens
+    for (int step = 0; step < 160; step++)
+      reset_window_write(step);
+    note($sformatf("writes across the reset window: %0d ended with PSLVERR, %0d OKAY", window_refused, window_done));
+    if (window_refused == 0 || window_done == 0)
+      fail("the writes across the reset window did not meet both outcomes");
+    window_refused = 0;
+    window_done    = 0;
+    for (int step = 0; step < 168; step++)
+      reset_window_capture(step);
+    note($sformatf("CAPTUREs behind a cut read: %0d ended with PSLVERR, %0d OKAY", window_refused, window_done));
+    if (window_refused == 0 || window_done == 0)
+      fail("the CAPTUREs behind a cut read did not meet both outcomes");
 
     // every clk_dsp register back at its reset value
     load_set(1, random_set(1'b0));
@@ -2050,7 +2140,7 @@ module dpd_tb;
               rst_dsp_n = 1'b0;
               #(2.0);
               presetn = 1'b0;
-              #(DSP_RESET_CYC * period_ns);
+              #(DSP_RESET_NS);
               rst_dsp_n = 1'b1;
               #(APB_RESET_CYC * PCLK_NS);
               presetn = 1'b1;

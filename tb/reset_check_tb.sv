@@ -13,7 +13,7 @@ module reset_check_tb;
   localparam real DSP_NS         = 0.8888;
   localparam real PCLK_NS        = 10.0;
   localparam real PCLK_OFFSET_NS = 3.217;
-  localparam int  DSP_RESET_CYC  = 4;
+  localparam real DSP_RESET_NS   = 30.0;
   localparam int  APB_RESET_CYC  = 3;
   localparam int  APB_TRANSFERS  = 24;
   localparam int  APB_WAIT_LIMIT = 64;
@@ -125,7 +125,8 @@ module reset_check_tb;
   bit apb_released = 1'b0;
 
   initial begin
-    repeat (DSP_RESET_CYC) @(posedge clk_dsp);
+    #(DSP_RESET_NS);
+    @(posedge clk_dsp);
     #(DSP_NS * $urandom_range(1, 9) / 10.0);
     rst_dsp_n    = 1'b1;
     dsp_released = 1'b1;
