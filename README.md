@@ -69,6 +69,15 @@ derivative's top passed on two more draws of its windows, which with the
 default draw cover about 283 of its 920 windows, with no violation.
 Nothing is open: the four parts are signed off, and `tb/pending` is empty.
 
+Since release 1.5 the locked testbench holds rst_dsp_n low for 3 pclk
+cycles, the minimum that the interface now gives (section 6.1), and checks
+accesses across the whole window of that reset. The RTL and layouts are
+unchanged. On it every testbench run passes on the base and ECO'd RTL at
+888.8 and 833.3 ps and on the derivative's RTL, and the four-state reset
+check passes on all three (runs/2026-12-26-reset-length). Release 1.5's
+sign-off verdicts, gatesim on the netlists included, were made with the
+earlier testbench and have not been repeated with this one.
+
 Earlier releases: release 1.4 is commit 91fd377
 (runs/2026-12-25-release-1.4), the three parts with the low-power
 revision, whose drc draws cover all 42 of the low-power tile's windows and
@@ -153,7 +162,7 @@ its tile figures are the low-power tile's own run.
 | clk_dsp period | 888.8 ps and 833.3 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty; pclk and shift 100 MHz | 888.8 ps | 833.3 ps | 888.8 ps | 888.8 ps | sign-off of each configuration |
 | Throughput | 8 samples per clock; 9.6 GS/s for the 1.2 GHz grade | 8.000, 9.0009 GS/s | 8.000, 9.6004 GS/s | 8.000, 9.0009 GS/s | 8.000, 9.0009 GS/s | workload run, top sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
 | Latency | at most 18 cycles, equal for every sample | 14 on every sample | 14 on every sample | 14 on every sample | 14 on every sample | testbench workload run |
-| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | every run passes on RTL and netlists at 833.3 ps | every run passes on RTL and netlists | every run passes on RTL and netlists, with 4,096 input and output samples read back | sign-off bench and gatesim of each configuration |
+| Output bit-exact with random gaps and transmit-off slots | bit-exact | every run passes on RTL and netlists | every run passes on RTL and netlists at 833.3 ps | every run passes on RTL and netlists | every run passes on RTL and netlists, with 4,096 input and output samples read back | sign-off bench and gatesim of each configuration (release 1.5); RTL runs again in runs/2026-12-26-reset-length |
 | Setup at SS, tile | 0; the 1.2 GHz and low-power tiles at least +20 ps | +48.0 ps | +45.8 ps | +25.8 ps | +25.8 ps (the low-power tile) | tile sign-off, runs/2026-12-24-spares, runs/2026-12-24-grade-1200 |
 | Hold at FF, tile | 0 | +8.5 ps | +8.5 ps | +9.4 ps | +9.4 ps (the low-power tile) | same runs |
 | Setup at SS, top (tile views) | 0 | base +140.6 ps, ECO'd top +140.4 ps | +35.1 ps | +26.6 ps | +24.1 ps | top sign-off, runs/2026-12-24-spares, runs/2026-12-24-eco, runs/2026-12-24-grade-1200 |
@@ -177,7 +186,7 @@ its tile figures are the low-power tile's own run.
 | Spare cells | about 12 groups in the tile; about 20 at the top and one in the register-access window | 12 and 21 groups, complete, tied, FIXED, on no chain | the same | the same | 12 in the tile and 22 groups at the top, complete, tied, FIXED, on no chain | `make check-floorplan`, `make check-floorplan-top` |
 | ECO cells | 0 added, removed, moved or resized | 0, 0, 0, 0; 9 spare gates joined | . (built from the patched RTL) | . (built from the patched RTL) | . (built from the patched RTL) | `dpd_actuator_eco` goals and frozen check |
 | Scan | full scan, chains flushed | 9 chains, 12,912 flops, 0 bits wrong | the same | 9 chains, 12,912 flops, 0 bits wrong | 9 chains, 13,332 flops, 0 bits wrong | `make check-scan` |
-| Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, derivative's RTL | `make check-reset` |
+| Four-state reset | no unknown control output | 0 unknown, 3 seeds | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, patched RTL | 0 unknown, 3 seeds, derivative's RTL | `make check-reset`, runs/2026-12-26-reset-length |
 | Enable and broadcast | single cycle, no exception | worst setup +230.8 ps, hold +69.1 ps; inputs into the adv copies +226.4 ps | worst setup +162.6 ps, hold +49.2 ps; inputs +151.0 ps | worst setup +89.0 ps, hold +19.6 ps; inputs +89.1 ps | worst setup +34.8 ps, hold +45.2 ps; inputs into the adv copies +34.7 ps | `make closure-figures`, integration notes section 4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | built, every view check passes | built, every view check passes | built, every view check passes | built, every view check passes | `make views`, `make check-views` |
 | Sign-off | SIGNOFF PASS at every configuration, whole and `--release` | `dpd_lane`, `dpd_actuator`, `dpd_actuator_eco` | `dpd_lane_1200`, `dpd_actuator_1200` | `dpd_lane_lp`, `dpd_actuator_lp` | `dpd_actuator_4k` | runs/signoff.csv, runs/2026-12-25-release-1.5 |
